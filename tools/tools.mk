@@ -1,0 +1,11 @@
+# SYNTHESIS, LAYOUT, SIMULATION, EQUIVALENCE
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+PNR_RUN = $(PNR) -exit
+
+# PICTURES
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
