@@ -1,0 +1,624 @@
+// Symbol timing tracker per carrier: metric, peak search, lock and symbol counter.
+module lane_track
+  import bfsync_pkg::*;
+(
+  input  logic                core_clk,
+  input  logic                core_rst,
+  input  logic                scan_en,
+  input  logic                in_valid,
+  input  logic [IDX_W-1:0]    in_index,
+  input  logic signed [15:0]  in_p_re,
+  input  logic signed [15:0]  in_p_im,
+  input  logic [15:0]         in_e,
+  input  logic                in_full,
+  input  logic [CARRIERS-1:0][1:0] numerology,
+  input logic [CARRIERS-1:0][OFFSET_W-1:0] offset,
+  input  logic [CARRIERS-1:0] enable,
+  input  logic [CARRIERS-1:0] carrier_clear,
+  input  logic                realign_clear,
+  output logic                sym_valid,
+  output logic [1:0]          sym_kind,
+  output logic [IDX_W-1:0]    sym_index,
+  output logic                sym_long,
+  output logic                sym_lock,
+  output logic                sym_known,
+  output logic [1:0]          sym_numerology,
+  output logic [OFFSET_W-1:0] sym_offset,
+  output logic [CARRIERS-1:0] status_lock,
+  output logic [CARRIERS-1:0] status_known,
+  output logic [CARRIERS-1:0][4:0] status_symbol,
+  output logic [CARRIERS-1:0][15:0] status_marks
+);
+
+  // TRACKING CONSTANTS
+  localparam int CONFIRM = 8;           // samples below the maximum that confirm a peak
+  localparam int LEAD = 4;              // search starts this many samples before the predicted body end
+  localparam int TOLERANCE = 2;
+  localparam int LONG_EXTRA = 32;       // long minus normal prefix, at every numerology
+  localparam int PLATEAU_LONG = 16;
+  localparam int VOTES = 3;
+  localparam int MISS_LIMIT = 4;
+  localparam int METRIC_W = 18;
+  localparam int POS_W = 13;
+  localparam int COUNT_W = 6;
+
+  localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
+  localparam logic [COUNT_W-1:0] PLACE_LOW = COUNT_W'(LEAD - TOLERANCE);
+  localparam logic [COUNT_W-1:0] PLACE_HIGH = COUNT_W'(LEAD + TOLERANCE);
+  localparam logic [COUNT_W-1:0] LONG_LOW = COUNT_W'(LEAD + LONG_EXTRA - TOLERANCE);
+  localparam logic [COUNT_W-1:0] LONG_HIGH = COUNT_W'(LEAD + LONG_EXTRA + TOLERANCE);
+  localparam logic [POS_W-1:0] POS_RESUME = POS_W'(CONFIRM - 1);
+  localparam logic [POS_W-1:0] POS_DECIDE = POS_W'(CONFIRM);
+  localparam logic [IDX_W-1:0] RESUME_WORDS = IDX_W'(4 * (CONFIRM - 1));
+
+  // NUMEROLOGY TABLES
+  function automatic logic [POS_W-1:0] symbol_last(input logic [1:0] code, input logic long_prefix);
+    case (code)
+      NUM_15K: symbol_last = long_prefix ? 13'd4415 : 13'd4383;
+      NUM_30K: symbol_last = long_prefix ? 13'd2223 : 13'd2191;
+      default: symbol_last = long_prefix ? 13'd1127 : 13'd1095;
+    endcase
+  endfunction
+
+  // Last position before the search window, LEAD + 1 samples before the body end.
+  function automatic logic [POS_W-1:0] search_before(input logic [1:0] code, input logic long_prefix);
+    case (code)
+      NUM_15K: search_before = long_prefix ? 13'd4410 : 13'd4378;
+      NUM_30K: search_before = long_prefix ? 13'd2218 : 13'd2186;
+      default: search_before = long_prefix ? 13'd1122 : 13'd1090;
+    endcase
+  endfunction
+
+  // CARRIER STATE
+  typedef struct packed {
+    logic                       run;
+    logic                       lock;
+    logic                       known;
+    logic [POS_W-1:0]           position;      // last sample's place in its symbol
+    logic [4:0]                 symbol;
+    logic                       decided;
+    logic                       search;
+    logic signed [METRIC_W-1:0] peak;
+    logic [3:0]                 age;           // samples since the last maximum
+    logic [COUNT_W-1:0]         plateau;       // first to last sample at the maximum
+    logic [COUNT_W-1:0]         count;         // samples since the search start
+    logic [COUNT_W-1:0]         place;         // last maximum, from the search start
+    logic                       passed;
+    logic                       found;
+    logic                       judging;
+    logic                       long_wait;
+    logic                       kill;
+    logic                       owed_judge;
+    logic                       owed_current;
+    logic [2:0]                 misses;
+    logic                       vote_late;
+    logic [1:0]                 votes;
+    logic [IDX_W-1:0]           judge_index;
+    logic [IDX_W-1:0]           current_index;
+    logic [15:0]                marks;
+  } track_state_t;
+
+  track_state_t        state [CARRIERS];
+  track_state_t        state_next [CARRIERS];
+  logic [CARRIERS-1:0] state_enable;
+  logic [CARRIERS-1:0] state_clock;
+  logic [CARRIERS-1:0] active;
+  logic [CARRIERS-1:0] clear;
+
+  always_comb begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      active[c] = enable[c] && (numerology[c] != NUM_OFF);
+      clear[c] = carrier_clear[c] || realign_clear || !active[c];
+    end
+  end
+
+  // METRIC STAGE 1
+  // The magnitudes use the one's complement, which reads one low for negative parts.
+  logic [1:0]        in_slot;
+  logic              in_take;
+  logic [14:0]       abs_re;
+  logic [14:0]       abs_im;
+  logic              re_larger;
+  logic              shape_re;
+  logic              shape_im;
+
+  assign in_slot = in_index[1:0];
+  assign in_take = in_valid && (int'(in_slot) < CARRIERS) && !clear[in_slot];
+  assign abs_re = in_p_re[15] ? ~in_p_re[14:0] : in_p_re[14:0];
+  assign abs_im = in_p_im[15] ? ~in_p_im[14:0] : in_p_im[14:0];
+  assign re_larger = abs_re >= abs_im;
+  assign shape_re = {1'b0, abs_im[14:1]} >= {3'b000, abs_re[14:3]};
+  assign shape_im = {1'b0, abs_re[14:1]} >= {3'b000, abs_im[14:3]};
+
+  logic              s1_valid;
+  logic [IDX_W-1:0]  s1_index;
+  logic              s1_full;
+  logic [14:0]       s1_max;
+  logic [13:0]       s1_half_min;
+  logic              s1_blend;
+  logic [15:0]       s1_energy;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= in_take;
+    end
+    s1_index <= in_index;
+    s1_full <= in_full;
+    s1_max <= re_larger ? abs_re : abs_im;
+    s1_half_min <= re_larger ? abs_im[14:1] : abs_re[14:1];
+    s1_blend <= re_larger ? shape_re : shape_im;
+    s1_energy <= in_e;
+  end
+
+  // METRIC STAGE 2
+  // The magnitude is max - max/8 + min/2 when min/2 >= max/8, else max.
+  logic [1:0]                 s1_slot;
+  logic                       s2_valid;
+  logic [IDX_W-1:0]           s2_index;
+  logic                       s2_full;
+  logic                       s2_blend;
+  logic [15:0]                s2_energy;
+  logic signed [METRIC_W-1:0] s2_body;
+  logic signed [METRIC_W-1:0] s2_side;
+  logic signed [METRIC_W-1:0] s2_plain;
+
+  assign s1_slot = s1_index[1:0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && !clear[s1_slot];
+    end
+    s2_index <= s1_index;
+    s2_full <= s1_full;
+    s2_blend <= s1_blend;
+    s2_energy <= s1_energy;
+    s2_body <= METRIC_W'({s1_max, 1'b0}) - METRIC_W'({s1_max[14:3], 1'b0});
+    s2_side <= METRIC_W'({s1_half_min, 1'b0}) - METRIC_W'(s1_energy);
+    s2_plain <= METRIC_W'({s1_max, 1'b0}) - METRIC_W'(s1_energy);
+  end
+
+  // METRIC STAGE 3
+  // The metric is 2|P| - E, zero for an exact copy and negative otherwise.
+  logic [1:0]                 s2_slot;
+  logic                       s3_valid;
+  logic [IDX_W-1:0]           s3_index;
+  logic                       s3_full;
+  logic [15:0]                s3_energy;
+  logic signed [METRIC_W-1:0] s3_metric;
+
+  assign s2_slot = s2_index[1:0];
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid && !clear[s2_slot];
+    end
+    s3_index <= s2_index;
+    s3_full <= s2_full;
+    s3_energy <= s2_energy;
+    s3_metric <= s2_blend ? s2_body + s2_side : s2_plain;
+  end
+
+  // STATE READ AND COMPARE
+  // |P| >= (3/4)(E/2) is 8|P| >= 3E, which is 4(2|P| - E) + E >= 0.
+  logic [1:0]          s3_slot;
+  logic                       read_run;
+  logic                       read_known;
+  logic [POS_W-1:0]           read_position;
+  logic [4:0]                 read_symbol;
+  logic signed [METRIC_W-1:0] read_peak;
+  logic                       read_long;
+  logic [1:0]                 read_code;
+  logic [METRIC_W+2:0]        strength;
+
+  assign s3_slot = s3_index[1:0];
+  assign read_run = state[s3_slot].run;
+  assign read_known = state[s3_slot].known;
+  assign read_position = state[s3_slot].position;
+  assign read_symbol = state[s3_slot].symbol;
+  assign read_peak = state[s3_slot].peak;
+  assign read_code = numerology[s3_slot];
+  assign read_long = read_known && (read_symbol == 5'd0);
+  assign strength = {s3_metric[METRIC_W-1], s3_metric, 2'b00} + {5'b00000, s3_energy};
+
+  logic                       r_valid;
+  logic [1:0]                 r_slot;
+  logic [IDX_W-1:0]           r_index;
+  logic [IDX_W-1:0]           r_resume_index;
+  logic                       r_full;
+  logic signed [METRIC_W-1:0] r_metric;
+  logic                       r_strong;
+  logic                       r_greater;
+  logic                       r_equal;
+  logic                       r_wrap;
+  logic [POS_W-1:0]           r_position;
+  logic                       r_at_search;
+  logic                       r_at_decide;
+  logic [4:0]                 r_symbol;
+  logic                       r_long;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= s3_valid && !clear[s3_slot];
+    end
+    r_slot <= s3_slot;
+    r_index <= s3_index;
+    r_resume_index <= s3_index - RESUME_WORDS;
+    r_full <= s3_full;
+    r_metric <= s3_metric;
+    r_strong <= !strength[METRIC_W+2];
+    r_greater <= s3_metric > read_peak;
+    r_equal <= s3_metric == read_peak;
+    r_wrap <= read_run && (read_position == symbol_last(read_code, read_long));
+    r_position <= read_position + 13'd1;
+    r_at_search <= read_position == search_before(read_code, read_long);
+    r_at_decide <= read_position == POS_DECIDE;
+    if (read_symbol == num_symbols(read_code) - 5'd1) begin
+      r_symbol <= 5'd0;
+      r_long <= read_known;
+    end else begin
+      r_symbol <= read_symbol + 5'd1;
+      r_long <= 1'b0;
+    end
+  end
+
+  // STATE UPDATE
+  track_state_t     current;
+  track_state_t     update;
+  logic             write;
+  logic             search_start;
+  logic             search_step;
+  logic             confirm;
+  logic             peak_good;
+  logic             long_good;
+  logic             lost;
+  logic             lock_gain;
+  logic             long_gain;
+  logic             verdict_valid;
+  logic             verdict_ok;
+  logic             kill_valid;
+  logic             found_now;
+  logic [COUNT_W:0] plateau_sum;
+  logic signed [2:0] error;
+  logic             event_valid;
+  logic [1:0]       event_kind;
+  logic [IDX_W-1:0] event_index;
+  logic             event_long;
+  logic             event_lock;
+  logic             event_known;
+
+  assign current = state[r_slot];
+  assign write = r_valid && !clear[r_slot];
+
+  always_comb begin
+    update = current;
+    update.kill = 1'b0;
+    plateau_sum = '0;
+    lost = 1'b0;
+    lock_gain = 1'b0;
+    long_gain = 1'b0;
+    verdict_valid = 1'b0;
+    verdict_ok = 1'b0;
+    found_now = 1'b0;
+    error = '0;
+
+    // symbol counter
+    if (current.run) begin
+      update.position = r_wrap ? '0 : r_position;
+      if (r_wrap) begin
+        update.decided = 1'b0;
+        if (current.known) begin
+          update.symbol = r_symbol;
+        end
+        update.current_index = r_index;
+        update.owed_current = current.lock && !current.known;
+        update.marks = current.marks + 16'd1;
+      end
+    end
+
+    // peak search
+    if (current.lock) begin
+      search_start = r_at_search && !r_wrap && !current.long_wait;
+      search_step = search_start || current.search;
+    end else begin
+      search_start = !current.search;
+      search_step = r_full;
+    end
+
+    if (search_step) begin
+      update.search = 1'b1;
+      if (search_start) begin
+        update.peak = r_metric;
+        update.age = '0;
+        update.plateau = '0;
+        update.count = '0;
+        update.place = '0;
+        update.passed = r_strong;
+        if (current.lock) begin
+          update.judging = 1'b1;
+          update.found = 1'b0;
+        end
+      end else begin
+        if (current.count != COUNT_MAX) begin
+          update.count = current.count + 1'b1;
+        end
+        if (r_greater) begin
+          update.peak = r_metric;
+          update.age = '0;
+          update.plateau = '0;
+          update.place = update.count;
+          update.passed = r_strong;
+        end else if (r_equal) begin
+          update.age = '0;
+          plateau_sum = {1'b0, current.plateau} + {3'b000, current.age} + 7'd1;
+          update.plateau = plateau_sum[COUNT_W] ? COUNT_MAX : plateau_sum[COUNT_W-1:0];
+          update.place = update.count;
+          update.passed = r_strong;
+        end else begin
+          update.age = current.age + 1'b1;
+        end
+      end
+    end else if (!current.lock) begin
+      update.search = 1'b0;
+    end
+
+    confirm = search_step && (update.age == 4'(CONFIRM));
+    peak_good = update.passed && (update.place >= PLACE_LOW) && (update.place <= PLACE_HIGH);
+    long_good = update.passed && (update.place >= LONG_LOW) && (update.place <= LONG_HIGH);
+
+    // acquisition
+    if (!current.lock) begin
+      if (confirm) begin
+        update.search = 1'b0;
+        if (update.passed && (update.place >= COUNT_W'(CONFIRM))) begin
+          lock_gain = 1'b1;
+        end
+      end
+
+    // tracking
+    end else begin
+      if (confirm) begin
+        update.search = 1'b0;
+        update.found = 1'b1;
+      end
+
+      if (current.long_wait) begin
+        if (confirm && long_good) begin
+          long_gain = 1'b1;
+        end else if (confirm || (update.count == COUNT_MAX)) begin
+          update.long_wait = 1'b0;
+          update.search = 1'b0;
+          lost = 1'b1;
+        end
+
+      end else if (r_at_decide && !r_wrap && !current.decided) begin
+        update.decided = 1'b1;
+        update.judge_index = current.current_index;
+        update.owed_judge = current.owed_current;
+        update.owed_current = 1'b0;
+        verdict_valid = current.owed_judge;
+        if (current.judging) begin
+          found_now = update.found;
+          update.judging = 1'b0;
+          update.found = 1'b0;
+          if (found_now && peak_good) begin
+            verdict_ok = 1'b1;
+            update.misses = '0;
+            error = 3'(signed'({1'b0, update.place} - {1'b0, COUNT_W'(LEAD)}));
+            if (error == 3'sd0) begin
+              update.votes = '0;
+            end else if ((current.votes != 2'd0) && (current.vote_late == !error[2])) begin
+              update.votes = current.votes + 2'd1;
+            end else begin
+              update.votes = 2'd1;
+              update.vote_late = !error[2];
+            end
+            // Correct only after VOTES agreeing symbols, because data that repeats
+            // across a symbol edge moves a single peak by a sample.
+            if ((error != 3'sd0) && (update.votes == 2'(VOTES))) begin
+              update.votes = '0;
+              update.position = r_position - POS_W'(signed'(error));
+            end
+          end else if (!current.known && update.search && update.passed && (update.place > PLACE_HIGH)) begin
+            update.long_wait = 1'b1;
+            update.kill = 1'b1;
+          end else begin
+            lost = 1'b1;
+          end
+        end
+      end
+    end
+
+    // missed peaks
+    if (lost) begin
+      update.votes = '0;
+      if (current.misses == 3'(MISS_LIMIT - 1)) begin
+        update.lock = 1'b0;
+        update.known = 1'b0;
+        update.search = 1'b0;
+        update.judging = 1'b0;
+        update.found = 1'b0;
+        update.long_wait = 1'b0;
+        update.misses = '0;
+        update.kill = 1'b1;
+      end else begin
+        update.misses = current.misses + 3'd1;
+      end
+    end
+
+    // lock and long prefix found
+    // Both resume the counter in the symbol that follows the peak, CONFIRM - 1 samples in.
+    if (lock_gain || long_gain) begin
+      update.run = 1'b1;
+      update.lock = 1'b1;
+      update.known = long_gain || (update.plateau >= COUNT_W'(PLATEAU_LONG));
+      update.symbol = update.known ? 5'd1 : 5'd0;
+      update.position = POS_RESUME;
+      update.decided = 1'b0;
+      update.search = 1'b0;
+      update.judging = 1'b0;
+      update.found = 1'b0;
+      update.long_wait = 1'b0;
+      update.misses = '0;
+      update.votes = '0;
+      update.current_index = r_resume_index;
+      update.owed_current = !update.known;
+      update.marks = current.marks + 16'd1;
+    end
+
+    // pending kill
+    kill_valid = current.kill && current.owed_judge;
+    if (kill_valid) begin
+      update.owed_judge = 1'b0;
+    end
+  end
+
+  // EVENT SELECT
+  always_comb begin
+    event_valid = write;
+    event_kind = SYM_MARK;
+    event_index = r_index;
+    event_long = 1'b0;
+    event_lock = update.lock;
+    event_known = update.known;
+    if (kill_valid) begin
+      event_kind = SYM_BAD;
+      event_index = current.judge_index;
+    end else if (lock_gain || long_gain) begin
+      event_index = r_resume_index;
+    end else if (current.run && r_wrap) begin
+      event_long = r_long && current.known;
+      event_lock = current.lock;
+      event_known = current.known;
+    end else if (verdict_valid) begin
+      event_kind = verdict_ok ? SYM_OK : SYM_BAD;
+      event_index = current.judge_index;
+    end else begin
+      event_valid = 1'b0;
+    end
+  end
+
+  // STATE BANKS
+  // Each carrier's bank is clocked only when one of its samples, a clear or the reset is present.
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+    always_comb begin
+      state_enable[c] = core_rst || clear[c] || (write && (int'(r_slot) == c));
+      state_next[c] = update;
+      if (core_rst) begin
+        state_next[c] = '0;
+      end else if (clear[c]) begin
+        state_next[c] = '0;
+        state_next[c].judge_index = state[c].judge_index;
+        state_next[c].current_index = state[c].current_index;
+        state_next[c].marks = state[c].marks;
+      end
+    end
+
+    bfsync_clock_gate u_state_gate (
+      .clk     (core_clk),
+      .enable  (state_enable[c]),
+      .scan_en (scan_en),
+      .gclk    (state_clock[c])
+    );
+
+    track_state_t bank;
+
+    always_ff @(posedge state_clock[c]) begin
+      bank <= state_next[c];
+    end
+
+    assign state[c] = bank;
+
+    assign status_lock[c] = state[c].lock;
+    assign status_known[c] = state[c].known;
+    assign status_symbol[c] = state[c].symbol;
+    assign status_marks[c] = state[c].marks;
+  end
+
+  // VERDICTS ON CLEAR
+  // A clear ends the carrier's open verdicts as bad, so that no window waits for them.
+  logic [CARRIERS-1:0] flush_judge;
+  logic [CARRIERS-1:0] flush_current;
+  logic                flush_valid;
+  logic [1:0]          flush_slot;
+  logic                flush_from_judge;
+
+  always_comb begin
+    flush_valid = 1'b0;
+    flush_slot = '0;
+    flush_from_judge = 1'b0;
+    for (int c = CARRIERS - 1; c >= 0; c--) begin
+      if (flush_judge[c] || flush_current[c]) begin
+        flush_valid = 1'b1;
+        flush_slot = 2'(c);
+        flush_from_judge = flush_judge[c];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (core_rst || realign_clear) begin
+        flush_judge[c] <= 1'b0;
+        flush_current[c] <= 1'b0;
+      end else begin
+        if (clear[c] && state[c].owed_judge) begin
+          flush_judge[c] <= 1'b1;
+        end
+        if (clear[c] && state[c].owed_current) begin
+          flush_current[c] <= 1'b1;
+        end
+        if (!write && flush_valid && (int'(flush_slot) == c)) begin
+          if (flush_from_judge) begin
+            flush_judge[c] <= 1'b0;
+          end else begin
+            flush_current[c] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  // The fields load with every sample in the last stage, so that their enable does not wait
+  // for the event decision. Verdicts from a clear go out in cycles without such a sample.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      sym_valid <= 1'b0;
+      sym_kind <= SYM_MARK;
+      sym_index <= '0;
+      sym_long <= 1'b0;
+      sym_lock <= 1'b0;
+      sym_known <= 1'b0;
+      sym_numerology <= '0;
+      sym_offset <= '0;
+    end else begin
+      sym_valid <= event_valid || (flush_valid && !write);
+      if (write) begin
+        sym_kind <= event_kind;
+        sym_index <= event_index;
+        sym_long <= event_long;
+        sym_lock <= event_lock;
+        sym_known <= event_known;
+        sym_numerology <= numerology[r_slot];
+        sym_offset <= offset[r_slot];
+      end else if (flush_valid) begin
+        sym_kind <= SYM_BAD;
+        sym_index <= flush_from_judge ? state[flush_slot].judge_index : state[flush_slot].current_index;
+        sym_long <= 1'b0;
+        sym_lock <= 1'b0;
+        sym_known <= 1'b0;
+        sym_numerology <= numerology[flush_slot];
+        sym_offset <= offset[flush_slot];
+      end
+    end
+  end
+
+endmodule
