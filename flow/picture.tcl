@@ -1,0 +1,18 @@
+source flow/platform.tcl
+source flow/settings/$::env(DESIGN).tcl
+
+read_lef $tech_lef
+foreach lef [concat [vt_lefs $vt_flavors] $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply straps would hide the cells, so this copy drops them before drawing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+save_image -resolution 0.1 $::env(PICTURE_PNG)

@@ -1,0 +1,30 @@
+# SYNTHESIS
+set vt_flavors {RVT LVT}
+
+# FLOORPLAN
+set core_margin 1.08
+set utilization 0.54
+set sram_master fakeram_256x64
+set sram_halo 1.0
+set least_channel 4.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_min_layer M2
+set max_layer M6
+
+# PINS
+set east_pin_layer M4
+set south_pin_layer M5
+
+# SCAN
+set rx_chains {0 1}
+set core_chains {2 3 4 5 6 7}
+set max_chain_length 1000
+
+# POWER GRID
+set pin_layer M6
+set strap_pitch 5.4
+set sram_strap_pitch 2.7
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,76 @@
+include = "signoff/bfsync_lane.limits.toml"
+design = "designs/bfsync_lane.json"
+
+[files]
+synth = "build/bfsync_lane/synth.v"
+def = "build/bfsync_lane/final.def"
+gds = "build/bfsync_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfsync_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfsync_lane_shift.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rx_data*", "rx_ctrl*", "scan_in[0]", "scan_in[1]", "scan_out[0]", "scan_out[1]"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["core_rst_n", "eb_*", "smp_*", "sym_*", "cfg_*", "scan_in*", "scan_out*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["scan_en"]
+input_pct = [0, 40]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement, and scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.stage"]
+modes = ["func"]
+reason = "the rx reset is asynchronous at the port and enters its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb.write_gray", "u_eb.read_gray"]
+reason = "Gray-coded buffer pointers, which change one bit per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb.rx_hold", "u_eb.core_hold"]
+reason = "hold-off flags, levels that stay up for at least two cycles of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb.align_toggle", "u_eb.cgs_lost_toggle", "u_eb.overflow_toggle"]
+reason = "receiver events carried as toggles, one change per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.cgs_q"]
+reason = "code-group sync, a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb.g_entry[*].start", "u_eb.g_entry[*].frame", "u_eb.g_entry[*].data"]
+to = ["u_eb.ready", "u_eb.rd_data", "u_eb.data_index", "u_eb.rd_valid"]
+reason = "a buffer entry is written before the synchronized write pointer shows it and holds until the read pointer has passed it"
