@@ -36,7 +36,9 @@ if {[info exists hard_blocks]} {
 read_rtl -top $::env(DESIGN) {*}$blocks {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out_dir/synth_stages
+synthesize -stages $out_dir/synth_stages
 
 # RESULTS
 report_results > $out_dir/synth_results.txt

@@ -9,3 +9,9 @@ PNR_RUN = $(PNR) -exit
 
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# EQUIVALENCE
+EQUIV_RUN = bash tools/equiv.sh
+
+# LAYOUT CHECKS
+LAYOUT_PYTHON_RUN = openroad -python -exit
