@@ -10,6 +10,9 @@ PNR_RUN = $(PNR) -exit
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# SIMULATION
+SIM_RUN = bash tools/sim.sh
+
 # EQUIVALENCE
 EQUIV_RUN = bash tools/equiv.sh
 
