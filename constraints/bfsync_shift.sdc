@@ -94,8 +94,8 @@ foreach lane $lanes {
   constrain_scan [at_mean_arrival rx_clk$lane] $rx_period $first [expr {$first + 1}]
   constrain_scan $core_outside $core_period [expr {$first + 2}] [expr {$first + 7}]
 }
-constrain_scan $core_outside $core_period 32 36
-constrain_scan $ring_outside $ring_period 37 37
+constrain_scan $core_outside $core_period 32 37
+constrain_scan $ring_outside $ring_period 38 38
 
 # scan_en is held by case analysis in each mode. Its delay times the buffer tree in
 # the flow, which leaves it free.

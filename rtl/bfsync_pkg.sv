@@ -16,7 +16,7 @@ package bfsync_pkg;
   localparam int CREDIT_W = 6;
   localparam int OFFSET_W = 6;
   localparam int LANE_SCAN = 8;         // chains 0..1 rx_clk, 2..7 core_clk
-  localparam int TOP_SCAN = 6;          // chains 0..4 core_clk, 5 ring_clk
+  localparam int TOP_SCAN = 7;          // chains 0..5 core_clk, 6 ring_clk
   localparam int SCAN_CHAINS = LANES * LANE_SCAN + TOP_SCAN;
 
   // NUMEROLOGY

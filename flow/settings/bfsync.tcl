@@ -1,3 +1,62 @@
 # SYNTHESIS
 set vt_flavors {RVT LVT}
 set hard_blocks {bfsync_lane}
+
+# FLOORPLAN
+set core_margin 1.08
+set partition_master bfsync_lane
+set sram_master fakeram7_256x256
+set port_strip 4.0
+set partition_channel 10.0
+set partition_gap 2.0
+set logic_channel 16.0
+set east_gap 2.0
+set east_strip 30.0
+set ring_height 24.0
+set sram_halo 1.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_min_layer M2
+set max_layer M7
+
+# PINS
+set hor_pin_layer M4
+set ver_pin_layer M5
+
+# SCAN
+set core_chains {32 33 34 35 36 37}
+set ring_chains {38}
+set max_chain_length 1000
+
+# POWER GRID
+set partition_pin_layer M6
+set strap_pitch 10.8
+set sram_strap_pitch 2.7
+set mesh_pitch 8.0
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+
+# PLACEMENT
+set place_density 0.55
+
+# TIMING IN THE FLOW
+# scan_en changes only between shift cycles and each mode holds it, so the stages,
+# which leave it free, do not time its paths into the partitions at the core period.
+set untimed_inputs {scan_en}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set rx_clock_buffer BUFx12_ASAP7_75t_R
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_slew 45
+set clock_max_skew 60
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+set clock_min_layer M4
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
