@@ -5,7 +5,7 @@ RTL_DIR ?= rtl
 THREADS ?= 8
 KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: lane-synth lane-place lane-early top-synth top-early FORCE
+.PHONY: lane-synth lane-place lane-cts lane-route lane-gds lane-views lane-early top-synth top-early lane-equiv lane-floorplan-check ci FORCE
 .DELETE_ON_ERROR:
 
 # DESIGNS
@@ -64,7 +64,7 @@ stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
 define stage_rules
 $(BUILD)/$(1)/$(2).hash: FORCE $(BUILD)/$(1)/$(3)
-	$$(call hash_inputs,$(BUILD)/$(1)/$(3) $(call stage_script,$(2)) tools/tools.mk $(call flow_common,$(1)),$(THREADS))
+	$$(call hash_inputs,$(BUILD)/$(1)/$(3) $(call stage_script,$(2)) $(4) tools/tools.mk $(call flow_common,$(1)),$(THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	$$(call run_stage,$(1),$(2),$$(PNR_RUN) $(call stage_script,$(2)))
@@ -88,8 +88,105 @@ $(BUILD)/$(1)/8_place_detail.png: $(BUILD)/$(1)/8_place_detail.odb flow/picture.
 	  PICTURE_PNG=$$@ $$(IMAGE_RUN) flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 endef
 
+# CLOCK TREE, ROUTING AND HAND-OFF
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CELL_GDS := $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_RUN = klayout -zz -r flow/gds_merge.py
+VIEW_CORNERS := SS TT FF
+
+define route_rules
+$(call stage_rules,$(1),9_cts,8_place_detail.odb,flow/figures.tcl)
+$(call stage_rules,$(1),10_route_global,9_cts.odb,flow/figures.tcl)
+$(call stage_rules,$(1),11_route_detail,10_route_global.odb,flow/figures.tcl)
+
+$(BUILD)/$(1)/final.hash: FORCE $(BUILD)/$(1)/11_route_detail.odb
+	$$(call hash_inputs,$(BUILD)/$(1)/11_route_detail.odb flow/final.tcl flow/figures.tcl tools/tools.mk $(call flow_common,$(1)),$(THREADS))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
+	$$(call run_stage,$(1),final,$$(PNR_RUN) flow/final.tcl)
+
+# The SRAMs have no layout in the kit and stay black boxes in the GDS.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
+	$$(call run_stage,$(1),gds,$$(GDS_RUN) -rd def=$(BUILD)/$(1)/final.def -rd out=$$@ \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(1))" \
+	  -rd gds="$(CELL_GDS)" -rd black_boxes="fakeram.*")
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	$$(call run_stage,$(1),abstract,$$(PNR_RUN) flow/abstract.tcl)
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/timing_view.tcl
+	$$(call run_stage,$(1),timing_view_$$*,VIEW_CORNER=$$* $$(PNR_RUN) flow/timing_view.tcl)
+endef
+
 $(eval $(call level_rules,bfsync_lane))
+$(eval $(call route_rules,bfsync_lane))
 $(eval $(call synth_rules,bfsync))
+
+# TOP LEVEL LAYOUT
+# The partitions enter the top as hard macros through their abstract and timing views.
+# Views of the placed partition stand in until the routed ones exist, and
+# LANE_VIEWS=$(BUILD)/bfsync_lane/views takes those instead.
+PLACED_VIEWS := $(BUILD)/bfsync_lane/views_placed
+LANE_VIEWS ?= $(PLACED_VIEWS)
+TOP_LIBS = $(MACRO_LIBS_bfsync) $(LANE_VIEWS)/bfsync_lane_SS.lib
+TOP_LEFS = $(MACRO_LEFS_bfsync) $(LANE_VIEWS)/bfsync_lane.lef
+top_env = MACRO_LIBS="$(TOP_LIBS)" MACRO_LEFS="$(TOP_LEFS)"
+
+$(PLACED_VIEWS)/bfsync_lane_%.lib: $(BUILD)/bfsync_lane/8_place_detail.odb flow/top_partition_views.tcl constraints/bfsync_lane_func.sdc
+	$(call run_stage,bfsync_lane,placed_view_$*,VIEW_DIR=$(PLACED_VIEWS) VIEW_STAGE=8_place_detail VIEW_CORNER=$* $(PNR_RUN) flow/top_partition_views.tcl)
+
+$(PLACED_VIEWS)/bfsync_lane.lef: $(PLACED_VIEWS)/bfsync_lane_SS.lib ;
+
+define top_stage_rules
+$(BUILD)/bfsync/$(1).hash: FORCE $(BUILD)/bfsync/$(2) $(TOP_LIBS) $(TOP_LEFS)
+	$$(call hash_inputs,$(BUILD)/bfsync/$(2) flow/$(3).tcl $(4) $(TOP_LIBS) $(TOP_LEFS) tools/tools.mk $(call flow_common,bfsync),$(THREADS))
+
+$(BUILD)/bfsync/$(1).odb: $(BUILD)/bfsync/$(1).hash
+	$$(call run_stage,bfsync,$(1),$(top_env) $$(PNR_RUN) flow/$(3).tcl)
+endef
+
+$(eval $(call top_stage_rules,1_floorplan,synth.v,top_floorplan))
+$(eval $(call top_stage_rules,2_scan_swap,1_floorplan.odb,scan_swap))
+$(eval $(call top_stage_rules,3_power_grid,2_scan_swap.odb,top_power_grid))
+$(eval $(call top_stage_rules,4_place_rough,3_power_grid.odb,place_rough))
+$(eval $(call top_stage_rules,5_scan_stitch,4_place_rough.odb,top_scan_stitch))
+$(eval $(call top_stage_rules,6_place_global,5_scan_stitch.odb,top_place_global))
+$(eval $(call top_stage_rules,7_place_repair,6_place_global.odb,top_place_repair))
+$(eval $(call top_stage_rules,8_place_detail,7_place_repair.odb,top_place_detail))
+
+# The routing stages and the final one serve both levels. The timing views of the
+# other corners lie beside the slow one.
+TOP_CORNER_LIBS = $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/bfsync_lane_$(corner).lib)
+$(eval $(call top_stage_rules,9_cts,8_place_detail.odb,top_cts,flow/figures.tcl flow/top_clock_figures.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,10_route_global,9_cts.odb,route_global,flow/figures.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,11_route_detail,10_route_global.odb,route_detail,flow/figures.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,final,11_route_detail.odb,final,flow/figures.tcl $(TOP_CORNER_LIBS)))
+
+$(BUILD)/bfsync/reports/final.clocks.txt: $(BUILD)/bfsync/final.odb flow/top_clock_report.tcl flow/top_clock_figures.tcl
+	$(call run_stage,bfsync,clock_report,$(top_env) $(PNR_RUN) flow/top_clock_report.tcl)
+
+# The partition's layout comes from its own GDS. The SRAMs of both levels have no
+# layout in the kit and stay black boxes.
+LANE_GDS ?= $(BUILD)/bfsync_lane/final.gds
+
+$(BUILD)/bfsync/final.gds: $(BUILD)/bfsync/final.odb flow/gds_merge.py $(LANE_GDS)
+	$(call run_stage,bfsync,gds,$(GDS_RUN) -rd def=$(BUILD)/bfsync/final.def -rd out=$@ \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_LEFS)" \
+	  -rd gds="$(CELL_GDS)" -rd blocks="$(LANE_GDS)" -rd black_boxes="fakeram.*")
+
+TOP_REPORT = env $(call stage_env,bfsync) $(top_env) REPORT_STAGE=8_place_detail REPORT_MODE=$* \
+  SDC_FILE=constraints/bfsync_$*.sdc $(PNR_RUN)
+
+$(BUILD)/bfsync/reports/8_place_detail.%.summary.txt: $(BUILD)/bfsync/8_place_detail.odb flow/report_timing.tcl flow/top_report_paths.tcl constraints/bfsync_%.sdc
+	@mkdir -p $(@D)
+	@echo "bfsync: timing $*"
+	@$(TOP_REPORT) flow/top_report_paths.tcl > $(@D)/8_place_detail.$*.paths.log 2>&1 || { tail -20 $(@D)/8_place_detail.$*.paths.log; exit 1; }
+	@$(TOP_REPORT) flow/report_timing.tcl > $(@D)/8_place_detail.$*.log 2>&1 || { tail -20 $(@D)/8_place_detail.$*.log; exit 1; }
+
+$(BUILD)/bfsync/8_place_detail.png: $(BUILD)/bfsync/8_place_detail.odb flow/picture.tcl
+	@env DESIGN=bfsync MACRO_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(BUILD)/bfsync/8_place_detail.def \
+	  PICTURE_PNG=$@ $(IMAGE_RUN) flow/picture.tcl > $(BUILD)/bfsync/picture.log 2>&1
 
 # TARGETS
 LANE := $(BUILD)/bfsync_lane
@@ -97,20 +194,98 @@ LANE := $(BUILD)/bfsync_lane
 lane-synth: $(LANE)/synth.v
 	@grep -E '^(cells|registers|area|worst|total)' $(LANE)/synth_results.txt
 
-lane-place: $(LANE)/8_place_detail.odb $(foreach mode,$(MODES),$(LANE)/reports/8_place_detail.$(mode).summary.txt) $(LANE)/8_place_detail.png
-	@cat $(foreach mode,$(MODES),$(LANE)/reports/8_place_detail.$(mode).summary.txt)
+# The placed lane must have no unconstrained endpoint, no constraint that matches
+# nothing, no loose or overlapping macro and no unconnected supply pin, in each mode.
+$(LANE)/reports/8_place_detail.%.checks.txt: $(LANE)/8_place_detail.odb flow/place_checks.tcl constraints/bfsync_lane_%.sdc
+	@mkdir -p $(@D)
+	@echo "bfsync_lane: placement checks $*"
+	@env $(call stage_env,bfsync_lane) CHECK_STAGE=8_place_detail CHECK_MODE=$* $(PNR_RUN) flow/place_checks.tcl > $(@D)/8_place_detail.$*.checks.log 2>&1 \
+	  || { grep -E 'FAIL|checks' $(@D)/8_place_detail.$*.checks.log; exit 1; }
+	@grep -E 'FAIL|checks' $(@D)/8_place_detail.$*.checks.log > $@
+
+lane-place: $(LANE)/8_place_detail.odb $(foreach mode,$(MODES),$(LANE)/reports/8_place_detail.$(mode).summary.txt $(LANE)/reports/8_place_detail.$(mode).checks.txt) $(LANE)/8_place_detail.png
+	@cat $(foreach mode,$(MODES),$(LANE)/reports/8_place_detail.$(mode).summary.txt $(LANE)/reports/8_place_detail.$(mode).checks.txt)
+
+lane-cts: $(LANE)/9_cts.odb
+	@cat $(LANE)/reports/9_cts.figures.txt
+
+lane-route: $(LANE)/final.odb
+	@cat $(LANE)/reports/10_route_global.figures.txt $(LANE)/reports/final.figures.txt
+
+lane-gds: $(LANE)/final.gds
+
+lane-views: $(LANE)/views/bfsync_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE)/views/bfsync_lane_$(corner).lib)
 
 TOP := $(BUILD)/bfsync
 
 top-synth: $(TOP)/synth.v
 	@grep -E '^(cells|registers|area|worst|total)' $(TOP)/synth_results.txt
 
+.PHONY: top-place top-place-views
+top-place-views: $(foreach corner,$(VIEW_CORNERS),$(PLACED_VIEWS)/bfsync_lane_$(corner).lib)
+
+top-place: $(TOP)/8_place_detail.odb $(foreach mode,$(MODES),$(TOP)/reports/8_place_detail.$(mode).summary.txt) $(TOP)/8_place_detail.png
+	@cat $(foreach mode,$(MODES),$(TOP)/reports/8_place_detail.$(mode).summary.txt $(TOP)/reports/8_place_detail.$(mode).paths.txt)
+
+.PHONY: top-cts top-route top-gds
+top-cts: $(TOP)/9_cts.odb
+	@cat $(TOP)/reports/9_cts.figures.txt $(TOP)/reports/9_cts.clocks.txt
+
+top-route: $(TOP)/final.odb $(TOP)/reports/final.clocks.txt
+	@cat $(TOP)/reports/10_route_global.figures.txt $(TOP)/reports/final.figures.txt $(TOP)/reports/final.clocks.txt
+
+top-gds: $(TOP)/final.gds
+
 # EARLY SIGN-OFF
 # Constraints and taps of each level, on its placed design or, before that, its netlist.
+LANE_EARLY_OUT ?= $(BUILD)/signoff/bfsync_lane.early
+TOP_EARLY_OUT ?= $(BUILD)/signoff/bfsync.early
+
 lane-early: $(LANE)/8_place_detail.odb
-	signoff run signoff/bfsync_lane.toml --early $(LANE)/8_place_detail.def
+	signoff run signoff/bfsync_lane.toml --early $(LANE)/8_place_detail.def --out $(LANE_EARLY_OUT)
 
 top-early: $(TOP)/synth.v
-	signoff run signoff/bfsync.toml --early $(TOP)/synth.v
+	signoff run signoff/bfsync.toml --early $(TOP)/synth.v --out $(TOP_EARLY_OUT)
+
+# EQUIVALENCE
+# The placed and stitched lane netlist against its RTL, in functional mode.
+$(LANE)/8_place_detail.v: $(LANE)/8_place_detail.odb flow/netlist.tcl
+	$(call run_stage,bfsync_lane,netlist,NETLIST_STAGE=8_place_detail $(PNR_RUN) flow/netlist.tcl)
+
+# EQUIV_NETLIST proves another netlist of the lane, such as a hand-edited copy.
+lane-equiv: $(LANE)/8_place_detail.v
+	@env $(call stage_env,bfsync_lane) NETLIST=$(or $(EQUIV_NETLIST),$<) CLOCKS="core_clk rx_clk" RESETS_LOW="core_rst_n rx_rst_n" \
+	  HOLD_LOW=scan_en SCAN_OUTPUTS=scan_out EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
+
+# FLOORPLAN AND SCAN TARGETS
+level_lefs = $(shell echo 'source flow/platform.tcl; source flow/settings/$(1).tcl; puts "$$tech_lef [vt_lefs $$vt_flavors]"' | tclsh) \
+  $(MACRO_LEFS_$(1))
+
+lane-floorplan-check: $(LANE)/8_place_detail.odb
+	$(LAYOUT_PYTHON_RUN) flow/checks/floorplan_check.py --level bfsync_lane --def $(LANE)/8_place_detail.def \
+	  $(addprefix --lef ,$(call level_lefs,bfsync_lane)) --settings flow/settings/bfsync_lane.tcl --stitched
+
+# CI
+# Every step runs even after a failure, and keeps its log in $(CI).
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI := $(BUILD)/ci
+
+ci_step = start=$$(date +%s); \
+  if $(2) > $(CI)/$(1).log 2>&1; then result=pass; passed=$$((passed + 1)); \
+  else result=FAIL; failed=$$((failed + 1)); tail -20 $(CI)/$(1).log; fi; \
+  echo "ci: $(1) $$result, $$(($$(date +%s) - start)) s";
+
+ci:
+	@rm -rf $(CI); mkdir -p $(CI); passed=0; failed=0; \
+	$(call ci_step,lane-function,signoff run signoff/bfsync_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/bfsync_lane.function) \
+	$(call ci_step,top-function,signoff run signoff/bfsync.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/bfsync.function) \
+	$(call ci_step,lane-place,$(MAKE) lane-place) \
+	$(call ci_step,lane-floorplan-check,$(MAKE) lane-floorplan-check) \
+	$(call ci_step,lane-equiv,$(MAKE) lane-equiv) \
+	$(call ci_step,lane-early,$(MAKE) lane-early LANE_EARLY_OUT=$(CI)/bfsync_lane.early) \
+	$(call ci_step,top-early,$(MAKE) top-early TOP_EARLY_OUT=$(CI)/bfsync.early) \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+include flow/checks/checks.mk
 
 FORCE:

@@ -7,11 +7,17 @@ foreach lef [concat [vt_lefs $vt_flavors] $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps would hide the cells, so this copy drops them before drawing.
+# The supply straps and pins would hide the cells, so this copy drops them before
+# drawing.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
     }
   }
 }

@@ -15,7 +15,9 @@ proc vt_libraries {flavors corner} {
   set files {}
   foreach vt $flavors {
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+      # The fast RVT corner also ships a later SIMPLE library, so the earliest release
+      # of each group is read, as at sign-off.
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
     lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
   }

@@ -26,8 +26,18 @@ foreach inst [$block getInsts] {
     $iterm disconnect
     [$scan_flop findITerm $pin] connect $net
   }
+  # A flop that the floorplan has placed or put in a region keeps both.
+  if {[$inst isPlaced]} {
+    $scan_flop setOrient [$inst getOrient]
+    $scan_flop setLocation {*}[$inst getLocation]
+    $scan_flop setPlacementStatus [$inst getPlacementStatus]
+  }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   $scan_flop rename $name
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }

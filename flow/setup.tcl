@@ -5,8 +5,22 @@ set_thread_count $::env(PNR_THREADS)
 set stage_dir $::env(STAGE_DIR)
 
 # LIBRARIES
-foreach lib [concat [vt_libraries $vt_flavors SS] $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# A stage that sets timing_corners before this file times each of them; the others
+# time the slow corner alone. The SRAM has one view, which serves every corner. A
+# partition has a view for each corner, named after it (bfsync_lane_SS.lib), and the
+# slow view named in MACRO_LIBS stands for all of them.
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    set macro_libs [lmap lib $::env(MACRO_LIBS) {regsub {_SS\.lib$} $lib _$corner.lib}]
+    foreach lib [concat [vt_libraries $vt_flavors $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [vt_libraries $vt_flavors SS] $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # CHECKPOINTS
@@ -23,5 +37,8 @@ proc read_stage {name} {
   # The flow leaves scan_en free, so shift paths are timed and repaired along with
   # functional ones; each mode's own constraints hold it at sign-off.
   unset_case_analysis [get_ports scan_en]
+  if {[info exists ::untimed_inputs]} {
+    set_false_path -from [get_ports $::untimed_inputs]
+  }
   source $::rc_script
 }

@@ -57,12 +57,428 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "bfsync_lane"
-lef = "build/bfsync_lane/bfsync_lane.lef"
+lef = "build/bfsync_lane/views/bfsync_lane.lef"
 gds = "build/bfsync_lane/final.gds"
-lib = { slow = "build/bfsync_lane/bfsync_lane_slow.lib", typical = "build/bfsync_lane/bfsync_lane_typical.lib", fast = "build/bfsync_lane/bfsync_lane_fast.lib" }
+lib = { slow = "build/bfsync_lane/views/bfsync_lane_SS.lib", typical = "build/bfsync_lane/views/bfsync_lane_TT.lib", fast = "build/bfsync_lane/views/bfsync_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement, and scan_out is tied low in the RTL"
+
+# Each bump feeds its net at three points along every M9 strap under its 16 um pad.
+# The power grid stage writes these points from the straps it has drawn.
+[power]
+sources.VDD = [
+  ["M9", 31.080, 19.000],
+  ["M9", 31.080, 25.000],
+  ["M9", 31.080, 31.000],
+  ["M9", 23.080, 19.000],
+  ["M9", 23.080, 25.000],
+  ["M9", 23.080, 31.000],
+  ["M9", 31.080, 69.000],
+  ["M9", 31.080, 75.000],
+  ["M9", 31.080, 81.000],
+  ["M9", 23.080, 69.000],
+  ["M9", 23.080, 75.000],
+  ["M9", 23.080, 81.000],
+  ["M9", 31.080, 119.000],
+  ["M9", 31.080, 125.000],
+  ["M9", 31.080, 131.000],
+  ["M9", 23.080, 119.000],
+  ["M9", 23.080, 125.000],
+  ["M9", 23.080, 131.000],
+  ["M9", 31.080, 169.000],
+  ["M9", 31.080, 175.000],
+  ["M9", 31.080, 181.000],
+  ["M9", 23.080, 169.000],
+  ["M9", 23.080, 175.000],
+  ["M9", 23.080, 181.000],
+  ["M9", 31.080, 219.000],
+  ["M9", 31.080, 225.000],
+  ["M9", 31.080, 231.000],
+  ["M9", 23.080, 219.000],
+  ["M9", 23.080, 225.000],
+  ["M9", 23.080, 231.000],
+  ["M9", 31.080, 269.000],
+  ["M9", 31.080, 275.000],
+  ["M9", 31.080, 281.000],
+  ["M9", 23.080, 269.000],
+  ["M9", 23.080, 275.000],
+  ["M9", 23.080, 281.000],
+  ["M9", 31.080, 319.000],
+  ["M9", 31.080, 325.000],
+  ["M9", 31.080, 331.000],
+  ["M9", 23.080, 319.000],
+  ["M9", 23.080, 325.000],
+  ["M9", 23.080, 331.000],
+  ["M9", 31.080, 369.000],
+  ["M9", 31.080, 375.000],
+  ["M9", 31.080, 381.000],
+  ["M9", 23.080, 369.000],
+  ["M9", 23.080, 375.000],
+  ["M9", 23.080, 381.000],
+  ["M9", 79.080, 19.000],
+  ["M9", 79.080, 25.000],
+  ["M9", 79.080, 31.000],
+  ["M9", 71.080, 19.000],
+  ["M9", 71.080, 25.000],
+  ["M9", 71.080, 31.000],
+  ["M9", 79.080, 69.000],
+  ["M9", 79.080, 75.000],
+  ["M9", 79.080, 81.000],
+  ["M9", 71.080, 69.000],
+  ["M9", 71.080, 75.000],
+  ["M9", 71.080, 81.000],
+  ["M9", 79.080, 119.000],
+  ["M9", 79.080, 125.000],
+  ["M9", 79.080, 131.000],
+  ["M9", 71.080, 119.000],
+  ["M9", 71.080, 125.000],
+  ["M9", 71.080, 131.000],
+  ["M9", 79.080, 169.000],
+  ["M9", 79.080, 175.000],
+  ["M9", 79.080, 181.000],
+  ["M9", 71.080, 169.000],
+  ["M9", 71.080, 175.000],
+  ["M9", 71.080, 181.000],
+  ["M9", 79.080, 219.000],
+  ["M9", 79.080, 225.000],
+  ["M9", 79.080, 231.000],
+  ["M9", 71.080, 219.000],
+  ["M9", 71.080, 225.000],
+  ["M9", 71.080, 231.000],
+  ["M9", 79.080, 269.000],
+  ["M9", 79.080, 275.000],
+  ["M9", 79.080, 281.000],
+  ["M9", 71.080, 269.000],
+  ["M9", 71.080, 275.000],
+  ["M9", 71.080, 281.000],
+  ["M9", 79.080, 319.000],
+  ["M9", 79.080, 325.000],
+  ["M9", 79.080, 331.000],
+  ["M9", 71.080, 319.000],
+  ["M9", 71.080, 325.000],
+  ["M9", 71.080, 331.000],
+  ["M9", 79.080, 369.000],
+  ["M9", 79.080, 375.000],
+  ["M9", 79.080, 381.000],
+  ["M9", 71.080, 369.000],
+  ["M9", 71.080, 375.000],
+  ["M9", 71.080, 381.000],
+  ["M9", 127.080, 19.000],
+  ["M9", 127.080, 25.000],
+  ["M9", 127.080, 31.000],
+  ["M9", 119.080, 19.000],
+  ["M9", 119.080, 25.000],
+  ["M9", 119.080, 31.000],
+  ["M9", 127.080, 69.000],
+  ["M9", 127.080, 75.000],
+  ["M9", 127.080, 81.000],
+  ["M9", 119.080, 69.000],
+  ["M9", 119.080, 75.000],
+  ["M9", 119.080, 81.000],
+  ["M9", 127.080, 119.000],
+  ["M9", 127.080, 125.000],
+  ["M9", 127.080, 131.000],
+  ["M9", 119.080, 119.000],
+  ["M9", 119.080, 125.000],
+  ["M9", 119.080, 131.000],
+  ["M9", 127.080, 169.000],
+  ["M9", 127.080, 175.000],
+  ["M9", 127.080, 181.000],
+  ["M9", 119.080, 169.000],
+  ["M9", 119.080, 175.000],
+  ["M9", 119.080, 181.000],
+  ["M9", 127.080, 219.000],
+  ["M9", 127.080, 225.000],
+  ["M9", 127.080, 231.000],
+  ["M9", 119.080, 219.000],
+  ["M9", 119.080, 225.000],
+  ["M9", 119.080, 231.000],
+  ["M9", 127.080, 269.000],
+  ["M9", 127.080, 275.000],
+  ["M9", 127.080, 281.000],
+  ["M9", 119.080, 269.000],
+  ["M9", 119.080, 275.000],
+  ["M9", 119.080, 281.000],
+  ["M9", 127.080, 319.000],
+  ["M9", 127.080, 325.000],
+  ["M9", 127.080, 331.000],
+  ["M9", 119.080, 319.000],
+  ["M9", 119.080, 325.000],
+  ["M9", 119.080, 331.000],
+  ["M9", 127.080, 369.000],
+  ["M9", 127.080, 375.000],
+  ["M9", 127.080, 381.000],
+  ["M9", 119.080, 369.000],
+  ["M9", 119.080, 375.000],
+  ["M9", 119.080, 381.000],
+  ["M9", 175.080, 19.000],
+  ["M9", 175.080, 25.000],
+  ["M9", 175.080, 31.000],
+  ["M9", 167.080, 19.000],
+  ["M9", 167.080, 25.000],
+  ["M9", 167.080, 31.000],
+  ["M9", 175.080, 69.000],
+  ["M9", 175.080, 75.000],
+  ["M9", 175.080, 81.000],
+  ["M9", 167.080, 69.000],
+  ["M9", 167.080, 75.000],
+  ["M9", 167.080, 81.000],
+  ["M9", 175.080, 119.000],
+  ["M9", 175.080, 125.000],
+  ["M9", 175.080, 131.000],
+  ["M9", 167.080, 119.000],
+  ["M9", 167.080, 125.000],
+  ["M9", 167.080, 131.000],
+  ["M9", 175.080, 169.000],
+  ["M9", 175.080, 175.000],
+  ["M9", 175.080, 181.000],
+  ["M9", 167.080, 169.000],
+  ["M9", 167.080, 175.000],
+  ["M9", 167.080, 181.000],
+  ["M9", 175.080, 219.000],
+  ["M9", 175.080, 225.000],
+  ["M9", 175.080, 231.000],
+  ["M9", 167.080, 219.000],
+  ["M9", 167.080, 225.000],
+  ["M9", 167.080, 231.000],
+  ["M9", 175.080, 269.000],
+  ["M9", 175.080, 275.000],
+  ["M9", 175.080, 281.000],
+  ["M9", 167.080, 269.000],
+  ["M9", 167.080, 275.000],
+  ["M9", 167.080, 281.000],
+  ["M9", 175.080, 319.000],
+  ["M9", 175.080, 325.000],
+  ["M9", 175.080, 331.000],
+  ["M9", 167.080, 319.000],
+  ["M9", 167.080, 325.000],
+  ["M9", 167.080, 331.000],
+  ["M9", 175.080, 369.000],
+  ["M9", 175.080, 375.000],
+  ["M9", 175.080, 381.000],
+  ["M9", 167.080, 369.000],
+  ["M9", 167.080, 375.000],
+  ["M9", 167.080, 381.000],
+  ["M9", 223.080, 19.000],
+  ["M9", 223.080, 25.000],
+  ["M9", 223.080, 31.000],
+  ["M9", 223.080, 69.000],
+  ["M9", 223.080, 75.000],
+  ["M9", 223.080, 81.000],
+  ["M9", 223.080, 119.000],
+  ["M9", 223.080, 125.000],
+  ["M9", 223.080, 131.000],
+  ["M9", 223.080, 169.000],
+  ["M9", 223.080, 175.000],
+  ["M9", 223.080, 181.000],
+  ["M9", 223.080, 219.000],
+  ["M9", 223.080, 225.000],
+  ["M9", 223.080, 231.000],
+  ["M9", 223.080, 269.000],
+  ["M9", 223.080, 275.000],
+  ["M9", 223.080, 281.000],
+  ["M9", 223.080, 319.000],
+  ["M9", 223.080, 325.000],
+  ["M9", 223.080, 331.000],
+  ["M9", 223.080, 369.000],
+  ["M9", 223.080, 375.000],
+  ["M9", 223.080, 381.000],
+]
+sources.VSS = [
+  ["M9", 51.080, 44.000],
+  ["M9", 51.080, 50.000],
+  ["M9", 51.080, 56.000],
+  ["M9", 43.080, 44.000],
+  ["M9", 43.080, 50.000],
+  ["M9", 43.080, 56.000],
+  ["M9", 51.080, 94.000],
+  ["M9", 51.080, 100.000],
+  ["M9", 51.080, 106.000],
+  ["M9", 43.080, 94.000],
+  ["M9", 43.080, 100.000],
+  ["M9", 43.080, 106.000],
+  ["M9", 51.080, 144.000],
+  ["M9", 51.080, 150.000],
+  ["M9", 51.080, 156.000],
+  ["M9", 43.080, 144.000],
+  ["M9", 43.080, 150.000],
+  ["M9", 43.080, 156.000],
+  ["M9", 51.080, 194.000],
+  ["M9", 51.080, 200.000],
+  ["M9", 51.080, 206.000],
+  ["M9", 43.080, 194.000],
+  ["M9", 43.080, 200.000],
+  ["M9", 43.080, 206.000],
+  ["M9", 51.080, 244.000],
+  ["M9", 51.080, 250.000],
+  ["M9", 51.080, 256.000],
+  ["M9", 43.080, 244.000],
+  ["M9", 43.080, 250.000],
+  ["M9", 43.080, 256.000],
+  ["M9", 51.080, 294.000],
+  ["M9", 51.080, 300.000],
+  ["M9", 51.080, 306.000],
+  ["M9", 43.080, 294.000],
+  ["M9", 43.080, 300.000],
+  ["M9", 43.080, 306.000],
+  ["M9", 51.080, 344.000],
+  ["M9", 51.080, 350.000],
+  ["M9", 51.080, 356.000],
+  ["M9", 43.080, 344.000],
+  ["M9", 43.080, 350.000],
+  ["M9", 43.080, 356.000],
+  ["M9", 51.080, 394.000],
+  ["M9", 51.080, 400.000],
+  ["M9", 51.080, 406.000],
+  ["M9", 43.080, 394.000],
+  ["M9", 43.080, 400.000],
+  ["M9", 43.080, 406.000],
+  ["M9", 107.080, 44.000],
+  ["M9", 107.080, 50.000],
+  ["M9", 107.080, 56.000],
+  ["M9", 99.080, 44.000],
+  ["M9", 99.080, 50.000],
+  ["M9", 99.080, 56.000],
+  ["M9", 107.080, 94.000],
+  ["M9", 107.080, 100.000],
+  ["M9", 107.080, 106.000],
+  ["M9", 99.080, 94.000],
+  ["M9", 99.080, 100.000],
+  ["M9", 99.080, 106.000],
+  ["M9", 107.080, 144.000],
+  ["M9", 107.080, 150.000],
+  ["M9", 107.080, 156.000],
+  ["M9", 99.080, 144.000],
+  ["M9", 99.080, 150.000],
+  ["M9", 99.080, 156.000],
+  ["M9", 107.080, 194.000],
+  ["M9", 107.080, 200.000],
+  ["M9", 107.080, 206.000],
+  ["M9", 99.080, 194.000],
+  ["M9", 99.080, 200.000],
+  ["M9", 99.080, 206.000],
+  ["M9", 107.080, 244.000],
+  ["M9", 107.080, 250.000],
+  ["M9", 107.080, 256.000],
+  ["M9", 99.080, 244.000],
+  ["M9", 99.080, 250.000],
+  ["M9", 99.080, 256.000],
+  ["M9", 107.080, 294.000],
+  ["M9", 107.080, 300.000],
+  ["M9", 107.080, 306.000],
+  ["M9", 99.080, 294.000],
+  ["M9", 99.080, 300.000],
+  ["M9", 99.080, 306.000],
+  ["M9", 107.080, 344.000],
+  ["M9", 107.080, 350.000],
+  ["M9", 107.080, 356.000],
+  ["M9", 99.080, 344.000],
+  ["M9", 99.080, 350.000],
+  ["M9", 99.080, 356.000],
+  ["M9", 107.080, 394.000],
+  ["M9", 107.080, 400.000],
+  ["M9", 107.080, 406.000],
+  ["M9", 99.080, 394.000],
+  ["M9", 99.080, 400.000],
+  ["M9", 99.080, 406.000],
+  ["M9", 155.080, 44.000],
+  ["M9", 155.080, 50.000],
+  ["M9", 155.080, 56.000],
+  ["M9", 147.080, 44.000],
+  ["M9", 147.080, 50.000],
+  ["M9", 147.080, 56.000],
+  ["M9", 155.080, 94.000],
+  ["M9", 155.080, 100.000],
+  ["M9", 155.080, 106.000],
+  ["M9", 147.080, 94.000],
+  ["M9", 147.080, 100.000],
+  ["M9", 147.080, 106.000],
+  ["M9", 155.080, 144.000],
+  ["M9", 155.080, 150.000],
+  ["M9", 155.080, 156.000],
+  ["M9", 147.080, 144.000],
+  ["M9", 147.080, 150.000],
+  ["M9", 147.080, 156.000],
+  ["M9", 155.080, 194.000],
+  ["M9", 155.080, 200.000],
+  ["M9", 155.080, 206.000],
+  ["M9", 147.080, 194.000],
+  ["M9", 147.080, 200.000],
+  ["M9", 147.080, 206.000],
+  ["M9", 155.080, 244.000],
+  ["M9", 155.080, 250.000],
+  ["M9", 155.080, 256.000],
+  ["M9", 147.080, 244.000],
+  ["M9", 147.080, 250.000],
+  ["M9", 147.080, 256.000],
+  ["M9", 155.080, 294.000],
+  ["M9", 155.080, 300.000],
+  ["M9", 155.080, 306.000],
+  ["M9", 147.080, 294.000],
+  ["M9", 147.080, 300.000],
+  ["M9", 147.080, 306.000],
+  ["M9", 155.080, 344.000],
+  ["M9", 155.080, 350.000],
+  ["M9", 155.080, 356.000],
+  ["M9", 147.080, 344.000],
+  ["M9", 147.080, 350.000],
+  ["M9", 147.080, 356.000],
+  ["M9", 155.080, 394.000],
+  ["M9", 155.080, 400.000],
+  ["M9", 155.080, 406.000],
+  ["M9", 147.080, 394.000],
+  ["M9", 147.080, 400.000],
+  ["M9", 147.080, 406.000],
+  ["M9", 203.080, 44.000],
+  ["M9", 203.080, 50.000],
+  ["M9", 203.080, 56.000],
+  ["M9", 195.080, 44.000],
+  ["M9", 195.080, 50.000],
+  ["M9", 195.080, 56.000],
+  ["M9", 203.080, 94.000],
+  ["M9", 203.080, 100.000],
+  ["M9", 203.080, 106.000],
+  ["M9", 195.080, 94.000],
+  ["M9", 195.080, 100.000],
+  ["M9", 195.080, 106.000],
+  ["M9", 203.080, 144.000],
+  ["M9", 203.080, 150.000],
+  ["M9", 203.080, 156.000],
+  ["M9", 195.080, 144.000],
+  ["M9", 195.080, 150.000],
+  ["M9", 195.080, 156.000],
+  ["M9", 203.080, 194.000],
+  ["M9", 203.080, 200.000],
+  ["M9", 203.080, 206.000],
+  ["M9", 195.080, 194.000],
+  ["M9", 195.080, 200.000],
+  ["M9", 195.080, 206.000],
+  ["M9", 203.080, 244.000],
+  ["M9", 203.080, 250.000],
+  ["M9", 203.080, 256.000],
+  ["M9", 195.080, 244.000],
+  ["M9", 195.080, 250.000],
+  ["M9", 195.080, 256.000],
+  ["M9", 203.080, 294.000],
+  ["M9", 203.080, 300.000],
+  ["M9", 203.080, 306.000],
+  ["M9", 195.080, 294.000],
+  ["M9", 195.080, 300.000],
+  ["M9", 195.080, 306.000],
+  ["M9", 203.080, 344.000],
+  ["M9", 203.080, 350.000],
+  ["M9", 203.080, 356.000],
+  ["M9", 195.080, 344.000],
+  ["M9", 195.080, 350.000],
+  ["M9", 195.080, 356.000],
+  ["M9", 203.080, 394.000],
+  ["M9", 203.080, 400.000],
+  ["M9", 203.080, 406.000],
+  ["M9", 195.080, 394.000],
+  ["M9", 195.080, 400.000],
+  ["M9", 195.080, 406.000],
+]

@@ -1,10 +1,13 @@
 include = "signoff/bfsync_lane.limits.toml"
 design = "designs/bfsync_lane.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/bfsync_lane/synth.v"
-def = "build/bfsync_lane/final.def"
-gds = "build/bfsync_lane/final.gds"
+synth = "$build/bfsync_lane/synth.v"
+def = "$build/bfsync_lane/final.def"
+gds = "$build/bfsync_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -35,6 +38,10 @@ input_pct = [0, 40]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The bench runs the partition inside the top, whose window buffer uses this SRAM.
+[[macro]]
+name = "fakeram7_256x256"
 
 [[inserted]]
 hold = { scan_en = 0 }

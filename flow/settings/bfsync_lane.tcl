@@ -28,3 +28,19 @@ set sram_strap_pitch 2.7
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_slew 45
+set clock_max_skew 40
+set sram_clock_widths {M4 0.12 M5 0.12 M6 0.16}
+set sram_clock_spacings {M4 0.048 M5 0.048 M6 0.064}
+set setup_margin 10
+set hold_margin 8
+
+# ROUTING
+set clock_min_layer M4
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,36 @@
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/figures.tcl
+read_stage 10_route_global
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+set route_options [list -bottom_routing_layer $signal_min_layer -top_routing_layer $max_layer \
+  -output_drc $stage_dir/reports/11_route_detail.drc.rpt]
+detailed_route {*}$route_options
+
+# REPAIR ON EXTRACTED WIRES
+# Estimates make long nets from the port buffers slower than the extracted wires do,
+# which hides hold misses at scan_in, so hold is repaired once more on the routed
+# wires and the changed nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/11_route_detail.spef
+read_spef $stage_dir/11_route_detail.spef
+report_figures 11_route_detail.routed
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_options
+
+# ANTENNAS
+set antennas [check_antennas -report_file $stage_dir/reports/11_route_detail.antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas antenna violations after detailed route"
+}
+check_wiring
+
+write_stage 11_route_detail

@@ -1,0 +1,36 @@
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/figures.tcl
+read_stage 9_cts
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $signal_min_layer-$max_layer $route_adjustment
+global_route -congestion_report_file $stage_dir/reports/10_route_global.congestion.rpt
+estimate_parasitics -global_routing
+report_figures 10_route_global.routed
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/reports/10_route_global.congestion.rpt
+check_placement -verbose
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check must come out empty
+# and there is nothing for a repair to do.
+set antennas [check_antennas -report_file $stage_dir/reports/10_route_global.antenna.rpt]
+if {$antennas > 0} {
+  error "$antennas antenna violations after global route"
+}
+
+estimate_parasitics -global_routing
+report_figures 10_route_global
+
+write_stage 10_route_global
