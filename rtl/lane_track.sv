@@ -43,13 +43,14 @@ module lane_track
   localparam int COUNT_W = 6;
 
   localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
+  localparam logic [POS_W-1:0] POS_RESUME = POS_W'(CONFIRM - 1);
+  localparam logic [IDX_W-1:0] RESUME_WORDS = IDX_W'(4 * (CONFIRM - 1));
+  localparam logic [COUNT_W-1:0] PLACE_BEFORE = COUNT_W'(LEAD - 1);
   localparam logic [COUNT_W-1:0] PLACE_LOW = COUNT_W'(LEAD - TOLERANCE);
   localparam logic [COUNT_W-1:0] PLACE_HIGH = COUNT_W'(LEAD + TOLERANCE);
   localparam logic [COUNT_W-1:0] LONG_LOW = COUNT_W'(LEAD + LONG_EXTRA - TOLERANCE);
   localparam logic [COUNT_W-1:0] LONG_HIGH = COUNT_W'(LEAD + LONG_EXTRA + TOLERANCE);
-  localparam logic [POS_W-1:0] POS_RESUME = POS_W'(CONFIRM - 1);
   localparam logic [POS_W-1:0] POS_DECIDE = POS_W'(CONFIRM);
-  localparam logic [IDX_W-1:0] RESUME_WORDS = IDX_W'(4 * (CONFIRM - 1));
 
   // NUMEROLOGY TABLES
   function automatic logic [POS_W-1:0] symbol_last(input logic [1:0] code, input logic long_prefix);
@@ -84,10 +85,15 @@ module lane_track
     logic [COUNT_W-1:0]         count;         // samples since the search start
     logic [COUNT_W-1:0]         place;         // last maximum, from the search start
     logic                       passed;
+    logic                       aligned;       // predicted body end is at the maximum
+    logic                       alone;         // and no other sample reaches it
+    logic                       fresh;         // no judgement since the lock
+    logic                       tentative;     // lock peak was tied with a neighbour
     logic                       found;
     logic                       judging;
     logic                       long_wait;
     logic                       kill;
+    logic                       remark;        // resend the current mark after a correction
     logic                       owed_judge;
     logic                       owed_current;
     logic [2:0]                 misses;
@@ -212,6 +218,8 @@ module lane_track
   logic [POS_W-1:0]           read_position;
   logic [4:0]                 read_symbol;
   logic signed [METRIC_W-1:0] read_peak;
+  logic [COUNT_W-1:0]         read_plateau;
+  logic [3:0]                 read_back;
   logic                       read_long;
   logic [1:0]                 read_code;
   logic [METRIC_W+2:0]        strength;
@@ -222,14 +230,21 @@ module lane_track
   assign read_position = state[s3_slot].position;
   assign read_symbol = state[s3_slot].symbol;
   assign read_peak = state[s3_slot].peak;
+  assign read_plateau = state[s3_slot].plateau;
   assign read_code = numerology[s3_slot];
   assign read_long = read_known && (read_symbol == 5'd0);
   assign strength = {s3_metric[METRIC_W-1], s3_metric, 2'b00} + {5'b00000, s3_energy};
+
+  // A short plateau at the maximum takes its first sample as the lock peak, a long one (long
+  // prefix) its last.
+  assign read_back = (!state[s3_slot].lock && read_plateau < COUNT_W'(PLATEAU_LONG)) ? read_plateau[3:0] : 4'd0;
 
   logic                       r_valid;
   logic [1:0]                 r_slot;
   logic [IDX_W-1:0]           r_index;
   logic [IDX_W-1:0]           r_resume_index;
+  logic [POS_W-1:0]           r_resume_position;
+  logic [IDX_W-1:0]           r_start_index;
   logic                       r_full;
   logic signed [METRIC_W-1:0] r_metric;
   logic                       r_strong;
@@ -250,7 +265,9 @@ module lane_track
     end
     r_slot <= s3_slot;
     r_index <= s3_index;
-    r_resume_index <= s3_index - RESUME_WORDS;
+    r_resume_index <= s3_index - RESUME_WORDS - {10'd0, read_back, 2'b00};
+    r_resume_position <= POS_RESUME + POS_W'(read_back);
+    r_start_index <= s3_index + ~{1'b0, read_position, 2'b11};
     r_full <= s3_full;
     r_metric <= s3_metric;
     r_strong <= !strength[METRIC_W+2];
@@ -284,6 +301,7 @@ module lane_track
   logic             verdict_valid;
   logic             verdict_ok;
   logic             kill_valid;
+  logic             remark_valid;
   logic             found_now;
   logic [COUNT_W:0] plateau_sum;
   logic signed [2:0] error;
@@ -300,6 +318,7 @@ module lane_track
   always_comb begin
     update = current;
     update.kill = 1'b0;
+    update.remark = 1'b0;
     plateau_sum = '0;
     lost = 1'b0;
     lock_gain = 1'b0;
@@ -341,6 +360,8 @@ module lane_track
         update.count = '0;
         update.place = '0;
         update.passed = r_strong;
+        update.aligned = 1'b0;
+        update.alone = 1'b0;
         if (current.lock) begin
           update.judging = 1'b1;
           update.found = 1'b0;
@@ -348,6 +369,13 @@ module lane_track
       end else begin
         if (current.count != COUNT_MAX) begin
           update.count = current.count + 1'b1;
+        end
+        if (current.count == PLACE_BEFORE) begin
+          update.aligned = r_greater || r_equal;
+          update.alone = r_greater;
+        end else if (r_greater || r_equal) begin
+          update.aligned = update.aligned && !r_greater;
+          update.alone = 1'b0;
         end
         if (r_greater) begin
           update.peak = r_metric;
@@ -408,23 +436,37 @@ module lane_track
           found_now = update.found;
           update.judging = 1'b0;
           update.found = 1'b0;
-          if (found_now && peak_good) begin
-            verdict_ok = 1'b1;
+          update.fresh = 1'b0;
+          update.tentative = 1'b0;
+
+          // A window is good only when its predicted body end is at the maximum. After a lock
+          // on a tied peak the first window also needs the maximum on that sample alone.
+          if (found_now && update.passed && (update.aligned || peak_good)) begin
+            verdict_ok = current.tentative ? update.alone : update.aligned;
             update.misses = '0;
-            error = 3'(signed'({1'b0, update.place} - {1'b0, COUNT_W'(LEAD)}));
-            if (error == 3'sd0) begin
+            if (update.alone) begin
               update.votes = '0;
-            end else if ((current.votes != 2'd0) && (current.vote_late == !error[2])) begin
-              update.votes = current.votes + 2'd1;
-            end else begin
-              update.votes = 2'd1;
-              update.vote_late = !error[2];
-            end
-            // Correct only after VOTES agreeing symbols, because data that repeats
-            // across a symbol edge moves a single peak by a sample.
-            if ((error != 3'sd0) && (update.votes == 2'(VOTES))) begin
-              update.votes = '0;
-              update.position = r_position - POS_W'(signed'(error));
+            end else if (!update.aligned) begin
+              error = 3'(signed'({1'b0, update.place} - {1'b0, COUNT_W'(LEAD)}));
+              if ((current.votes != 2'd0) && (current.vote_late == !error[2])) begin
+                update.votes = current.votes + 2'd1;
+              end else begin
+                update.votes = 2'd1;
+                update.vote_late = !error[2];
+              end
+
+              // Correct only after VOTES agreeing symbols, because data that repeats across a
+              // symbol edge moves a single peak by a sample. The first peak after a lock is
+              // trusted at once, because the lock peak is often moved by the threshold settling
+              // after a restart.
+              // The mark of this symbol left under the old count, so it gets a bad verdict and
+              // is sent again from the corrected count.
+              if (current.fresh || (update.votes == 2'(VOTES))) begin
+                update.votes = '0;
+                update.position = r_position - POS_W'(signed'(error));
+                update.kill = current.owed_current;
+                update.remark = current.owed_current;
+              end
             end
           end else if (!current.known && update.search && update.passed && (update.place > PLACE_HIGH)) begin
             update.long_wait = 1'b1;
@@ -460,7 +502,7 @@ module lane_track
       update.lock = 1'b1;
       update.known = long_gain || (update.plateau >= COUNT_W'(PLATEAU_LONG));
       update.symbol = update.known ? 5'd1 : 5'd0;
-      update.position = POS_RESUME;
+      update.position = r_resume_position;
       update.decided = 1'b0;
       update.search = 1'b0;
       update.judging = 1'b0;
@@ -468,15 +510,24 @@ module lane_track
       update.long_wait = 1'b0;
       update.misses = '0;
       update.votes = '0;
+      update.fresh = 1'b1;
+      update.tentative = update.plateau != '0;
       update.current_index = r_resume_index;
       update.owed_current = !update.known;
       update.marks = current.marks + 16'd1;
     end
 
-    // pending kill
+    // pending kill and mark
     kill_valid = current.kill && current.owed_judge;
+    remark_valid = current.remark && !current.kill && current.lock && !lock_gain && !long_gain && !r_wrap;
     if (kill_valid) begin
       update.owed_judge = 1'b0;
+      update.remark = current.remark;
+    end
+    if (remark_valid) begin
+      update.judge_index = r_start_index;
+      update.owed_judge = !current.known;
+      update.marks = current.marks + 16'd1;
     end
   end
 
@@ -493,6 +544,10 @@ module lane_track
       event_index = current.judge_index;
     end else if (lock_gain || long_gain) begin
       event_index = r_resume_index;
+    end else if (remark_valid) begin
+      event_index = r_start_index;
+      event_lock = current.lock;
+      event_known = current.known;
     end else if (current.run && r_wrap) begin
       event_long = r_long && current.known;
       event_lock = current.lock;

@@ -1158,6 +1158,22 @@ module bfsync_tb;
     return s.ps;
   endfunction
 
+  // A window whose symbol index is not known waits for its verdict until the judgement sample,
+  // PEAK_CONFIRM + 2 samples after its body end. A write that clears the carrier before then
+  // may end the window with an abort.
+  function automatic bit awaits_verdict(int c, int ps);
+    carrier_model model;
+    symbol_t s;
+    int first_long;
+    model = lanes[c / 4].carrier[c % 4];
+    s = model.symbol_at(ps);
+    void'(first_must_window(model, epoch_start[c][$], ps, first_long));
+    if (first_long >= 0 && first_long < ps) begin
+      return 0;
+    end
+    return sample_now() <= s.ps + s.lact + s.n - 1 + PEAK_CONFIRM + 2;
+  endfunction
+
   task automatic expect_cause(logic [19:0] allowed, logic [19:0] required, string what);
     logic [31:0] value;
     reg_read(REG_REALIGN_CAUSE, value);
@@ -1665,6 +1681,7 @@ module bfsync_tb;
   // Numerology, offset and enable writes while windows are open.
   task automatic test_config();
     int open_prefix [16];
+    bit may_abort [16];
     logic [31:0] value;
     logic [15:0] mask;
     setup(10, 1);
@@ -1679,11 +1696,15 @@ module bfsync_tb;
     for (int c = 0; c < 16; c++) begin
       open_prefix[c] = open_window_prefix(c);
     end
+    may_abort[0] = awaits_verdict(0, open_prefix[0]);
     set_carrier(0, NUM_60K, 20, 1);
+    may_abort[5] = awaits_verdict(5, open_prefix[5]);
     set_carrier(5, NUM_30K, 0, 1);
     set_carrier(5, NUM_60K, 0, 1);
+    may_abort[10] = awaits_verdict(10, open_prefix[10]);
     set_carrier(10, NUM_60K, 0, 0);
     set_carrier(10, NUM_60K, 0, 1);
+    may_abort[15] = awaits_verdict(15, open_prefix[15]);
     set_carrier(15, NUM_60K, 33, 1);
     reg_read(lane_reg(0, CARRIER_STATUS), value);
     if (value[0]) begin
@@ -1691,7 +1712,7 @@ module bfsync_tb;
     end
     wait_cycles(22000);
     for (int c = 0; c < 16; c++) begin
-      if (mask[c] && !accepted_has(c, open_prefix[c])) begin
+      if (mask[c] && !may_abort[c] && !accepted_has(c, open_prefix[c])) begin
         fail($sformatf("carrier %0d: the window open at the write (prefix at %0d) did not complete", c, open_prefix[c]));
       end
     end
