@@ -99,7 +99,7 @@
       "+test=numerology",
       "+test=core_reset",
       "+test=rx_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +free_edges",
       "+test=reset_min +verilator+rand+reset+2",
       "+test=credit_gap",
       "+test=octets",

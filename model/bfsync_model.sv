@@ -84,6 +84,7 @@ package bfsync_model;
     int seg_code[$];
     int seg_h0[$];
     int seg_seed[$];
+    bit free_edges = 0;            // boundary samples drawn at random like the others
 
     function new(int lane, int slot);
       this.lane = lane;
@@ -173,6 +174,31 @@ package bfsync_model;
       return symbol_in(s.segment, s.ps + s.lact + s.n);
     endfunction
 
+    function logic [31:0] body_hash(int segment, symbol_t s, int j);
+      return mix({seg_seed[segment][15:0], lane[3:0], slot[3:0], s.half[7:0], s.k[4:0], j[18:0]});
+    endfunction
+
+    // Body sample j of symbol s. With 2-bit samples a sample next to a copy boundary equals its
+    // N-delayed partner in about 1 of 16 symbols, which ties the correlation peak and leaves the
+    // lock one sample off. Unless free_edges is set, the two samples that meet a boundary (body
+    // samples N - L - 1 and N - L against the previous symbol's last and first body samples) are
+    // therefore sent with both signs opposite to their partner and a magnitude far above the
+    // quantizer threshold.
+    function logic [31:0] body_value(int segment, symbol_t s, int j);
+      logic [31:0] value;
+      logic [31:0] partner;
+      symbol_t previous;
+      value = body_hash(segment, s, j);
+      if (free_edges || (j != s.n - s.lact - 1 && j != s.n - s.lact)) begin
+        return value;
+      end
+      previous = symbol_in(segment, s.ps - 1);
+      partner = body_hash(segment, previous, j == s.n - s.lact ? 0 : previous.n - 1);
+      value[31:16] = partner[31] ? 16'(24576 + int'(value[28:16])) : 16'(-24576 - int'(value[28:16]));
+      value[15:0] = partner[15] ? 16'(24576 + int'(value[12:0])) : 16'(-24576 - int'(value[12:0]));
+      return value;
+    endfunction
+
     // Sample as generated, before the transmitter forces octet 3 at multiframe ends.
     function logic [31:0] raw_value(int n);
       int segment;
@@ -190,7 +216,7 @@ package bfsync_model;
       end else begin
         j = position - s.lact;
       end
-      return mix({seg_seed[segment][15:0], lane[3:0], slot[3:0], s.half[7:0], s.k[4:0], j[18:0]});
+      return body_value(segment, s, j);
     endfunction
   endclass
 

@@ -87,8 +87,7 @@ module lane_track
     logic                       passed;
     logic                       aligned;       // predicted body end is at the maximum
     logic                       alone;         // and no other sample reaches it
-    logic                       fresh;         // no judgement since the lock
-    logic                       tentative;     // lock peak was tied with a neighbour
+    logic                       fresh;         // no sole maximum at the prediction since the lock
     logic                       found;
     logic                       judging;
     logic                       long_wait;
@@ -303,6 +302,7 @@ module lane_track
   logic             kill_valid;
   logic             remark_valid;
   logic             found_now;
+  logic             trusted;
   logic [COUNT_W:0] plateau_sum;
   logic signed [2:0] error;
   logic             event_valid;
@@ -314,6 +314,10 @@ module lane_track
 
   assign current = state[r_slot];
   assign write = r_valid && !clear[r_slot];
+
+  // A trusted count has had a sole maximum at its prediction and no disagreement since. Only a
+  // trusted count sends marks without a verdict or passes a window on a tied maximum.
+  assign trusted = !current.fresh && (current.votes == 2'd0);
 
   always_comb begin
     update = current;
@@ -337,7 +341,7 @@ module lane_track
           update.symbol = r_symbol;
         end
         update.current_index = r_index;
-        update.owed_current = current.lock && !current.known;
+        update.owed_current = current.lock && !(current.known && trusted);
         update.marks = current.marks + 16'd1;
       end
     end
@@ -436,16 +440,16 @@ module lane_track
           found_now = update.found;
           update.judging = 1'b0;
           update.found = 1'b0;
-          update.fresh = 1'b0;
-          update.tentative = 1'b0;
 
-          // A window is good only when its predicted body end is at the maximum. After a lock
-          // on a tied peak the first window also needs the maximum on that sample alone.
+          // A window is good when its predicted body end is the sole maximum, or a maximum tied
+          // with a neighbour under a trusted count. Near a restart the quantizer threshold is
+          // still settling and can leave the lock peak one sample off without a tie.
           if (found_now && update.passed && (update.aligned || peak_good)) begin
-            verdict_ok = current.tentative ? update.alone : update.aligned;
+            verdict_ok = update.alone || (update.aligned && trusted);
             update.misses = '0;
             if (update.alone) begin
               update.votes = '0;
+              update.fresh = 1'b0;
             end else if (!update.aligned) begin
               error = 3'(signed'({1'b0, update.place} - {1'b0, COUNT_W'(LEAD)}));
               if ((current.votes != 2'd0) && (current.vote_late == !error[2])) begin
@@ -463,6 +467,7 @@ module lane_track
               // is sent again from the corrected count.
               if (current.fresh || (update.votes == 2'(VOTES))) begin
                 update.votes = '0;
+                update.fresh = update.plateau != '0;
                 update.position = r_position - POS_W'(signed'(error));
                 update.kill = current.owed_current;
                 update.remark = current.owed_current;
@@ -510,10 +515,9 @@ module lane_track
       update.long_wait = 1'b0;
       update.misses = '0;
       update.votes = '0;
-      update.fresh = 1'b1;
-      update.tentative = update.plateau != '0;
+      update.fresh = !long_gain || (update.plateau != COUNT_W'(LONG_EXTRA));
       update.current_index = r_resume_index;
-      update.owed_current = !update.known;
+      update.owed_current = !(update.known && !update.fresh);
       update.marks = current.marks + 16'd1;
     end
 
@@ -526,7 +530,7 @@ module lane_track
     end
     if (remark_valid) begin
       update.judge_index = r_start_index;
-      update.owed_judge = !current.known;
+      update.owed_judge = !(current.known && trusted);
       update.marks = current.marks + 16'd1;
     end
   end
@@ -544,14 +548,15 @@ module lane_track
       event_index = current.judge_index;
     end else if (lock_gain || long_gain) begin
       event_index = r_resume_index;
+      event_known = update.known && !update.fresh;
     end else if (remark_valid) begin
       event_index = r_start_index;
       event_lock = current.lock;
-      event_known = current.known;
+      event_known = current.known && trusted;
     end else if (current.run && r_wrap) begin
       event_long = r_long && current.known;
       event_lock = current.lock;
-      event_known = current.known;
+      event_known = current.known && trusted;
     end else if (verdict_valid) begin
       event_kind = verdict_ok ? SYM_OK : SYM_BAD;
       event_index = current.judge_index;

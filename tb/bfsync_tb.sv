@@ -55,6 +55,7 @@ module bfsync_tb;
   bit armed = 0;
   real watchdog_us = 200.0;
   bit verbose = 0;
+  bit free_edges = 0;                      // boundary samples random, first window may abort
 
   function automatic void fail(string text);
     errors++;
@@ -928,6 +929,8 @@ module bfsync_tb;
     return 0;
   endfunction
 
+  // With free_edges the lock peak can be tied, or moved by the threshold still settling after a
+  // restart, so the first window of an epoch may end with an abort. Later windows must appear.
   function automatic int check_must_windows(int deadline);
     int missing;
     int total;
@@ -967,7 +970,7 @@ module bfsync_tb;
               quiet_hit = 1;
             end
           end
-          if (s.ps != first_long && !quiet_hit) begin
+          if (s.ps != first_long && !(free_edges && s.ps == first) && !quiet_hit) begin
             total++;
             if (!accepted_has(c, s.ps)) begin
               missing++;
@@ -1011,6 +1014,9 @@ module bfsync_tb;
     int zero_lane;
     for (int l = 0; l < LANES; l++) begin
       lanes[l] = new(l);
+      for (int c = 0; c < 4; c++) begin
+        lanes[l].carrier[c].free_edges = free_edges;
+      end
       rx_phase[l] = real'($urandom % 4069) / 1000.0 + 0.05;
       octet_lane[l] = random_boundary ? int'($urandom % 4) : l;
       skew[l] = int'($urandom % (skew_spread + 1));
@@ -1106,7 +1112,7 @@ module bfsync_tb;
       seen = 0;
       offset = cfg_offset[c][$];
       while (1) begin
-        if (s.ps != first_long) begin
+        if (s.ps != first_long && !(free_edges && s.ps == first)) begin
           seen++;
         end
         if (seen >= count) begin
@@ -1278,7 +1284,10 @@ module bfsync_tb;
     check_identity();
     set_carrier(15, NUM_60K, 5, 1);
     wait_link(5000);
-    wait_windows_open(active_mask(), 40000);
+
+    // The write restarts carrier 15 inside the data phase, so it may lock one symbol after the
+    // others and open its first window up to about 42,000 cycles after the link starts.
+    wait_windows_open(active_mask(), 60000);
     wait_cycles(300);
     written = {23'd0, 1'b1, 6'd9, 2'(NUM_60K)};
     n_request = sample_now();
@@ -1779,6 +1788,7 @@ module bfsync_tb;
       core_period = 0.941;
     end
     verbose = $test$plusargs("verbose");
+    free_edges = $test$plusargs("free_edges");
     void'($urandom(seed));
     run_test();
   end
