@@ -1,0 +1,119 @@
+# OWN CHECKS
+# Scan shift and reset simulations, clock trees, Gray buses, SLVT share and flat timing,
+# on the netlists of CHECK_STAGE (the routed ones by default) and the extracted SPEF.
+CHECKS ?= $(BUILD)/checks
+CHECK_STAGE ?= final
+CHECK_THREADS ?= 3
+LANE_NETLIST ?= $(BUILD)/bfsync_lane/$(CHECK_STAGE).v
+TOP_NETLIST ?= $(BUILD)/bfsync/$(CHECK_STAGE).v
+LANE_SPEF ?= $(BUILD)/bfsync_lane/final.spef
+TOP_SPEF ?= $(BUILD)/bfsync/final.spef
+LANE_CHAINS ?= $(BUILD)/bfsync_lane/scan_chains.txt
+TOP_CHAINS ?= $(BUILD)/bfsync/scan_chains.txt
+TIMING_RUN = sta -no_splash -exit
+
+SRAM_MODELS := $(KIT)/verilog/fakeram_256x64.v $(KIT)/verilog/fakeram7_256x256.v
+RESET_RTL_bfsync_lane := $(RTL_bfsync_lane) tb/cells/ICGx1_ASAP7_75t_R.sv
+RESET_RTL_bfsync := $(RTL_bfsync_lane) $(filter-out $(RTL_bfsync_lane),$(RTL_bfsync)) tb/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: own-checks check-scan-lane check-scan-top check-reset-lane check-reset-top \
+  check-reset-lane-netlist check-reset-top-netlist check-clock-lane check-clock-top \
+  check-gray-lane check-gray-top check-slvt check-flat
+
+$(CHECKS)/cells/cells.f: flow/checks/cell_models.py
+	@python3 flow/checks/cell_models.py --cells $(KIT)/verilog/stdcell --out $(@D)
+
+# SCAN SHIFT
+check-scan-lane: $(CHECKS)/cells/cells.f
+	@python3 flow/checks/scan_bench.py --design bfsync_lane --netlist $(LANE_NETLIST) --chains $(LANE_CHAINS) \
+	  --models $$(cat $<) $(SRAM_MODELS) --out $(CHECKS)/scan_lane
+	@$(SIM_RUN) $(CHECKS)/scan_lane/files.f scan_bench $(CHECKS)/scan_lane/run.log > /dev/null \
+	  || { tail -12 $(CHECKS)/scan_lane/run.log; exit 1; }
+	@tail -1 $(CHECKS)/scan_lane/run.log
+
+check-scan-top: $(CHECKS)/cells/cells.f
+	@python3 flow/checks/scan_bench.py --design bfsync --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
+	  --partition-netlist $(LANE_NETLIST) --partition-chains $(LANE_CHAINS) \
+	  --models $$(cat $<) $(SRAM_MODELS) --out $(CHECKS)/scan_top
+	@$(SIM_RUN) $(CHECKS)/scan_top/files.f scan_bench $(CHECKS)/scan_top/run.log > /dev/null \
+	  || { tail -12 $(CHECKS)/scan_top/run.log; exit 1; }
+	@tail -1 $(CHECKS)/scan_top/run.log
+
+# RESET
+# Each level's RTL, and its netlist with the kit's cell models, from X.
+define reset_check
+	@mkdir -p $(CHECKS)/$(1)
+	@printf '%s\n' $(2) > $(CHECKS)/$(1)/files.f
+	@$(SIM_RUN) $(CHECKS)/$(1)/files.f $(3) $(CHECKS)/$(1)/run.log > /dev/null \
+	  || { tail -12 $(CHECKS)/$(1)/run.log; exit 1; }
+	@tail -1 $(CHECKS)/$(1)/run.log
+endef
+
+check-reset-lane:
+	$(call reset_check,reset_lane,$(RESET_RTL_bfsync_lane) $(SRAM_MODELS) flow/checks/reset_lane.sv,reset_lane)
+
+check-reset-top:
+	$(call reset_check,reset_top,$(RESET_RTL_bfsync) $(SRAM_MODELS) flow/checks/reset_top.sv,reset_top)
+
+check-reset-lane-netlist: $(CHECKS)/cells/cells.f
+	$(call reset_check,reset_lane_netlist,$$(cat $<) $(SRAM_MODELS) $(RTL_DIR)/bfsync_pkg.sv $(LANE_NETLIST) flow/checks/reset_lane.sv,reset_lane)
+
+check-reset-top-netlist: $(CHECKS)/cells/cells.f
+	$(call reset_check,reset_top_netlist,$$(cat $<) $(SRAM_MODELS) $(RTL_DIR)/bfsync_pkg.sv $(LANE_NETLIST) $(TOP_NETLIST) flow/checks/reset_top.sv,reset_top)
+
+# TIMING FROM EXTRACTED PARASITICS
+lane_timing_env = DESIGN=bfsync_lane NETLIST=$(LANE_NETLIST) SPEF=$(LANE_SPEF) MACRO_LIBS="$(MACRO_LIBS_bfsync_lane)" \
+  CHECK_THREADS=$(CHECK_THREADS)
+top_timing_env = DESIGN=bfsync NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) PARTITION_NETLIST=$(LANE_NETLIST) \
+  PARTITION_SPEF=$(LANE_SPEF) MACRO_LIBS="$(MACRO_LIBS_bfsync) $(MACRO_LIBS_bfsync_lane)" CHECK_THREADS=$(CHECK_THREADS)
+
+define timing_check
+	@mkdir -p $(CHECKS)
+	@env $(2) $(TIMING_RUN) flow/checks/$(3).tcl > $(CHECKS)/$(1).log 2>&1 \
+	  || { grep -v '^Warning' $(CHECKS)/$(1).log | tail -20; exit 1; }
+	@grep -v '^Warning' $(CHECKS)/$(1).log | sed -n '/^clock tree\|^Gray pointer\|^flat timing/,$$p'
+endef
+
+check-clock-lane:
+	$(call timing_check,clock_lane,$(lane_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_lane_func.sdc,clock_tree)
+
+check-clock-top:
+	$(call timing_check,clock_top,$(top_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_func.sdc,clock_tree)
+
+check-gray-lane:
+	$(call timing_check,gray_lane,$(lane_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_lane_func.sdc \
+	  REPORT=$(CHECKS)/gray_bus_lane.txt,gray_bus)
+
+check-gray-top:
+	$(call timing_check,gray_top,$(top_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_func.sdc \
+	  REPORT=$(CHECKS)/gray_bus_top.txt,gray_bus)
+
+# One corner and mode per session, as check-flat-func-SS.
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+
+check-flat-%:
+	$(call timing_check,flat_$*,$(top_timing_env) CORNER=$(lastword $(subst -, ,$*)) \
+	  SDC_FILE=constraints/bfsync_$(firstword $(subst -, ,$*)).sdc REPORT=$(CHECKS)/flat_$*.txt,flat_timing)
+
+check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
+
+# SLVT SHARE
+check-slvt:
+	@python3 flow/checks/slvt_share.py $(LANE_NETLIST) $(TOP_NETLIST)
+
+# ALL
+# Every check runs even after a failure, with its log in $(CHECKS).
+OWN_CHECKS := check-scan-lane check-scan-top check-reset-lane check-reset-top check-reset-lane-netlist \
+  check-reset-top-netlist check-clock-lane check-clock-top check-gray-lane check-gray-top check-slvt \
+  $(addprefix check-flat-,$(FLAT_RUNS))
+
+own-checks:
+	@mkdir -p $(CHECKS); passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.out 2>&1; then \
+	    passed=$$((passed + 1)); echo "$$check pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$check FAIL"; tail -5 $(CHECKS)/$$check.out; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
