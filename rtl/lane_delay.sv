@@ -117,7 +117,7 @@ module lane_delay
     logic [3:0]        write_nibble;
     logic              write_pending;
     logic [ADDR_W-1:0] write_word;
-    logic [63:0]       gather_word;
+    logic [15:0][3:0]  gather_word;
     logic              gather_gclk;
 
     always_ff @(posedge core_clk) begin
@@ -151,7 +151,7 @@ module lane_delay
 
     always_ff @(posedge gather_gclk) begin
       if (sample_en[c]) begin
-        gather_word[4*write_nibble +: 4] <= in_sample;
+        gather_word[write_nibble] <= in_sample;
       end
     end
 
@@ -167,7 +167,7 @@ module lane_delay
       logic [31:0]       lower;
       logic [31:0]       upper;
       logic [31:0]       next_upper;
-      logic [63:0]       current;
+      logic [15:0][3:0]  current;
       logic              fetch_gclk;
       logic              word_end_gclk;
       logic [3:0]        start_nibble;
@@ -235,7 +235,7 @@ module lane_delay
       end
 
       assign current = {upper, lower};
-      assign tap_value[c][t] = current[4*nibble +: 4];
+      assign tap_value[c][t] = current[nibble];
 
       // Read data of the two macros that hold this carrier
       always_comb begin

@@ -226,7 +226,7 @@ module winbuf
   logic [1:0] output_lane;
   logic [LANES-1:0] lane_word_clk;
   logic [LANES-1:0][63:0] lane_word;
-  logic [LANES-1:0][255:0] bank_word;
+  logic [LANES-1:0][7:0][31:0] bank_word;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -257,7 +257,7 @@ module winbuf
     logic [63:0] word_q;
 
     always_ff @(posedge lane_word_clk[lane]) begin
-      word_q <= {bank_word[lane][32*read_slot+128 +: 32], bank_word[lane][32*read_slot +: 32]};
+      word_q <= {bank_word[lane][4 + read_slot], bank_word[lane][read_slot]};
     end
 
     assign lane_word[lane] = word_q;
