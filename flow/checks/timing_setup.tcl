@@ -42,4 +42,7 @@ read_spef $::env(SPEF)
 # Port budgets are set against the mean clock arrival at the registers, as at sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {$partition_spef ne ""} {
+  read_sdc constraints/$::env(DESIGN)_flat.sdc
+}
 set_propagated_clock [all_clocks]
