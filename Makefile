@@ -124,11 +124,11 @@ $(eval $(call route_rules,bfsync_lane))
 $(eval $(call synth_rules,bfsync))
 
 # TOP LEVEL LAYOUT
-# The partitions enter the top as hard macros through their abstract and timing views.
-# Views of the placed partition stand in until the routed ones exist, and
-# LANE_VIEWS=$(BUILD)/bfsync_lane/views takes those instead.
+# The partitions enter the top as hard macros through the abstract and timing views of
+# the routed partition. LANE_VIEWS=$(PLACED_VIEWS) lets the top start from views of the
+# placed partition instead, as an estimate.
 PLACED_VIEWS := $(BUILD)/bfsync_lane/views_placed
-LANE_VIEWS ?= $(PLACED_VIEWS)
+LANE_VIEWS ?= $(BUILD)/bfsync_lane/views
 TOP_LIBS = $(MACRO_LIBS_bfsync) $(LANE_VIEWS)/bfsync_lane_SS.lib
 TOP_LEFS = $(MACRO_LEFS_bfsync) $(LANE_VIEWS)/bfsync_lane.lef
 top_env = MACRO_LIBS="$(TOP_LIBS)" MACRO_LEFS="$(TOP_LEFS)"
@@ -235,6 +235,24 @@ top-route: $(TOP)/final.odb $(TOP)/reports/final.clocks.txt
 	@cat $(TOP)/reports/10_route_global.figures.txt $(TOP)/reports/final.figures.txt $(TOP)/reports/final.clocks.txt
 
 top-gds: $(TOP)/final.gds
+
+# SIGN-OFF
+# Both levels from their sources to GDS, then the sign-off command at each level, the
+# partition first, and the own checks. Every step runs, and the target fails if any
+# of them failed.
+.PHONY: signoff
+signoff: lane-gds lane-views top-gds
+	@failed=0; \
+	signoff run signoff/bfsync_lane.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/bfsync.toml -j $(THREADS) || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	[ $$failed -eq 0 ]
+
+# README PICTURE
+# The routed top at one micron a pixel, committed with the README.
+doc/layout.png: $(TOP)/final.odb flow/picture.tcl
+	@env DESIGN=bfsync MACRO_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/final.def PICTURE_RESOLUTION=1.0 \
+	  PICTURE_PNG=$@ $(IMAGE_RUN) flow/picture.tcl > $(TOP)/readme_picture.log 2>&1
 
 # EARLY SIGN-OFF
 # Constraints and taps of each level, on its placed design or, before that, its netlist.

@@ -57,7 +57,8 @@ puts "partition [format %.3f $lane_width] x [format %.3f $lane_height] um, SRAM 
 set site_width 0.054
 set channel_rows [expr {2 * int(ceil($partition_channel / (2 * $row_height)))}]
 set channel [expr {$channel_rows * $row_height}]
-set core_height [expr {$lanes * $lane_height + ($lanes - 1) * $channel}]
+# One pin pitch more leaves room for rounding each partition origin to it.
+set core_height [expr {$lanes * $lane_height + ($lanes - 1) * $channel + 0.048}]
 set rows [expr {2 * int(ceil($core_height / (2 * $row_height) - 1e-6))}]
 set core_height [expr {$rows * $row_height}]
 

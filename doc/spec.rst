@@ -1,0 +1,977 @@
+==============================
+Beardfish-SYNC specification
+==============================
+
+Beardfish-SYNC is the uplink OFDM symbol synchronizer of the analog-fronthaul
+baseband chip. One block takes four JESD204B-style lanes, each carrying up to
+four interleaved carriers of 16-bit I/Q at 61.44 Msps. It aligns the lanes,
+finds the symbol timing of each carrier by cyclic-prefix correlation, and
+streams prefix-free FFT windows to the shared FFT engine at two samples per
+core cycle. The chip holds four such blocks for its 16 lanes.
+
+We build it in ASAP7 at a core clock of 1.0625 GHz, as a top level that holds
+four placed copies of one hardened lane partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - own cells (estimate)
+     - macros
+   * - top
+     - ``bfsync``
+     - 1
+     - 12,000
+     - 8 fakeram7_256x256 (window buffer)
+   * - lane partition
+     - ``bfsync_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - 24,000 each
+     - 5 fakeram_256x64 (delay line)
+
+``CARRIERS`` in ``bfsync_pkg`` is the number of carrier contexts per lane. It
+is 4, and may drop to 2 or 3 if the first synthesis shows that this brings the
+lane nearer its estimate. It is a package constant and never a parameter
+override on an instance. SRAMs, clock gates and synchronizers are
+instantiated through its wrapper (``bfsync_sram_256x64``,
+``bfsync_sram_256x256``, ``bfsync_clock_gate``, ``bfsync_sync``).
+
+Data flow
+=========
+
+Lane input and elastic buffer
+-----------------------------
+
+The PHY delivers one 32-bit word and four control flags per rx_clk cycle,
+aligned to octets but not to frames. A frame is four octets holding one
+sample, and a multiframe is K = 32 frames. ``lane_rx`` gains code-group sync
+on a word of four /K/ characters. The first /R/ after that fixes the frame
+boundary at its byte lane, and from then on ``lane_rx`` outputs one frame per
+word, one word later. The /R/ frame starts the ILAS, which lasts four
+multiframes (128 frames), and the data phase follows. In the data phase
+``lane_rx`` restores /F/ and /A/ in octet 3 from the previous frame, as
+JESD204B character replacement requires, and checks that each /A/ falls on
+the last frame of a multiframe.
+
+Every aligned frame from the /R/ on is written to the elastic buffer
+(``lane_eb``), 32 entries in flops (the frame and its ILAS-start and
+data-phase flags), written in rx_clk and read in core_clk. ``deskew`` in the
+top releases reads in all four lanes at once, and the 128 ILAS words are read
+and dropped, so the data phase begins on the same word index in all lanes.
+Data-phase word i belongs to carrier slot i mod 4 and is sample i div 4 of
+that slot.
+
+Numerology
+----------
+
+Each carrier runs one numerology, set in its configuration register. A half
+subframe is 30,720 samples of a carrier at all spacings, and its first symbol
+has the long prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing
+     - code
+     - N
+     - prefix L
+     - long prefix
+     - symbols per half subframe
+   * - 15 kHz
+     - 0
+     - 4096
+     - 288
+     - 320
+     - 7
+   * - 30 kHz
+     - 1
+     - 2048
+     - 144
+     - 176
+     - 14
+   * - 60 kHz
+     - 2
+     - 1024
+     - 72
+     - 104
+     - 28
+
+Code 3 turns the carrier off.
+
+Correlation and tracking
+------------------------
+
+In core_clk each data-phase word passes through four units of its lane, each
+keeping one context per carrier.
+
+* ``lane_quant`` reduces I and Q to a sign and a magnitude bit each. The
+  magnitude bit is set when abs(x) exceeds the threshold T = floor(m / 64),
+  where the carrier's mean m (22 bits, 6 of them fraction) is updated after
+  each sample as m + floor((32 (abs(I) + abs(Q)) - m) / 32). T therefore
+  follows the mean of (abs(I) + abs(Q)) / 2 with a weight of 1/32 per sample,
+  and it is 0 after a restart. The values are then +-1 and +-3, with sign 0
+  for plus and magnitude 1 for 3.
+* ``lane_delay`` keeps 5,120 quantized samples per carrier in five 256x64
+  macros, 16 samples of one carrier per word, and returns the samples N, L
+  and N + L back. The longest need is N plus the long prefix at 15 kHz, 4,416
+  samples. Carrier c owns words 320c to 320c + 319 of the flat address
+  space, so each macro serves at most two carriers. Per 16 samples a
+  carrier makes one write and three tap reads, and an arbiter per macro
+  takes writes first and then reads in fixed order. A read waits at most 7
+  cycles against a deadline of 7 samples, and the macros are idle more than
+  95% of the time.
+* ``lane_corr`` forms the correlation P as the sum of r(n) r*(n - N) and the
+  energy E as the sum of abs(r(n))^2 + abs(r(n - N))^2, both over the last L
+  samples, as moving sums.
+* ``lane_track`` forms the timing metric, searches for its peak, runs the
+  symbol counter and emits symbol events on the ``sym_`` port.
+
+The moving sums restart after a reset, a realignment event or a clear of the
+carrier. After a restart a term enters the sums only if its N-delayed sample
+was written since the restart, and the term leaving the window is subtracted
+only if it was added. The metric counts only once the sums hold L terms, so
+neither the delay line's old contents nor the unknown contents of the SRAMs
+after power-up can leave an error in P or E.
+
+The tracker works on each carrier's sample stream, and D = 8 samples
+throughout.
+
+* Metric. abs(P) is approximated as A, the larger of mx and
+  mx - mx/8 + mn/2, where mx and mn are the larger and smaller of abs(Re P)
+  and abs(Im P) taken as one's complement, with the shifts rounding down.
+  The metric is V = 2A - E, which is 0 for an exact copy and negative
+  otherwise. The threshold abs(P) / (E / 2) >= 3/4 is tested as 4V + E >= 0.
+* Peak search. The search keeps the maximum of V, the samples since the last
+  sample at the maximum (age), the run of samples at the maximum (plateau,
+  saturating at 63), and the place of the last sample at the maximum counted
+  from the search start. The peak is confirmed on the sample at which age
+  reaches D.
+* Acquisition. While unlocked, a search runs on samples whose sums are full
+  and restarts after each confirmation that fails. A confirmation locks the
+  carrier if the maximum passed the threshold and its place is at least D,
+  which rejects a search that began on a falling edge. The body end is taken
+  as the first sample of the plateau, or its last when the plateau is 16
+  samples or longer, because the plateau of a long prefix ends at the end of
+  its body. A plateau of 16 or more also shows that the locked symbol had the
+  long prefix, so the symbol index is then known and the next symbol is
+  symbol 1.
+* On lock the tracker sends at once a mark for the prefix that began after
+  the body end, and starts its symbol counter there. The mark points at
+  samples already passed, so the window of that very symbol can still open.
+* Symbol counter. From the first lock until a clear it runs on the sample
+  stream, locked or not, and sends a mark on the first sample of each
+  prefix. Symbol 0 of each half subframe has the long prefix once the index
+  is known.
+* Tracking. A search starts 4 samples before each predicted body end and is
+  judged on the 10th sample of the next symbol (position 9). A peak within 2
+  samples of the prediction counts as found, and the 4th miss in a row clears
+  lock and the known index, after which acquisition starts again while the
+  counter runs on.
+* Trust. The count is trusted once it has had a sole maximum at its
+  prediction since the lock, and while no vote against it is pending. Until
+  then a disagreeing peak corrects the counter at once, and the count stays
+  untrusted after a correction by a tied maximum. A trusted count is
+  corrected only after 3 judgements in a row that disagree in the same
+  direction, because data that repeats across a symbol edge moves a single
+  peak by a sample. A tie neither votes nor clears the votes. After a long
+  prefix identification the count is trusted only if the plateau was exactly
+  32 samples long.
+* Verdicts. Each mark sent with sym_known at 0 gets a verdict on the
+  judgement sample of the following symbol. It is ok when the predicted body
+  end is the sole maximum of its search, or a tied maximum under a trusted
+  count, and bad otherwise. When a judgement corrects the counter, the
+  tracker sends a bad verdict for the mark already sent under the old count
+  and sends that mark again from the corrected count, one sample later, so
+  the symbol's window is not lost. A mark carries sym_known at 1, and owes no
+  verdict, only when the symbol index is known and the count is trusted.
+* Long prefix. A long prefix is suspected when the search is still rising at
+  the judgement. The tracker then sends bad verdicts for this mark and for
+  the next one, which the counter sent 32 samples early, and waits for the
+  peak. A peak 32 +- 2 samples after the prediction marks that symbol as
+  symbol 0, sets the index known, restarts the counter in symbol 1 and sends
+  a mark for it as on lock.
+
+A single correlation peak of 2-bit samples cannot always place the body end.
+Next to the symbol edge a quantized sample equals its N-delayed partner with a
+probability of 1/16, and the maximum is then a tie of two samples. A model of
+the testbench's signal places about 7% of acquisitions one sample off, and
+about 10% for a symbol edge within 60 samples of a restart. The verdict
+rejects such a window, so the first window after a lock may end with an
+abort. A window that ends without an abort must be aligned.
+
+A clear of one carrier (a change of its configuration, disable or numerology
+code 3) ends its lock, known index, counter and searches, drops its samples
+in the pipeline, and sends a bad verdict for each mark still owed one. A
+realignment clears all carriers in the same way and sends no verdicts,
+because the scheduler aborts all windows on the same event. The tracker
+sends at most one event per cycle and never drops one.
+
+Window buffer and scheduler
+---------------------------
+
+``winbuf`` holds two 256x256 macros per lane, 512 pair words per lane. Pair
+word g holds lane words 8g to 8g + 7. It contains samples 2g and 2g + 1 of
+each of the four slots, and one read gives the FFT port one pair of one
+carrier. Pair word g is written to macro 2 x lane + g[0], row g[8:1]. Each
+lane has a gather register and a pending-write register of 256 bits. A full
+gather word moves to the pending-write register, and gathering goes on at once.
+A read has priority over the pending write of the same macro. A write still
+pending 16 cycles after it became valid raises the macro's urgent flag, and
+in the next cycle it is written whatever the scheduler asks. The scheduler
+does not read a macro in the cycle after its urgent flag. The next pair word
+of the lane completes 8 lane words (about 34 core cycles) after the last, so
+no pending write is ever overwritten. A pair word is committed, and readable,
+once it is written.
+
+``sched`` turns each mark with lock set of an enabled carrier into a window
+descriptor, and ignores marks with lock clear. The window starts at the
+mark's sample plus the prefix length in force (long or normal) minus the
+carrier's time-advance offset, modulo 16,384 samples, and is N samples
+long. The descriptor keeps
+the N, L and offset that the mark carried, and a window already open finishes
+under its own values after a configuration change. Each carrier holds its
+open window and one next descriptor. A mark is skipped and counted when its
+window starts at or before the last sample of the carrier's latest window, or
+when the next descriptor is taken, so windows of one carrier never overlap. A
+mark that points at past samples, as on lock, is placed like any other, and
+its pairs are read at once while they are still in the buffer.
+
+A pair is read when both its samples are committed to the macros. In each cycle
+the scheduler reads at most one pair or sends one abort, in round-robin order
+over the carriers that are ready, provided it holds a credit and the macro is
+not reserved for a pending write. A window that starts on an odd sample forms
+its pairs across two pair words through a 32-bit holding register of its
+carrier. Its first read only loads the register, needs no credit and sends
+nothing. Each odd window loads the register before using it, and no
+sample passes from one window to the next.
+
+For a mark with sym_known at 0 the scheduler holds the last pair of its
+window until the verdict on that mark. An ok verdict lets the last
+pair go with fft_eow, also when it came before that pair was ready. A bad
+verdict replaces the rest of a started window by an abort, and drops a window
+that has not started, or a next descriptor, with nothing sent. A verdict that
+matches no held window is ignored. A window whose verdict never comes waits
+at its last pair until that pair is about to be overwritten, and then ends
+as an overrun.
+
+An abort ends a started window at the engine. It is a separate transfer
+with fft_valid, fft_eow and fft_abort, and it takes one credit, which the
+engine returns. A carrier with an abort but no credit keeps it pending, and
+its next window may open but sends nothing until the abort has gone. Aborts
+come from a bad verdict, from an overrun and from a realignment event.
+
+The scheduler watches, per carrier, how far the committed pair words run ahead
+of the next unread pair of the open window. At 508 pair words it ends the
+window with an abort, or drops it if it has not started, and sets the
+carrier's overrun bit, before any unread pair can be overwritten. A next
+descriptor whose start is already that old when it would open is dropped in
+the same way. Tracker events are ignored for 63 cycles after a realignment or
+a core reset, because events still in the lane pipelines carry indices of the
+old data phase.
+
+Throughput
+----------
+
+A lane delivers 245.76 Msps, one sample every 4.32 core cycles, and the block
+983 Msps. About 93% of that is window payload (N of each N + L samples). The
+FFT port carries 2,125 Msps and is about 43% busy while credits do not
+stall it. The workload run prints ``FIGURE lane_rate_pct``, the lowest lane's
+words carried to the FFT port or stripped as prefix per rx_clk cycle of its
+counting span, which must reach 100%.
+
+Units
+=====
+
+.. list-table:: Lane partition
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``lane_rx``
+     - rx_clk
+     - port flops, code-group sync, frame alignment from the first /R/,
+       multiframe count, /A/ check, character replacement, buffer write with
+       flags for ILAS start, multiframe start and data phase
+   * - ``lane_eb``
+     - rx_clk and core_clk
+     - 32 x 34 flop buffer, Gray pointers, fill level, ready and level flags,
+       ILAS discard and word index, overflow, underflow and rx-reset events,
+       hold-off flags for resets and realignment
+   * - ``lane_quant``
+     - core_clk
+     - 2-bit I and Q with a threshold per carrier from its running mean
+       magnitude
+   * - ``lane_delay``
+     - core_clk
+     - five 256x64 macros, 5,120 samples per carrier, taps at N, L and N + L,
+       an arbiter for the single-port macros
+   * - ``lane_corr``
+     - core_clk
+     - moving sums P and E per carrier with the restart rule
+   * - ``lane_track``
+     - core_clk
+     - metric, peak search, lock, symbol counter, marks and verdicts
+   * - ``lane_regs``
+     - core_clk
+     - carrier configuration and status behind the ``cfg_`` port
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``deskew``
+     - core_clk
+     - lane_sync_n, lane readiness, the release flop and common read enable,
+       realignment events with cause and count
+   * - ``winbuf``
+     - core_clk
+     - eight 256x256 macros, gather and pending-write registers per lane,
+       committed counts, read select
+   * - ``sched``
+     - core_clk
+     - window descriptors, verdict hold, prefix stripping, odd-start holding
+       registers, carrier arbitration, credit counter, aborts, overrun
+       detection, FFT port flops
+   * - ``ring_node``
+     - ring_clk
+     - register-ring node, frame receive, forward and answer, handshake to
+       ``regs``
+   * - ``regs``
+     - core_clk
+     - top registers, access to the lanes' ``cfg_`` ports
+
+Link control and deskew
+=======================
+
+``deskew`` runs three states.
+
+* SYNC. lane_sync_n is low, which asks the transmitters for /K/. It stays
+  low for at least 96 core cycles and until each enabled lane reports fresh
+  code-group sync.
+* WAIT. lane_sync_n is high. The transmitters start the ILAS at their next
+  multiframe boundary, and ``deskew`` waits until each enabled lane holds
+  its /R/ word.
+* RUN. The release flop is set. From then on one read-enable flop in the top
+  drives the eb_rd_en pins of all four partitions, and each partition
+  captures it in a port flop that is its buffer's read enable, so all lanes
+  read the same word index in the same core cycle. The flop is set in each
+  cycle in which the fill of all enabled lanes is at least 4.
+
+Core reset enters SYNC. A lane's code-group sync is fresh when ``deskew`` has
+seen it low since SYNC was entered and high again after that. A lane is
+cleared, and loses code-group sync, on a reset of either of its domains and on
+each realignment event, and it regains sync only from a word of four /K/
+received after the clear. With no lane enabled the block stays in SYNC.
+
+The 96 cycles (90 ns, 22 frames) are longer than the JESD204B minimum for a
+synchronization request (five frames and nine octets). They also exceed the
+time for the clear to reach each lane's rx side and for the loss of code-group
+sync to come back through the synchronizer (about 20 core cycles), so a stale
+code-group sync is never taken for a fresh one.
+
+A realignment event is any of the following in an enabled lane, while
+``deskew`` is in WAIT or RUN: an elastic-buffer overflow or underflow, an /A/
+off the multiframe count, loss of code-group sync, or a reset of the lane's
+rx domain. A change of the lane enables is also an event, in any state.
+Events in SYNC are neither acted on nor recorded, because the lanes raise
+their own events while they are cleared. An event pulse that reaches
+``deskew`` in cycle t stops the read enable and pulses the realignment from
+cycle t + 2. Its effects are these.
+
+* It stops reads in all lanes, and holds all elastic buffers cleared for 32
+  core cycles, which drops each lane's code-group sync and alignment.
+* It aborts each window that has sent fft_sow and drops the windows not yet
+  started and the next descriptors (a transfer issued in the same cycle
+  still goes out, and if it was a window's last pair, that window is
+  complete).
+* It clears all carriers' sums, peak search, lock, symbol counter and
+  quantizer threshold and the delay-line stream positions, drops the window
+  buffer's pending writes and restarts its committed counts, and makes the
+  window buffer ignore lane words for 32 cycles, all before the next data
+  phase starts at word index 0.
+* It records the lane and cause in a sticky bit, counts the event, and returns
+  to SYNC.
+
+A write that changes a carrier's numerology, offset or enable clears that
+carrier's sums, quantizer threshold, delay-line position and tracker state in
+the same way, without any realignment and without touching the scheduler.
+The carrier's open window then completes under its descriptor's values if its
+mark carried sym_known at 1. A window that still waits for its verdict
+gets a bad verdict from the clear and ends with an abort, because the
+cleared tracker can no longer judge it.
+
+Timing
+======
+
+Mark latency
+------------
+
+A mark must reach the scheduler at most 16 core cycles after its sample
+leaves the elastic buffer to keep descriptors in step with their samples
+(one sample of a carrier every 17.3 core cycles). The path below counts from
+the cycle in which the partition's read-enable port flop is set, and each
+figure is the cycle in which the step's output is visible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - unit
+     - core cycles
+     - total
+   * - buffer read
+     - ``lane_eb``
+     - 2
+     - 2
+   * - quantizer
+     - ``lane_quant``
+     - 1
+     - 3
+   * - delay-line taps
+     - ``lane_delay``
+     - 1
+     - 4
+   * - moving sums
+     - ``lane_corr``
+     - 2
+     - 6
+   * - metric, counter and event
+     - ``lane_track``
+     - 5
+     - 11
+   * - ``sym_`` port flops
+     - ``bfsync_lane``
+     - 1
+     - 12
+   * - input flops
+     - ``sched``
+     - 1
+     - 13
+   * - placement and descriptor
+     - ``sched``
+     - 3
+     - 16
+
+The path meets the limit with no cycle to spare. A stage added anywhere on
+it must be taken out elsewhere. The mark sent on lock leaves with the same
+latency from the sample that confirmed the peak, and a verdict takes effect
+with the same delay as a mark.
+
+Acquisition time
+----------------
+
+Samples are counted from the carrier's restart (first sample 0), and
+j0 = N + L - 1 is the first sample whose sums hold L terms. The carrier locks D
+samples after the first peak (body end) that lies at least D samples after
+j0. The best case is a peak at j0 + D, and the worst a peak D - 1 samples
+after j0 followed by a symbol with the long prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing
+     - earliest lock (samples)
+     - latest lock (samples)
+     - latest lock (core cycles)
+     - latest first window end (core cycles)
+   * - 60 kHz
+     - 1,111
+     - 2,238
+     - 38,700
+     - 57,690
+   * - 30 kHz
+     - 2,207
+     - 4,430
+     - 76,610
+     - 114,550
+   * - 15 kHz
+     - 4,399
+     - 8,814
+     - 152,420
+     - 228,270
+
+The window of the symbol after the peak ends N + L - offset samples after the
+peak, and while its mark carries sym_known at 0 its last pair waits for the
+verdict, 10 samples after the next body end. The table holds for a clean
+signal and offset 0. A first window that meets the long prefix before the
+index is known ends with an abort, and the next one completes a symbol later.
+The index becomes known at lock when the locked symbol is symbol 0, and
+otherwise at the next symbol 0, at most one half subframe later.
+
+A run of 50,000 core cycles carries about 2,890 samples per carrier, and the
+link start-up takes about 1,000 core cycles of them. At 60 kHz a carrier
+therefore completes an aligned window in such a run when its first whole
+symbol starts between D and about 630 samples after its restart. A first
+whole symbol that starts fewer than D samples after the restart is rejected
+by the search, and the carrier locks one symbol later. After a lock on a tied
+peak the first window ends with an abort, and the first aligned window comes
+one symbol later, which a 50,000-cycle run does not reach.
+
+Sizes and margins
+=================
+
+Elastic buffer
+--------------
+
+The buffer depth of 32 lane words is spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - words
+     - reason
+   * - lane skew
+     - 16
+     - the earliest lane holds the skew when the latest lane's /R/ arrives
+   * - pointer synchronization and release
+     - 4
+     - about 10 core cycles from the latest /R/ write to its first read
+   * - read threshold
+     - 4
+     - the loop from the fill flags through the release flop to the read
+       enable takes 3 core cycles, so at most 3 reads follow the last good
+       fill level
+   * - octet alignment
+     - 1
+     - the aligned frame leaves ``lane_rx`` one word late
+   * - spare
+     - 7
+     -
+
+In steady state the latest lane runs at the threshold and the earliest lane
+holds the skew beyond it, about 20 words, with a peak of about 22. The rx
+clocks share one frequency, and the skew does not grow in operation.
+
+Window buffer
+-------------
+
+A lane has 2 x 256 rows of 256 bits, 4,096 lane words or 1,024 samples per
+carrier, which is 16.7 us at 61.44 Msps. The scheduler streams each window as
+it fills and never holds a whole window. The overrun check leaves a margin of
+4 pair words (8 samples per carrier) for the pair word in the pending-write
+register, the read latency and the abort decision.
+
+Credit gap
+----------
+
+The longest credit gap that the block tolerates is the time that the buffer
+less the overrun margin takes to fill, which is 1,016 samples at 61.44 Msps
+(16.5 us or 17,570 core cycles). It counts from the cycle in which the credit
+count reaches 0 with all open windows up to date. A longer gap ends the open
+windows with aborts and sets their overrun bits, and the following windows of
+each carrier open normally once credits return.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source and edge
+     - period
+     - setup / hold uncertainty
+   * - core_clk
+     - chip PLL, East edge
+     - 941 ps (1.0625 GHz)
+     - 28.3 / 8 ps
+   * - rx_clk0 to rx_clk3
+     - PHY, one per lane, West edge
+     - 4,069 ps (245.76 MHz)
+     - 122.1 / 8 ps
+   * - ring_clk
+     - ring master, North edge
+     - 10,000 ps (100 MHz)
+     - 300 / 8 ps
+
+All clocks are asynchronous to each other. The rx clocks share one frequency
+with unrelated phases. In the partition the clocks are named core_clk and
+rx_clk. Mode ``func`` uses the periods above, and mode ``shift`` runs all
+clocks at 100 MHz (300 ps setup uncertainty) with scan_en at 1.
+
+Crossings
+---------
+
+Each crossing goes through ``bfsync_sync``, with three flops into core_clk
+and two into rx_clk and ring_clk. The elastic buffer's pointers cross as Gray
+codes, with a bit arrival spread of at most 150 ps. The buffer entries, read
+in core_clk under the synchronized write pointer, and all other
+rx-to-core paths are held to at most 941 ps. The ring node's access to
+``regs`` is a four-phase request and acknowledge with address and data held
+stable. Only the two handshake levels are synchronized. The routed lane shows
+a bit spread of 21.5 ps on the write pointer and 7.2 ps on the read pointer,
+and 510 ps on its longest rx-to-core path. The top's constraints must repeat
+the partition's crossing bounds for each lane, because timing the block flat
+sees the partitions' crossings, which their timing views hide.
+
+Clock trees
+-----------
+
+core_clk enters at mid-East and is built as a balanced trunk to the four
+partition clock pins and to the top's own regions. The top's flops and macros
+are balanced against each partition's insertion from its timing view. The
+limits are 595 ps from the port to any flop, 100 ps of skew across the block
+and 80 ps within a partition, against an expected insertion of 400 to 450 ps.
+Each rx_clkL goes from its port through one top buffer to its partition, with
+at most 350 ps of insertion from the partition pin and 80 ps of skew.
+
+The SRAM clock pins hang on the register tree. Each delay-line macro has a
+buffer of its own one level above the register leaves, because its clock pin
+sits 42 um above the nearest row and carries 25 fF, and the macros are then
+clocked within the registers' range. Clock nets use double spacing. ASAP7 has
+no double width (the next legal width is five times the least on M2 to M6),
+so only the SRAM clock nets get that wider rule.
+
+The routed partition shows a mean core_clk arrival of 218 ps and an rx_clk
+arrival of 188 ps at SS, with 30 ps of core_clk skew. The top's trunk to the
+partition clock pins therefore has about 350 ps of the 595 ps limit. The
+routed top, timed flat, measures 340 to 473 ps from the port at SS. Skew is
+judged on the midpoint of early and late arrival at each flop, where the
+derates cancel, and is 75 ps across the block and 25 ps within each
+partition. Each
+window-buffer macro has a buffer of its own beside its clock pin, and each
+rx_clkL buffer adds 33 to 39 ps before its partition pin.
+
+Resets
+======
+
+The resets are active low and asynchronous at the ports. ASAP7 has no scan
+flop with an asynchronous reset, so every register resets synchronously from
+the synchronizer of its domain, and clock-gate enables are forced on
+while that reset is asserted. A reset acts only while its clock runs, and each
+minimum length below is counted in cycles of a running clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - path to the logic
+     - what it does alone
+     - minimum length
+   * - core_rst_n
+     - three-flop synchronizer in the top, then a flop to each partition's
+       core_rst_n pin and the partition's port flop
+     - clears all core_clk state of the top and of the four partitions,
+       registers included. ``deskew`` enters SYNC with lane_sync_n low, the
+       scheduler drops its windows without aborts and restarts with 32
+       credits, and each elastic buffer holds off its rx side, which clears
+       the write side, code-group sync and alignment. The FFT engine's port
+       for this block is reset with it (Beardfish-SYNC integration notes,
+       section Resets).
+     - 32 core_clk cycles (30 ns)
+   * - rx_rst_nL (rx_rst_n in the partition)
+     - two-flop synchronizer in the partition, whose first flop is the port
+       flop
+     - clears ``lane_rx`` and the write side of the lane's buffer. The
+       buffer's core side holds off and clears its read pointer, and the
+       rx-reset event starts a realignment of all lanes. No core register
+       changes apart from the cause, the event counts and the status.
+     - 4 rx_clk cycles (16.3 ns)
+   * - ring_rst_n
+     - two-flop synchronizer in the top
+     - clears ``ring_node`` and cuts any frame being received or sent. An
+       access that has reached ``regs`` completes there without an answer,
+       and the register file keeps its values. The node then waits for the
+       acknowledge to fall before it issues a request.
+     - 4 ring_clk cycles (40 ns)
+
+The lengths are derived as follows.
+
+* A register clears in one cycle of its synchronized reset, and the
+  buffers' hold-off flags run a count after the reset ends (8 rx_clk
+  cycles on the rx side, 32 core_clk cycles on the core side), so no
+  handshake needs the reset itself to last. Each count covers the other side
+  seeing the flag, clearing its pointer and that pointer coming back through
+  its synchronizer (about 4 rx_clk and 23 core_clk cycles). The rx side
+  clears nothing until 2 rx_clk cycles after its flag rose, and the core side
+  not until 12 core cycles after, so the other side always sees the flag
+  first.
+* core_rst_n must be seen by the ring node through its two-flop synchronizer,
+  which takes up to three ring_clk cycles for an asynchronous edge. This is
+  longer than the core synchronizer and the two flops to the partitions
+  (6 cycles).
+* rx_rst_nL needs 3 cycles to pass its synchronizer from an asynchronous
+  edge and 1 to clear the lane.
+* ring_rst_n needs 3 cycles to pass its synchronizer and 1 to clear the node.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* Lane words are not written during the lane's rx reset or while its buffer
+  is held cleared.
+* fft_valid is low and fft_credit is ignored during core reset.
+* The lane ports eb_rd_en, eb_realign and cfg_req are ignored during the
+  partition's core reset, and its sym_valid, smp_valid and cfg_ack stay low.
+* During a ring reset the node ignores its input and drives ring_out_frame
+  low. During a core reset the node answers each frame that it serves with
+  the error bit and makes no access.
+
+Resets may come in any combination and order, and each does what it does
+alone. While either hold-off flag of a buffer is set, no overflow or
+underflow is counted. A lane's rx_clk must run during the 32 core cycles after
+a core reset or a realignment, or its rx side misses the clear and keeps its
+old code-group sync, and a lane whose clock stops then needs an rx
+reset.
+
+An input is taken only once the reset has ended at the
+logic behind its port, which is 4 core cycles after core_rst_n rises in the
+top and 6 in the partitions, 3 rx_clk cycles after rx_rst_nL rises and 3
+ring_clk cycles after ring_rst_n rises.
+
+Floorplan
+=========
+
+Utilization is standard-cell area over the core less the macros and their
+halos. We plan with an average ASAP7 cell of 0.1 um\ :sup:`2`, which the first
+synthesis with scan flops replaces.
+
+Lane partition
+--------------
+
+The five delay-line macros stand in a row along the North edge, each with a
+pin channel on its West side, where the pins are. The rx ports and rx_clk are
+on the West edge with the rx logic and elastic buffer behind them. The core
+logic fills the rest toward the East edge, which holds core_clk and the
+``eb_``, ``smp_``, ``sym_`` and ``cfg_`` pins, with eb_rd_en at mid-height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - macro band
+     - 43.0 um
+     - the 42.0 um macros and a 1 um halo below them
+   * - least core width
+     - 103.6 um
+     - five macros of 16.72 um, each with a pin channel of at least 4 um
+   * - core width
+     - larger of the least width and s
+     - s solves s\ :sup:`2` = 43 um x s + A / 0.54, so that the core is
+       square where the area allows
+   * - core height
+     - 43 um + A / (0.54 x width)
+     - rounded up to an even number of rows of 0.27 um
+   * - outline
+     - core + 1.08 um on each side
+     -
+
+A is the cell area after the scan swap, counted by the floorplan from the
+synthesized netlist. The plan's outline of 110.16 x 110.16 um (400 rows)
+corresponds to A = 3,790 um\ :sup:`2`, 1.58 times the estimate of 24,000
+cells at 0.1 um\ :sup:`2`. The first synthesis gave 15,539 cells (4,900 of
+them flops) and about 2,490 um\ :sup:`2` before the scan swap, which sets the
+outline at 105.8 x 96.1 um (348 rows) and 54.3% utilization. The outline
+follows A from one synthesis to the next, and the current RTL gives
+105.8 x 96.7 um (350 rows). After routing, the partition holds 19,994 cells
+(3,259 um\ :sup:`2`), 3,084 of them hold buffers, at 61.7% of its row area.
+
+Top
+---
+
+The four partitions form a column on the West side, lane 0 north, with
+channels of 38 rows (10.26 um) between them, behind a 4 um strip for the port
+buffers. East of them lie two columns of window-buffer macros, one macro of
+each lane in each column, centred on its partition. The west column is
+mirrored so that the pins of both columns face a 16 um logic channel between
+them, which holds the write gather and the read select. ``sched``, ``deskew``
+and ``regs`` fill a 30 um strip on the East side, with the FFT port flops on
+the East edge and ``ring_node`` in a region at its North end. The release
+flop is placed and fixed in the channel between lanes 1 and 2, at mid-height
+of the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - width
+     - W + 122.7 um
+     - 1.08 margin + 4 strip + W partition + 2 gap + 33.25 macro + 16 logic
+       channel + 33.25 macro + 2 gap + 30 strip + 1.08 margin
+   * - height
+     - 4 H + 32.9 um
+     - 4 partitions, 3 channels of 10.26 um and 1.08 um margins
+   * - macro rows
+     - 84.0 um beside each partition
+     - H must be at least 84 um plus the macro halo
+   * - top logic
+     - 12,000 cells estimated
+     - 20,962 placed cells (3,476 um\ :sup:`2`) without taps in the first
+       placement, 5,359 um\ :sup:`2` with taps after routing, of which about
+       11,500 cells are hold buffers
+
+W and H are the partition outline. With the first partitions (105.8 x 96.1 um)
+the routed die is 228.5 x 417.4 um. The plan's 240 x 485 um assumed partitions
+of about 110 x 110 um and wider gaps.
+
+The top's outline is set by the partitions and macros, not by its logic. Its
+standard cells fill 12% of the free core at the floorplan and 19.5% after
+routing, which leaves room for the 256-bit
+macro buses and the 64-bit FFT port. The top routes to M7, with M8 and M9 for
+power. The partitions route on M1 to M6, and the top's signals to the East
+cross the window-buffer macros above their M1 to M4 obstruction.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - window-buffer macros
+     - 8 x 6 mW = 48 mW
+   * - delay-line macros
+     - 20 x 2 mW = 40 mW
+   * - logic (estimate)
+     - about 60 mW
+   * - block
+     - about 148 mW
+   * - one partition
+     - 10 mW of macros and about 13 mW of logic
+
+The static IR drop limit of 2.5% per rail is shared out between the levels,
+because their drops add. A partition gets 0.5% and the top 2.0%. The
+partition grid is M1 and M2 rails with M5 and M6 straps, with its supply pins
+on M6. The top has M1 and M2 rails in its rows, M5 and M6 straps over each
+window-buffer macro to reach its M4 supply pins, M7 straps over the
+partitions and macros, and a mesh on M8 and M9. The mesh is fed at the chip's
+bumps, VDD and VSS each on a 50 um grid offset by 25 um. Each bump is
+modelled by its 16 um pad footprint, as source points on every M9 strap of
+its net under the pad, three per strap and 6 um apart. The M9 straps are the
+block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - block density
+     - partition density
+     - scaled drop over a partition
+   * - plan (240 x 485 um, partitions 110.16 um)
+     - 1.3 W/mm\ :sup:`2`
+     - 1.9 W/mm\ :sup:`2`
+     - 1.5%
+   * - first synthesis (228.5 x 417.4 um, partitions 105.8 x 96.1 um)
+     - 1.6 W/mm\ :sup:`2`
+     - 2.3 W/mm\ :sup:`2`
+     - 1.9%
+
+The drop is scaled from the kit's measured case (1.3% at 1.6 W/mm\ :sup:`2`
+with pad-footprint feeds). Both outlines stay within the top's 2.0%, but the
+smaller one leaves only 0.1%. The sign-off IR check decides.
+
+Scan
+====
+
+Every flop is a scan flop, swapped after the floorplan and stitched by
+placement after the first global placement. Chains never mix clocks, and no
+lockup latches are needed, and each holds at most 1,000 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan_in / scan_out bits
+   * - lane partition
+     - 2 in rx_clk, 6 in core_clk
+     - [1:0] rx_clk, [7:2] core_clk
+   * - top, lane L
+     - the partition's 8
+     - [8L+7:8L]
+   * - top, own
+     - 6 in core_clk, 1 in ring_clk
+     - [37:32] core_clk, [38] ring_clk
+
+The chains of one clock domain and level are balanced. At 100 MHz a full
+chain shifts in 10 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - capacity
+     - first synthesis
+   * - lane rx_clk
+     - 2,000
+     - 1,290 (2 x 645), most of them the 32 x 34 buffer
+   * - lane core_clk
+     - 6,000
+     - 3,610 (6 x about 602)
+   * - top core_clk
+     - 6,000
+     - 5,460 (6 x 910)
+   * - top ring_clk
+     - 1,000
+     - 139, the ring node and its reset synchronizer
+
+The top's core_clk flops did not fit the five chains of the plan (1,092
+each), so the top has a sixth core_clk chain and 39 scan ports.
+
+Port and path budgets
+=====================
+
+The release path is the one path that deskew fixes to a single cycle. Of the
+941 ps period, 28 ps of setup uncertainty, up to 100 ps of clock skew and
+about 50 ps of clock-to-output and setup leave about 760 ps for the wire and
+repeaters from the release flop to the farthest eb_rd_en port flop, about
+165 um away in the first placement. The path is timed as an ordinary
+single-cycle path. With ideal clocks the first placement gives arrivals of 361
+to 549 ps at the four pins and 206 ps of slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget (func)
+     - left for the top
+   * - lane0_data to lane3_ctrl
+     - rx_clkL
+     - input delay 1,628 ps (40%)
+     - 2,319 ps less setup, to the partition's port flop
+   * - fft_data, fft_carrier, fft_sow, fft_eow, fft_abort, fft_valid
+     - core_clk
+     - output delay 612 ps (65%) against the mean clock at the port flops
+     - 301 ps for clock-to-output, buffer and wire
+   * - fft_credit
+     - core_clk
+     - input delay 612 ps against the mean clock at the port flop
+     - 301 ps less setup
+   * - ring_in_data, ring_in_frame, ring_out_data, ring_out_frame
+     - ring_clk
+     - input and output delay 5,000 ps (50%)
+     - 4,700 ps
+   * - lane_sync_n
+     - core_clk
+     - output delay 0 ps
+     - one period
+   * - scan_in, scan_out
+     - the chain's clock
+     - input and output delay in shift 40% of the 10 ns period for rx_clk
+       chains and 60% for core_clk and ring_clk chains
+     - 5,700 ps and 3,700 ps
+   * - partition core_clk ports (eb\_, smp\_, sym\_, cfg\_, core_rst_n)
+     - core_clk
+     - input and output delay 565 ps (60%) at the partition pins
+     - 348 ps inside the partition, 565 ps for the top's side
+
+In the first placement, with ideal clocks, the worst FFT output has 158 ps of
+slack and fft_credit 194 ps. The lane inputs are referenced to the rx clock
+at the block's pin with a minimum delay of 0, while the partition's port flops
+see about 250 ps of rx insertion, so the top pads the lane data with hold
+buffers (about 1,100 in the routed top).
+
+lane_sync_n is a level that the transmitter synchronizes, and only its low
+time matters, so it gets the whole period. scan_en is constant within each
+mode and set by case analysis. Ports are driven by BUFx4_ASAP7_75t_R and
+loaded with 5 fF.
