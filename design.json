@@ -104,7 +104,8 @@
       "+test=credit_gap",
       "+test=octets",
       "+test=realign",
-      "+test=config"
+      "+test=config",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -65,7 +65,8 @@
       "+test=credit_gap",
       "+test=octets",
       "+test=realign",
-      "+test=config"
+      "+test=config",
+      "+test=lanes"
     ]
   },
   "spec": "doc/spec.rst",

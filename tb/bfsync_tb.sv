@@ -308,6 +308,8 @@ module bfsync_tb;
   logic [8:0] phy_buffer [LANES][1024];
   int phy_write [LANES];
   int phy_read [LANES];
+  bit tx_hold_k [LANES];                   // lane sends /K/ whatever the link state
+  int tx_inject_f [LANES];                 // octet + 1 of the next data frame that gets a misplaced /F/
   int data_starts [$];
 
   function automatic void phy_push(int l, bit control, logic [7:0] octet);
@@ -416,6 +418,17 @@ module bfsync_tb;
           tx_last_octet[l] = sample[7:0];
         end
       endcase
+      if (tx_state == TX_DATA && tx_inject_f[l] > 0 && tx_frame > tx_data_start + 4) begin
+        octet[tx_inject_f[l] - 1] = K_F;
+        control[tx_inject_f[l] - 1] = 1;
+        tx_inject_f[l] = 0;
+      end
+      if (tx_hold_k[l]) begin
+        for (int o = 0; o < 4; o++) begin
+          octet[o] = K_K;
+          control[o] = 1;
+        end
+      end
       for (int o = 0; o < 4; o++) begin
         phy_push(l, control[o], octet[o]);
       end
@@ -453,6 +466,7 @@ module bfsync_tb;
   int sync_low_cycles = 0;
   int core_reset_cycles = 0;
   logic sync_before = 0;
+  logic sync_low_seen = 0;      // the low period began after the bench armed its checks
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -464,10 +478,14 @@ module bfsync_tb;
       assert (lane_sync_n == 1'b0)
         else fail("lane_sync_n is high during core reset");
     end
+    // Before a reset has acted a netlist's flops hold any value, so only low periods
+    // watched from their start, or covering a core reset, are judged.
     if (lane_sync_n == 1'b0) begin
       sync_low_cycles <= sync_low_cycles + 1;
+      sync_low_seen <= armed && (sync_low_seen || sync_before == 1'b1 || core_reset_cycles >= 8);
     end else begin
-      if (armed && sync_before == 1'b0) begin
+      sync_low_seen <= 1'b0;
+      if (armed && sync_before == 1'b0 && sync_low_seen) begin
         assert (sync_low_cycles >= SYNC_MIN)
           else fail($sformatf("lane_sync_n was low for %0d core cycles, under %0d", sync_low_cycles, SYNC_MIN));
       end
@@ -1069,12 +1087,15 @@ module bfsync_tb;
     end
   endtask
 
-  task automatic finish_test(int deadline = -1);
+  task automatic finish_test(int deadline = -1, bit need_windows = 1);
     int must;
     must = check_must_windows(deadline < 0 ? sample_now() : deadline);
-    if (must == 0) begin
+    if (must == 0 && need_windows) begin
       fail("the run had no window that must appear");
     end
+
+    // Every verdict arrived and no credit gap is open, so no window may have overrun.
+    expect_reg(REG_OVERRUN, 32'hFFFF, 0, "end of run");
     for (int c = 0; c < 16; c++) begin
       if (win_open[c] && closed_count[c] == 0) begin
         $display("bench: carrier %0d has its first window still open", c);
@@ -1628,6 +1649,7 @@ module bfsync_tb;
     phase_min = 8;
     phase_max = 40;
     first_symbol[1] = 27;
+    first_symbol[5] = 27;
     first_symbol[10] = 26;
     power_up();
     check_identity();
@@ -1729,6 +1751,87 @@ module bfsync_tb;
     finish_test();
   endtask
 
+  // Waits for the data phase of a link started after links_before.
+  task automatic wait_relink(int links_before, int limit_cycles, string what);
+    int limit;
+    limit = core_cycle + limit_cycles;
+    while (!(tx_links > links_before && tx_state == TX_DATA && lane_sync_n === 1'b1) && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (tx_links == links_before) begin
+      fail($sformatf("%s: the link did not restart", what));
+    end
+  endtask
+
+  // Lanes disabled through LANE_ENABLE: deskew waits for and reads only the enabled lanes, a
+  // disabled lane keeps filling its buffer up to 32 words, and a /F/ outside octet 3 is an /A/
+  // error of its lane.
+  task automatic test_lanes();
+    logic [31:0] value;
+    int count;
+    int links;
+    setup(8, 1);
+    power_up();
+    check_identity();
+    wait_link(5000);
+
+    // Only lane 3 is enabled and sends /K/ alone, so deskew waits while lanes 0 to 2 fill up.
+    // A lane changes its stream only while it is disabled, because a /K/ inside a frame of an
+    // enabled lane is a realignment event, and an enabled lane that misses the /R/ is never ready.
+    disturb_all(sample_now());
+    reg_write(REG_LANE_ENABLE, 32'h0);
+    tx_hold_k[3] = 1;
+    links = tx_links;
+    reg_write(REG_LANE_ENABLE, 32'h8);
+    wait_relink(links, 5000, "lane 3 alone");
+    wait_cycles(600);
+    expect_reg(REG_LINK_STATUS, 32'hFF7, 32'h7F5, "lane 3 alone, sending /K/");
+    for (int l = 0; l < 3; l++) begin
+      expect_reg(lane_reg(l, LANE_STATUS), 32'h3F07, 32'h2007, $sformatf("disabled lane %0d while deskew waits", l));
+    end
+    expect_reg(lane_reg(3, LANE_STATUS), 32'h3F07, 32'h0001, "lane 3 sending /K/");
+    expect_reg(REG_REALIGN_COUNT, 32'hFFFF, 2, "lane 3 alone");
+    expect_reg(REG_REALIGN_CAUSE, 32'hF_FFFF, 0, "lane 3 alone");
+
+    // lane 2 disabled and sending /K/ alone, the others run
+    disturb_all(sample_now());
+    tx_hold_k[2] = 1;
+    reg_write(REG_LANE_ENABLE, 32'h0);
+    tx_hold_k[3] = 0;
+    links = tx_links;
+    reg_write(REG_LANE_ENABLE, 32'hB);
+    wait_relink(links, 5000, "lane 2 disabled");
+    wait_cycles(1000);
+    expect_reg(REG_LINK_STATUS, 32'h3, 32'h2, "lane 2 disabled");
+    expect_reg(lane_reg(2, LANE_STATUS), 32'h3F07, 32'h0001, "disabled lane 2 sending /K/");
+    expect_reg(REG_LINK_STATUS, 32'h3, 32'h2, "lane 2 disabled");
+    expect_reg(REG_REALIGN_COUNT, 32'hFFFF, 4, "lane 2 disabled");
+    expect_reg(REG_REALIGN_CAUSE, 32'hF_FFFF, 0, "lane 2 disabled");
+
+    // /F/ in octets 0 to 2 of lanes 3 and 0
+    disturb_all(sample_now());
+    tx_hold_k[2] = 0;
+    links = tx_links;
+    reg_write(REG_LANE_ENABLE, 32'hF);
+    wait_relink(links, 5000, "all lanes enabled");
+    count = 5;
+    for (int turn = 0; turn < 6; turn++) begin
+      int l;
+      int octet;
+      l = turn < 3 ? 3 : 0;
+      octet = turn % 3;
+      wait_cycles(100);
+      disturb_all(sample_now());
+      links = tx_links;
+      tx_inject_f[l] = octet + 1;
+      wait_relink(links, 5000, $sformatf("/F/ in octet %0d of lane %0d", octet, l));
+      expect_cause(20'h4 << (5 * l), 20'h4 << (5 * l), $sformatf("/F/ in octet %0d of lane %0d", octet, l));
+      count++;
+    end
+    expect_reg(REG_REALIGN_COUNT, 32'hFFFF, count, "/F/ outside octet 3");
+    finish_test(-1, 0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -1770,6 +1873,10 @@ module bfsync_tb;
       "config": begin
         watchdog_us = 120.0;
         test_config();
+      end
+      "lanes": begin
+        watchdog_us = 60.0;
+        test_lanes();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
