@@ -46,8 +46,9 @@ for path in gds_files:
 
 # HARDENED BLOCKS
 # A block's GDS holds the kit's cells and vias too. Only its top cell is taken over,
-# with its instances pointed at the cells already in the layout, so that no kit cell
-# gets its shapes twice. Cells that only the block has are copied with it.
+# with its instances of kit cells pointed at the cells already in the layout, so that
+# no kit cell gets its shapes twice. Its other cells, vias above all, are copied under
+# names of their own, since the top's vias of the same name can differ.
 for path in block_files:
     library = db.Layout()
     library.read(path)
@@ -59,10 +60,16 @@ for path in block_files:
     target.copy_shapes(source)
     for instance in source.each_inst():
         child = library.cell(instance.cell_index)
-        mapped = layout.cell(child.name)
-        if mapped is None:
-            mapped = layout.create_cell(child.name)
-            mapped.copy_tree(child)
+        if child.name in kit_cells or black_box.match(child.name):
+            mapped = layout.cell(child.name)
+            if mapped is None:
+                mapped = layout.create_cell(child.name)
+                mapped.copy_tree(child)
+        else:
+            mapped = layout.cell(f"{source.name}_{child.name}")
+            if mapped is None:
+                mapped = layout.create_cell(f"{source.name}_{child.name}")
+                mapped.copy_tree(child)
         array = instance.cell_inst.dup()
         array.cell_index = mapped.cell_index()
         target.insert(array)
