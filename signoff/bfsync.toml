@@ -482,3 +482,43 @@ sources.VSS = [
   ["M9", 195.080, 400.000],
   ["M9", 195.080, 406.000],
 ]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset is asynchronous at the port and enters its own three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+reason = "the ring reset is asynchronous at the port and enters its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_in_reset"]
+reason = "the core's reset state, a level that the ring node takes through two stages and only uses to answer frames with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack", "u_ring_node.req"]
+reason = "the four-phase request and acknowledge levels between the ring node and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame_write", "u_ring_node.frame_addr", "u_ring_node.frame_data"]
+to = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "the request's direction, address and data are held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+to = ["u_ring_node.frame_data"]
+reason = "the read data are held while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "each lane reset goes unregistered to its partition, which takes it into its own two-stage rx_clk synchronizer; the partition's own run checks that structure"
