@@ -166,6 +166,13 @@ $(eval $(call top_stage_rules,final,11_route_detail.odb,final,flow/figures.tcl $
 $(BUILD)/bfsync/reports/final.clocks.txt: $(BUILD)/bfsync/final.odb flow/top_clock_report.tcl flow/top_clock_figures.tcl
 	$(call run_stage,bfsync,clock_report,$(top_env) $(PNR_RUN) flow/top_clock_report.tcl)
 
+# The top's own abstract and timing views, for chip integration.
+$(BUILD)/bfsync/views/bfsync.lef: $(BUILD)/bfsync/final.odb flow/abstract.tcl
+	$(call run_stage,bfsync,abstract,$(top_env) $(PNR_RUN) flow/abstract.tcl)
+
+$(BUILD)/bfsync/views/bfsync_%.lib: $(BUILD)/bfsync/final.odb flow/timing_view.tcl $(TOP_CORNER_LIBS)
+	$(call run_stage,bfsync,timing_view_$*,$(top_env) VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl)
+
 # The partition's layout comes from its own GDS. The SRAMs of both levels have no
 # layout in the kit and stay black boxes.
 LANE_GDS ?= $(BUILD)/bfsync_lane/final.gds
@@ -236,6 +243,24 @@ top-route: $(TOP)/final.odb $(TOP)/reports/final.clocks.txt
 
 top-gds: $(TOP)/final.gds
 
+# HAND-OFF
+# GDS, abstract, timing views, netlist and parasitics of both levels, the constraints
+# of each mode, and the Gray-bus report from extracted parasitics.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVEL_FILES = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+  $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc)
+
+$(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+.PHONY: handoff
+handoff: $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) check-gray-lane check-gray-top
+	@for level in bfsync_lane bfsync; do mkdir -p $(HANDOFF)/$$level; done
+	@cp $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(HANDOFF)/bfsync_lane/
+	@cp $(call HANDOFF_LEVEL_FILES,bfsync) $(HANDOFF)/bfsync/
+	@cp $(CHECKS)/gray_bus_lane.txt $(CHECKS)/gray_bus_top.txt $(HANDOFF)/
+	@ls -R $(HANDOFF)
+
 # SIGN-OFF
 # Both levels from their sources to GDS, then the sign-off command at each level, the
 # partition first, and the own checks. Every step runs, and the target fails if any
@@ -284,8 +309,11 @@ lane-floorplan-check: $(LANE)/8_place_detail.odb
 	  $(addprefix --lef ,$(call level_lefs,bfsync_lane)) --settings flow/settings/bfsync_lane.tcl --stitched
 
 # CI
-# Every step runs even after a failure, and keeps its log in $(CI).
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Every step runs even after a failure, and keeps its log in $(CI). The function checks
+# of both levels run in the background beside the layout steps.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_FUNCTION_JOBS ?= 5
+CI_THREADS ?= 4
 CI := $(BUILD)/ci
 
 ci_step = start=$$(date +%s); \
@@ -293,15 +321,26 @@ ci_step = start=$$(date +%s); \
   else result=FAIL; failed=$$((failed + 1)); tail -20 $(CI)/$(1).log; fi; \
   echo "ci: $(1) $$result, $$(($$(date +%s) - start)) s";
 
+ci_background = { start=$$(date +%s); signoff run signoff/$(2).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_JOBS) \
+  --out $(CI)/$(2).function > $(CI)/$(1).log 2>&1; echo "$$? $$(($$(date +%s) - start))" > $(CI)/$(1).status; } &
+
+ci_collect = read status seconds < $(CI)/$(1).status; \
+  if [ "$$status" = 0 ]; then result=pass; passed=$$((passed + 1)); \
+  else result=FAIL; failed=$$((failed + 1)); tail -20 $(CI)/$(1).log; fi; \
+  echo "ci: $(1) $$result, $$seconds s";
+
 ci:
 	@rm -rf $(CI); mkdir -p $(CI); passed=0; failed=0; \
-	$(call ci_step,lane-function,signoff run signoff/bfsync_lane.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/bfsync_lane.function) \
-	$(call ci_step,top-function,signoff run signoff/bfsync.toml --only $(CI_FUNCTION_CHECKS) --out $(CI)/bfsync.function) \
-	$(call ci_step,lane-place,$(MAKE) lane-place) \
-	$(call ci_step,lane-floorplan-check,$(MAKE) lane-floorplan-check) \
-	$(call ci_step,lane-equiv,$(MAKE) lane-equiv) \
-	$(call ci_step,lane-early,$(MAKE) lane-early LANE_EARLY_OUT=$(CI)/bfsync_lane.early) \
-	$(call ci_step,top-early,$(MAKE) top-early TOP_EARLY_OUT=$(CI)/bfsync.early) \
+	$(call ci_background,lane-function,bfsync_lane) \
+	$(call ci_background,top-function,bfsync) \
+	$(call ci_step,lane-place,$(MAKE) lane-place THREADS=$(CI_THREADS)) \
+	$(call ci_step,lane-floorplan-check,$(MAKE) lane-floorplan-check THREADS=$(CI_THREADS)) \
+	$(call ci_step,lane-equiv,$(MAKE) lane-equiv THREADS=$(CI_THREADS)) \
+	$(call ci_step,lane-early,$(MAKE) lane-early THREADS=$(CI_THREADS) LANE_EARLY_OUT=$(CI)/bfsync_lane.early) \
+	$(call ci_step,top-early,$(MAKE) top-early THREADS=$(CI_THREADS) TOP_EARLY_OUT=$(CI)/bfsync.early) \
+	wait; \
+	$(call ci_collect,lane-function) \
+	$(call ci_collect,top-function) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 include flow/checks/checks.mk
