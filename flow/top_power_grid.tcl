@@ -22,9 +22,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $strap_pitc
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+
+# Default via arrays above M5 break the cut spacing rules (V6 cuts 34 nm apart
+# against 45 nm), so the cuts of these stacks get a pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-# Default via arrays above M6 break the cut spacing rules, so the cuts get a pitch.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
