@@ -121,7 +121,9 @@ First review
      - serious
      - each bump modelled by its pad footprint as several source points, and
        the limit split as 0.5% in a partition and 2.0% in the top
-     - sign-off IR check at both levels (not yet run)
+     - sign-off IR check at both levels: 0.22% in the partition and 0.67%
+       in the top (run records "Lane partition: whole sign-off" and "Top:
+       whole sign-off")
    * - B2
      - The window-buffer macros have their supply pins on M4 under an
        obstruction, and the top had no grid below M7, so neither the macros
@@ -129,8 +131,8 @@ First review
      - minor
      - M1 and M2 rails in the top's rows, and M5 and M6 straps over each
        window-buffer macro
-     - sign-off grid and macro checks at the top (passed on the routed
-       layout in a trial, not yet recorded in the run table)
+     - sign-off grid and macros checks at the top pass (run record "Top:
+       whole sign-off")
 
 The review found these budgets to close: the partition and top outlines,
 the 16 um logic channel, macro pin escape, the release path, the FFT read

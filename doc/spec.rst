@@ -953,8 +953,8 @@ to 549 ps at the four pins and 206 ps of slack.
      - 4,700 ps
    * - lane_sync_n
      - core_clk
-     - output delay 0 ps
-     - one period
+     - output delay 470.5 ps (50%)
+     - 470 ps
    * - scan_in, scan_out
      - the chain's clock
      - input and output delay in shift 40% of the 10 ns period for rx_clk
@@ -972,6 +972,15 @@ see about 250 ps of rx insertion, so the top pads the lane data with hold
 buffers (about 1,100 in the routed top).
 
 lane_sync_n is a level that the transmitter synchronizes, and only its low
-time matters, so it gets the whole period. scan_en is constant within each
+time matters, so half the period is left to the chip's wiring to the PHY. scan_en is constant within each
 mode and set by case analysis. Ports are driven by BUFx4_ASAP7_75t_R and
 loaded with 5 fF.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f938c9f. At 54% starting utilization the partition's
+outline is 105.786 x 97.200 um (10,282 um\ :sup:`2`) and the top's 228.474 x
+422.280 um (96,480 um\ :sup:`2`), as the floorplan rules above derive them from the
+synthesized netlists. A later RTL change needs a reason from a report, a review or
+a failing test, and its record in the run folder.
