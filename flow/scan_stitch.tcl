@@ -98,7 +98,7 @@ proc fix_chain_end {chain} {
 }
 
 set chain_ports {}
-foreach {port indexes} [list rx_clk $rx_chains core_clk $core_chains] {
+foreach {port indexes} $scan_chains {
   if {![info exists domain_flops($port)]} {
     error "no scan flops on $port"
   }
@@ -111,7 +111,7 @@ foreach {port indexes} [list rx_clk $rx_chains core_clk $core_chains] {
   }
 }
 set unassigned [array names domain_flops]
-foreach port {rx_clk core_clk} {
+foreach {port indexes} $scan_chains {
   set unassigned [lsearch -all -inline -not -exact $unassigned $port]
 }
 if {[llength $unassigned] > 0} {

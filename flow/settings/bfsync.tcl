@@ -24,8 +24,7 @@ set hor_pin_layer M4
 set ver_pin_layer M5
 
 # SCAN
-set core_chains {32 33 34 35 36 37}
-set ring_chains {38}
+set scan_chains {core_clk {32 33 34 35 36 37} ring_clk {38}}
 set max_chain_length 1000
 
 # POWER GRID

@@ -17,8 +17,7 @@ set east_pin_layer M4
 set south_pin_layer M5
 
 # SCAN
-set rx_chains {0 1}
-set core_chains {2 3 4 5 6 7}
+set scan_chains {rx_clk {0 1} core_clk {2 3 4 5 6 7}}
 set max_chain_length 1000
 
 # POWER GRID
