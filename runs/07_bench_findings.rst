@@ -25,12 +25,12 @@ A numerology or offset write aborts a window that still waits for its verdict,
 since the cleared tracker can no longer judge it; the bench's config run expects
 that.
 
-=============  ====================  ===========================
-state          runs passing          misplaced windows sent good
-=============  ====================  ===========================
-before         1 of 10               in 9 runs
-after          10 of 10, both levels none
-=============  ====================  ===========================
+======  =====================  ===========================
+state   runs passing           misplaced windows sent good
+======  =====================  ===========================
+before  1 of 10                in 9 runs
+after   10 of 10, both levels  none
+======  =====================  ===========================
 
 Open: with random edges, a lock peak can still be unique and one sample off near a
 restart, where the quantizer's threshold is still settling; such a window is then
