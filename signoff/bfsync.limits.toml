@@ -60,3 +60,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_lane_rate_pct"
 min = 100
+
+# Outline fixed at RTL freeze: 228.474 x 422.280 um, four partitions in a column
+# with 10.26 um channels, the window-buffer columns and the scheduler strip.
+[[goal]]
+figure = "die_area_um2"
+max = 96481

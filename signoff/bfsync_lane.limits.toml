@@ -32,3 +32,8 @@ macro_mw.fakeram_256x64 = 2.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at 54% starting utilization, fixed at RTL freeze: 105.786 x 97.200 um.
+[[goal]]
+figure = "die_area_um2"
+max = 10283
