@@ -18,18 +18,33 @@ four placed copies of one hardened lane partition.
    * - level
      - module
      - copies
-     - own cells (estimate)
+     - own cells, estimate
+     - own cells, synthesized
+     - cell ceiling
      - macros
    * - top
      - ``bfsync``
      - 1
      - 12,000
+     - 16,674
+     - 24,000
      - 8 fakeram7_256x256 (window buffer)
    * - lane partition
      - ``bfsync_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - 24,000 each
+     - 15,788 each
+     - 48,000 each
      - 5 fakeram_256x64 (delay line)
+
+The synthesized counts are those of the frozen RTL with ``CARRIERS`` = 4, and
+they are the planned sizes from which the outlines are derived. The partition
+comes out 34% under its estimate and the top's own logic 39% over it, mostly in
+the window buffer's gather and pending-write registers and the scheduler's
+per-carrier state. The ceilings are twice each level's estimate. They guard
+against a netlist that grows by accident, because synthesis settings alone can
+move a count by half, and they are the figures that the sign-off's size check
+holds each netlist to.
 
 ``CARRIERS`` in ``bfsync_pkg`` is the number of carrier contexts per lane. It
 is 4, and may drop to 2 or 3 if the first synthesis shows that this brings the
