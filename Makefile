@@ -96,12 +96,13 @@ GDS_RUN = klayout -zz -r flow/gds_merge.py
 VIEW_CORNERS := SS TT FF
 
 define route_rules
-$(call stage_rules,$(1),9_cts,8_place_detail.odb,flow/figures.tcl)
+$(call stage_rules,$(1),9_cts,8_place_detail.odb,flow/figures.tcl flow/scan_stitch.tcl)
 $(call stage_rules,$(1),10_route_global,9_cts.odb,flow/figures.tcl)
 $(call stage_rules,$(1),11_route_detail,10_route_global.odb,flow/figures.tcl)
+$(call stage_rules,$(1),12_eco,11_route_detail.odb,flow/figures.tcl)
 
-$(BUILD)/$(1)/final.hash: FORCE $(BUILD)/$(1)/11_route_detail.odb
-	$$(call hash_inputs,$(BUILD)/$(1)/11_route_detail.odb flow/final.tcl flow/figures.tcl tools/tools.mk $(call flow_common,$(1)),$(THREADS))
+$(BUILD)/$(1)/final.hash: FORCE $(BUILD)/$(1)/12_eco.odb
+	$$(call hash_inputs,$(BUILD)/$(1)/12_eco.odb flow/final.tcl flow/figures.tcl tools/tools.mk $(call flow_common,$(1)),$(THREADS))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.hash
 	$$(call run_stage,$(1),final,$$(PNR_RUN) flow/final.tcl)
@@ -118,6 +119,29 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/timing_view.tcl
 	$$(call run_stage,$(1),timing_view_$$*,VIEW_CORNER=$$* $$(PNR_RUN) flow/timing_view.tcl)
 endef
+
+# Placed cells by class, of either level's final database.
+$(BUILD)/%/reports/final.classes.txt: $(BUILD)/%/final.odb flow/cell_classes.tcl
+	@mkdir -p $(@D)
+	@CLASS_DB=$< CLASS_REPORT=$@ $(PNR_RUN) flow/cell_classes.tcl > $(@D)/final.classes.log 2>&1 \
+	  || { tail -20 $(@D)/final.classes.log; exit 1; }
+
+# Larger pictures of either level for the run records: the placement with its macros
+# and regions, and the routed layout, each about 1,600 pixels on its longer side.
+picture_lefs_bfsync_lane = $(MACRO_LEFS_bfsync_lane)
+picture_lefs_bfsync = $(TOP_LEFS)
+run_picture = env DESIGN=$(1) MACRO_LEFS="$(picture_lefs_$(1))" PICTURE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_PIXELS=1600 \
+  PICTURE_PNG=$(3) $(4) $(IMAGE_RUN) flow/picture.tcl > $(BUILD)/$(1)/run_picture.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/run_picture.log; exit 1; }
+
+runs/%_placement.png: $(BUILD)/%/8_place_detail.odb flow/picture.tcl
+	@$(call run_picture,$*,8_place_detail,$@,PICTURE_VIEW=placement)
+
+runs/%_routed.png: $(BUILD)/%/final.odb flow/picture.tcl
+	@$(call run_picture,$*,final,$@)
+
+.PHONY: run-pictures
+run-pictures: $(foreach level,bfsync_lane bfsync,runs/$(level)_placement.png runs/$(level)_routed.png)
 
 $(eval $(call level_rules,bfsync_lane))
 $(eval $(call route_rules,bfsync_lane))
@@ -158,10 +182,11 @@ $(eval $(call top_stage_rules,8_place_detail,7_place_repair.odb,top_place_detail
 # The routing stages and the final one serve both levels. The timing views of the
 # other corners lie beside the slow one.
 TOP_CORNER_LIBS = $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/bfsync_lane_$(corner).lib)
-$(eval $(call top_stage_rules,9_cts,8_place_detail.odb,top_cts,flow/figures.tcl flow/top_clock_figures.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,9_cts,8_place_detail.odb,top_cts,flow/figures.tcl flow/top_clock_figures.tcl flow/scan_stitch.tcl $(TOP_CORNER_LIBS)))
 $(eval $(call top_stage_rules,10_route_global,9_cts.odb,route_global,flow/figures.tcl $(TOP_CORNER_LIBS)))
 $(eval $(call top_stage_rules,11_route_detail,10_route_global.odb,route_detail,flow/figures.tcl $(TOP_CORNER_LIBS)))
-$(eval $(call top_stage_rules,final,11_route_detail.odb,final,flow/figures.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,12_eco,11_route_detail.odb,eco,flow/figures.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,final,12_eco.odb,final,flow/figures.tcl $(TOP_CORNER_LIBS)))
 
 $(BUILD)/bfsync/reports/final.clocks.txt: $(BUILD)/bfsync/final.odb flow/top_clock_report.tcl flow/top_clock_figures.tcl
 	$(call run_stage,bfsync,clock_report,$(top_env) $(PNR_RUN) flow/top_clock_report.tcl)
@@ -244,21 +269,87 @@ top-route: $(TOP)/final.odb $(TOP)/reports/final.clocks.txt
 top-gds: $(TOP)/final.gds
 
 # HAND-OFF
-# GDS, abstract, timing views, netlist and parasitics of both levels, the constraints
-# of each mode, and the Gray-bus report from extracted parasitics.
+# GDS, abstract, timing views, netlist, parasitics and constraints of both levels, with
+# each corner's parasitics extracted and each mode's constraints written afresh on the
+# final database, and the Gray-bus reports. The delivered set is then read in fresh
+# timing sessions that know nothing of the sign-off installation.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVEL_FILES = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-  $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc)
+VIEW_READ_RUN = openroad -no_init -exit
+handoff_env_bfsync = $(top_env)
+handoff_deps_bfsync = $(TOP_CORNER_LIBS)
+handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
+handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
+
+HANDOFF_LEVEL_FILES = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 
 $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
-.PHONY: handoff
+# The views are kept where they are built, although make reaches some only through
+# the pattern that copies them.
+HANDOFF_VIEW_FILES = $(addprefix $(BUILD)/$(1)/views/$(1),.lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
+.SECONDARY: $(call HANDOFF_VIEW_FILES,bfsync_lane) $(call HANDOFF_VIEW_FILES,bfsync)
+
+# The port budgets of each mode are written once per corner, because the register that
+# stands for the mean clock arrival is chosen at each corner, as at sign-off.
+define handoff_rules
+$(BUILD)/$(1)/views/$(1)_SS.spef: $(BUILD)/$(1)/final.odb flow/handoff_spef.tcl
+	$$(call run_stage,$(1),handoff_spef,$(handoff_env_$(1)) VIEW_CORNERS="$(VIEW_CORNERS)" $$(PNR_RUN) flow/handoff_spef.tcl)
+
+$(BUILD)/$(1)/views/$(1)_TT.spef $(BUILD)/$(1)/views/$(1)_FF.spef: $(BUILD)/$(1)/views/$(1)_SS.spef ;
+
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)_SS.spef flow/handoff_sdc.tcl \
+  $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc) $(handoff_deps_$(1))
+	$$(call run_stage,$(1),handoff_sdc_$$*,$(handoff_env_$(1)) VIEW_MODE=$$(call handoff_sdc_mode,$$*) \
+	  VIEW_CORNER=$$(call handoff_sdc_corner,$$*) SDC_FILE=constraints/$(1)_$$(call handoff_sdc_mode,$$*).sdc \
+	  $$(PNR_RUN) flow/handoff_sdc.tcl)
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@install -D -m 644 $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@install -D -m 644 $$< $$@
+
+$(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@install -D -m 644 $$< $$@
+endef
+
+$(eval $(call handoff_rules,bfsync_lane))
+$(eval $(call handoff_rules,bfsync))
+
+# VIEW READING
+# Each level, mode and corner in a session of its own, on the files of VIEWS alone. The
+# results go to $(VIEW_LOGS)/read_views.txt, and the target fails if any session did.
+VIEWS ?= $(HANDOFF)
+VIEW_LOGS ?= $(CHECKS)/read_views
+read_view = log=$(VIEW_LOGS)/$(1)_$(2)_$(3).log; \
+  env LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEWS=$(VIEWS) KIT_MACRO_LEFS="$(MACRO_LEFS_$(1))" KIT_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+    $(VIEW_READ_RUN) flow/checks/read_views.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+  result=$$(grep -h '^read views' $$log) || { result="read views $(1) $(2) $(3): FAIL, no result (see $$log)"; failed=$$((failed + 1)); }; \
+  echo "$$result" | tee -a $(VIEW_LOGS)/read_views.txt;
+
+.PHONY: handoff check-views
+check-views:
+	@mkdir -p $(VIEW_LOGS); rm -f $(VIEW_LOGS)/read_views.txt; failed=0; \
+	$(foreach level,bfsync_lane bfsync,$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(call read_view,$(level),$(mode),$(corner))))) \
+	[ $$failed -eq 0 ]
+
+# Files of an earlier hand-off that are no longer built are removed, so that none of
+# them is taken for a view.
+GRAY_REPORTS = $(foreach corner,SS FF,gray_bus_lane_$(corner).txt gray_bus_top_$(corner).txt)
+HANDOFF_FILES = $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) \
+  $(addprefix $(HANDOFF)/,$(GRAY_REPORTS) read_views.txt)
+
 handoff: $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) check-gray-lane check-gray-top
-	@for level in bfsync_lane bfsync; do mkdir -p $(HANDOFF)/$$level; done
-	@cp $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(HANDOFF)/bfsync_lane/
-	@cp $(call HANDOFF_LEVEL_FILES,bfsync) $(HANDOFF)/bfsync/
-	@cp $(CHECKS)/gray_bus_lane.txt $(CHECKS)/gray_bus_top.txt $(HANDOFF)/
+	@cp $(addprefix $(CHECKS)/,$(GRAY_REPORTS)) $(HANDOFF)/
+	@$(MAKE) --no-print-directory check-views VIEWS=$(HANDOFF)
+	@cp $(VIEW_LOGS)/read_views.txt $(HANDOFF)/
+	@for file in $$(find $(HANDOFF) -type f); do \
+	  case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm $$file; echo "removed $$file, not a view";; esac; \
+	done
 	@ls -R $(HANDOFF)
 
 # SIGN-OFF

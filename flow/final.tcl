@@ -2,7 +2,7 @@ set timing_corners {SS TT FF}
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/figures.tcl
-read_stage 11_route_detail
+read_stage 12_eco
 set_propagated_clock [all_clocks]
 
 # FILL

@@ -21,5 +21,21 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# A placement picture leaves out the wires and shows the regions that hold the units.
+set options {}
+if {[info exists ::env(PICTURE_VIEW)] && $::env(PICTURE_VIEW) eq "placement"} {
+  foreach {control value} {Nets/Signal false Nets/Clock false Nets/Power false Nets/Ground false Misc/Regions true} {
+    lappend options -display_option [list $control $value]
+  }
+}
+
+# PICTURE_PIXELS sets the longer side of the picture, and otherwise PICTURE_RESOLUTION
+# the microns a pixel.
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
-save_image -resolution $resolution $::env(PICTURE_PNG)
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set longer [expr {max([$die dx], [$die dy]) / double([$block getDefUnits])}]
+  set resolution [expr {$longer / $::env(PICTURE_PIXELS)}]
+}
+save_image {*}$options -resolution $resolution $::env(PICTURE_PNG)

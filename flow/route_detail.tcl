@@ -12,9 +12,9 @@ set route_options [list -bottom_routing_layer $signal_min_layer -top_routing_lay
 detailed_route {*}$route_options
 
 # REPAIR ON EXTRACTED WIRES
-# Estimates make long nets from the port buffers slower than the extracted wires do,
-# which hides hold misses at scan_in, so hold is repaired once more on the routed
-# wires and the changed nets are routed again.
+# Hold is repaired here for the first time since the clock tree stage, on the routed
+# wires, because the global-route estimate misjudges the clock nets. The changed nets
+# are then routed again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/11_route_detail.spef
 read_spef $stage_dir/11_route_detail.spef

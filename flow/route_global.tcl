@@ -14,10 +14,13 @@ estimate_parasitics -global_routing
 report_figures 10_route_global.routed
 
 # REPAIR
+# Hold is left to the routed wires. The global-route estimate of the clock nets is
+# slow and uneven (the SRAM clock pins read 106 ps of slew here and 31 ps extracted),
+# and hold buffers placed by it were found 30 to 150 ps beyond their margin after
+# extraction.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/reports/10_route_global.congestion.rpt
 check_placement -verbose

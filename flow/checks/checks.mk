@@ -80,13 +80,21 @@ check-clock-lane:
 check-clock-top:
 	$(call timing_check,clock_top,$(top_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_func.sdc,clock_tree)
 
-check-gray-lane:
-	$(call timing_check,gray_lane,$(lane_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_lane_func.sdc \
-	  REPORT=$(CHECKS)/gray_bus_lane.txt,gray_bus)
+# Both levels at the slow and the fast corner, from the parasitics of the hand-off views.
+lane_view_spef = $(BUILD)/bfsync_lane/views/bfsync_lane_$(1).spef
+top_view_spef = $(BUILD)/bfsync/views/bfsync_$(1).spef
+gray_lane_env = $(lane_timing_env) CORNER=$(1) SPEF=$(call lane_view_spef,$(1)) \
+  SDC_FILE=constraints/bfsync_lane_func.sdc REPORT=$(CHECKS)/gray_bus_lane_$(1).txt
+gray_top_env = $(top_timing_env) CORNER=$(1) SPEF=$(call top_view_spef,$(1)) PARTITION_SPEF=$(call lane_view_spef,$(1)) \
+  SDC_FILE=constraints/bfsync_func.sdc REPORT=$(CHECKS)/gray_bus_top_$(1).txt
 
-check-gray-top:
-	$(call timing_check,gray_top,$(top_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_func.sdc \
-	  REPORT=$(CHECKS)/gray_bus_top.txt,gray_bus)
+check-gray-lane: $(call lane_view_spef,SS) $(call lane_view_spef,FF)
+	$(call timing_check,gray_lane_SS,$(call gray_lane_env,SS),gray_bus)
+	$(call timing_check,gray_lane_FF,$(call gray_lane_env,FF),gray_bus)
+
+check-gray-top: $(call top_view_spef,SS) $(call top_view_spef,FF) $(call lane_view_spef,SS) $(call lane_view_spef,FF)
+	$(call timing_check,gray_top_SS,$(call gray_top_env,SS),gray_bus)
+	$(call timing_check,gray_top_FF,$(call gray_top_env,FF),gray_bus)
 
 # One corner and mode per session, as check-flat-func-SS.
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF

@@ -52,6 +52,7 @@ set buses {
   read core rx u_eb.read_gray u_eb.u_read_gray_sync
 }
 line "Gray pointer buses of $::env(DESIGN) at $corner, from extracted parasitics"
+line "Parasitics: [file tail $::env(SPEF)]"
 line ""
 line "Arrivals in ps from the launching clock edge, early and late for each bit, and the spread of"
 line "the late arrivals against [format %.0f $spread_limit] ps."
@@ -93,10 +94,13 @@ foreach lane $lanes {
 
 # RX TO CORE CROSSINGS
 # The data path of every crossing into core_clk, pointers and buffer words alike, from
-# the launching clock pin to the capturing pin. The partition's own constraints bound
-# these paths, so they are measured on the partition alone.
-if {[llength $partitions] == 0} {
-  set ends [find_timing_paths -from [get_clocks rx_clk] -to [get_clocks core_clk] -path_delay max \
+# the launching clock pin to the capturing pin, for each lane. At the top the lanes are
+# timed flat, so each rx clock reaches core_clk only inside its own partition.
+line ""
+line [format "%-10s %-18s %8s %10s %10s  %-6s %s" lane crossing paths worst limit result endpoint]
+foreach lane $lanes {
+  set rx_clock [expr {$lane eq "" ? "rx_clk" : "rx_clk[string index $lane end]"}]
+  set ends [find_timing_paths -from [get_clocks $rx_clock] -to [get_clocks core_clk] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1]
   set worst 0.0
   set worst_end ""
@@ -112,9 +116,8 @@ if {[llength $partitions] == 0} {
     set result FAIL
     incr failures
   }
-  line ""
-  line [format "%-10s %8s %10s %10s  %s" crossing paths worst limit result]
-  line [format "%-10s %8d %10.1f %10.1f  %s  %s" rx>core [llength $ends] $worst $crossing_limit $result $worst_end]
+  line [format "%-10s %-18s %8d %10.1f %10.1f  %-6s %s" [expr {$lane eq "" ? "-" : $lane}] \
+    "$rx_clock>core_clk" [llength $ends] $worst $crossing_limit $result $worst_end]
 }
 close $report
 

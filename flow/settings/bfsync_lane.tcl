@@ -36,6 +36,8 @@ set clock_max_slew 45
 set clock_max_skew 40
 set sram_clock_widths {M4 0.12 M5 0.12 M6 0.16}
 set sram_clock_spacings {M4 0.048 M5 0.048 M6 0.064}
+set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
+set join_gate_pairs 1 ;# 0 leaves every clock gate where the tree put it
 set setup_margin 10
 set hold_margin 8
 
