@@ -40,33 +40,27 @@
     }
   ],
   "bench": {
-    "top": "bfsync_tb",
+    "top": "bfsync_lane_tb",
     "files": [
-      "rtl/bfsync_sram_256x256.sv",
-      "rtl/deskew.sv",
-      "rtl/winbuf.sv",
-      "rtl/sched.sv",
-      "rtl/ring_node.sv",
-      "rtl/regs.sv",
-      "rtl/bfsync.sv",
       "model/bfsync_model.sv",
-      "tb/bfsync_tb.sv"
+      "model/bfsync_lane_model.sv",
+      "tb/lane/bfsync_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=numerology",
+      "+test=config",
       "+test=core_reset",
       "+test=rx_reset",
-      "+test=ring_reset +free_edges",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=credit_gap",
-      "+test=octets",
       "+test=realign",
-      "+test=config",
-      "+test=lanes"
+      "+test=registers",
+      "+test=holdoff",
+      "+test=long_prefix",
+      "+test=threshold",
+      "+test=correction"
     ]
   },
   "spec": "doc/spec.rst",
