@@ -636,10 +636,19 @@ and 80 ps within a partition, against an expected insertion of 400 to 450 ps.
 Each rx_clkL goes from its port through one top buffer to its partition, with
 at most 350 ps of insertion from the partition pin and 80 ps of skew.
 
-The SRAM clock pins hang on the register tree. Each delay-line macro has a
-buffer of its own one level above the register leaves, because its clock pin
-sits 42 um above the nearest row and carries 25 fF, and the macros are then
-clocked within the registers' range. Clock nets use double spacing. ASAP7 has
+Each delay-line macro has a buffer of its own below its pin channel, because
+its clock pin sits 42 um above the nearest row and carries 25 fF, and the macro
+is clocked ahead of the registers that write it. The macro needs 50 ps of hold
+on every input at every corner, and its shortest write path is a register's
+clock-to-output into the pin. At FF, with the 8 ps hold uncertainty and about
+38 ps for the fastest SDFHx1 clock-to-output under the 5% early derate, such a
+path holds only if the SRAM clock leads the register clock by at least
+50 + 8 - 38 = 20 ps. The clock-tree stage therefore hangs each SRAM buffer on
+the ungated tree net that clocks the SRAM at least 20 ps ahead of its earliest
+write register at FF on placement estimates. The routed wire of the SRAM clock
+is faster than its estimate, so the routed lead comes out larger. The read
+paths gain the time that the lead takes from the write paths.
+Clock nets use double spacing. ASAP7 has
 no double width (the next legal width is five times the least on M2 to M6),
 so only the SRAM clock nets get that wider rule.
 
@@ -888,7 +897,9 @@ Scan
 ====
 
 Every flop is a scan flop, swapped after the floorplan and stitched by
-placement after the first global placement. Chains never mix clocks, and no
+placement after the first global placement. Once the clock tree stands, the
+chains are stitched again in tree order with the same lengths and ports, so
+that neighbours share a clock leaf and shift mode needs few hold buffers. Chains never mix clocks, and no
 lockup latches are needed, and each holds at most 1,000 flops.
 
 .. list-table::
