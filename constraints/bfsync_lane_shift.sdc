@@ -54,10 +54,15 @@ set core_scan_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in
 set rx_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set core_scan_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
+# The scan inputs come from the top's scan ports through port buffers alone. Those
+# ports count from a register of the top that flat timing finds up to 41 ps ahead of
+# this partition's registers at FF, so the scan inputs carry a hold budget of their
+# own, which the partition's flow repairs.
+set scan_hold_budget 30.0
 set_input_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] $rx_scan_in
-set_input_delay {*}$rx_outside -min 0.0 $rx_scan_in
+set_input_delay {*}$rx_outside -min [expr {-$scan_hold_budget}] $rx_scan_in
 set_input_delay {*}$core_outside -max [expr {0.60 * $core_period}] $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_input_delay {*}$core_outside -min [expr {-$scan_hold_budget}] $core_scan_in
 set_output_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] $rx_scan_out
 set_output_delay {*}$rx_outside -min 0.0 $rx_scan_out
 set_output_delay {*}$core_outside -max [expr {0.60 * $core_period}] $core_scan_out

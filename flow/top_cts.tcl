@@ -71,12 +71,35 @@ foreach sram $srams {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
+# PENDING-WRITE GATES
+# A lane's pending-write registers take every bit from its gather registers. The
+# pending gate drives two buffer levels and the gather gates one, so the pending
+# registers came about 40 ps after the registers that feed them, and every bit needed
+# hold delay. Each pending-write gate is therefore clocked from one net higher.
+set pending_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_winbuf\.g_pending\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set parent [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A]
+  $clock_pin disconnect
+  $clock_pin connect [$parent getNet]
+  puts "[$inst getName] clocked from [[$parent getNet] getName]"
+  incr pending_gates
+}
+if {$pending_gates != [llength $partitions]} {
+  error "found $pending_gates pending-write clock gates for [llength $partitions] lanes"
+}
+
 # SRAM CLOCK BUFFERS
-# The SRAM clock pin is at the macro's corner beside the logic channel. Each SRAM gets
-# a buffer in the channel next to that pin, hung one level above the leaves on the
-# ungated branch nearest to it, so that it is clocked with the window buffer's
-# registers around it. Without a buffer of its own, the far branch wire gave the pin
-# over 300 ps of slew.
+# Each SRAM is clocked at least sram_clock_lead ahead of the registers that write it, at
+# the fast corner, so that its 50 ps hold is met by their clock-to-output without delay
+# cells on the 256 data pins. The SRAM hangs on the ungated net that feeds the clock gate
+# of its write registers, so it skips the gate and the buffers behind it, and on the
+# net above that where this is not early enough. The clock pin is at the macro's corner
+# beside the logic channel, and a buffer of its own stands in the channel next to it,
+# because the branch wire alone gave the pin over 300 ps of slew.
 proc ungated_branch {net root} {
   while {$net ne $root} {
     set driver [$net getFirstOutput]
@@ -92,48 +115,115 @@ proc ungated_branch {net root} {
   return 1
 }
 
+proc fast_arrival {pin_name} {
+  with_output_to_variable text {report_arrival -scene FF -digits 2 [get_pins $pin_name]}
+  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no fast-corner clock arrival at $pin_name"
+  }
+  return $early
+}
+
+proc write_registers {sram} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {![string match wd_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set step 0} {$step < 4} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend registers [$inst getName]
+        break
+      }
+      set inputs {}
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+          lappend inputs $term
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc gate_input_net {register} {
+  set net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
+  for {set step 0} {$step < 8} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc sram_lead {sram registers} {
+  set write [tcl::mathfunc::min {*}[lmap name $registers {fast_arrival $name/CLK}]]
+  return [expr {$write - [fast_arrival [$sram getName]/clk]}]
+}
+
+set_propagated_clock [all_clocks]
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
+  set registers($sram) [write_registers $sram]
+  if {[llength $registers($sram)] == 0} {
+    error "no write registers found for [$sram getName]"
+  }
+  set tap [gate_input_net [lindex $registers($sram) 0]]
+  if {$tap eq "" || ![ungated_branch $tap $root]} {
+    error "no ungated clock net into the write registers' gate of [$sram getName]"
+  }
+
   lassign [$pin getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
   set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   set buffer_x [expr {$pin_x + $side * round(($sram_halo + 1.0) * $dbu)}]
   set buffer_y [expr {$pin_y - round(2 * $row_height * $dbu)}]
-
-  set best ""
-  set best_distance 0
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [lsearch -exact $clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
-      continue
-    }
-    set has_register 0
-    foreach load [$net getITerms] {
-      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        set has_register 1
-        break
-      }
-    }
-    if {!$has_register || ![ungated_branch $net $root]} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf of [$root getName] for [$sram getName]"
-  }
-  set branch [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  $pin connect $branch
+  $pin connect $tap
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] \
     -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name sram_clock -net_name sram_clock
-  puts "[$sram getName] clock buffer on [$branch getName]"
+  set sram_buffer($sram) [[[$pin getNet] getFirstOutput] getInst]
 }
+
+estimate_parasitics -placement
+foreach {pin root} $sram_clocks {
+  set sram [$pin getInst]
+  set input [$sram_buffer($sram) findITerm A]
+  set lead [sram_lead $sram $registers($sram)]
+  if {$lead < $sram_clock_lead} {
+    set parent [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect [$parent getNet]
+    estimate_parasitics -placement
+    set lead [sram_lead $sram $registers($sram)]
+  }
+  puts [format "%s clock buffer on %s, %.1f ps ahead of its write registers at FF" \
+    [$sram getName] [[$input getNet] getName] $lead]
+  if {$lead < $sram_clock_lead} {
+    error "[$sram getName] is clocked only [format %.1f $lead] ps ahead of its write registers"
+  }
+}
+
+# SCAN ORDER
+# The top's own chains are stitched again now that the tree stands, in the order of
+# its leaves.
+set scan_restitch 1
+source flow/scan_stitch.tcl
 
 # CLOCK NET RULE
 # The kit's width tables allow no double width (M4 and M5 step from 24 to 120 nm, M6

@@ -49,6 +49,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set rx_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
