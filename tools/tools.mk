@@ -5,7 +5,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
-PNR_RUN = $(PNR) -exit
+PNR_RUN = LAYOUT_HOOK=tools/layout_hook.tcl $(PNR) -exit
 
 # PICTURES
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
