@@ -45,7 +45,7 @@ stage_env = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_$(1))" \
   MACRO_LIBS="$(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   SDC_FILE=constraints/$(1)_func.sdc SYNTH_THREADS=$(THREADS) PNR_THREADS=$(THREADS)
 
-flow_common = flow/platform.tcl flow/setup.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc
+flow_common = flow/platform.tcl flow/setup.tcl tools/layout_hook.tcl flow/settings/$(1).tcl constraints/$(1)_func.sdc
 
 # SYNTHESIS
 define synth_rules

@@ -33,6 +33,10 @@ proc write_stage {name} {
 proc read_stage {name} {
   global stage_dir
   read_db $stage_dir/$name.odb
+  # Settings of the layout tool's own that no sign-off limit asks for
+  if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+  }
   read_sdc $::env(SDC_FILE)
   # The flow leaves scan_en free, so shift paths are timed and repaired along with
   # functional ones; each mode's own constraints hold it at sign-off.
