@@ -429,10 +429,22 @@ ci:
 	$(call ci_step,lane-equiv,$(MAKE) lane-equiv THREADS=$(CI_THREADS)) \
 	$(call ci_step,lane-early,$(MAKE) lane-early THREADS=$(CI_THREADS) LANE_EARLY_OUT=$(CI)/bfsync_lane.early) \
 	$(call ci_step,top-early,$(MAKE) top-early THREADS=$(CI_THREADS) TOP_EARLY_OUT=$(CI)/bfsync.early) \
+	$(call ci_step,cases,$(MAKE) cases) \
 	wait; \
 	$(call ci_collect,lane-function) \
 	$(call ci_collect,top-function) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# DIRECTED CASES AND SEED SWEEP
+# Each case holds the plusargs of one bench run that once failed; every case must pass.
+# The sweep runs the bench with random data at the symbol copies' edges over many
+# seeds and counts windows delivered, aborted and misplaced.
+.PHONY: cases seed-sweep
+cases:
+	bash tests/run_cases.sh $(BUILD)/cases
+
+seed-sweep:
+	python3 tests/seed_sweep.py --build $(BUILD)/seed_sweep --tests reset_min,workload --seeds 1-200 --jobs 3
 
 include flow/checks/checks.mk
 

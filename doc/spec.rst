@@ -123,11 +123,17 @@ keeping one context per carrier.
 
 * ``lane_quant`` reduces I and Q to a sign and a magnitude bit each. The
   magnitude bit is set when abs(x) exceeds the threshold T = floor(m / 64),
-  where the carrier's mean m (22 bits, 6 of them fraction) is updated after
-  each sample as m + floor((32 (abs(I) + abs(Q)) - m) / 32). T therefore
-  follows the mean of (abs(I) + abs(Q)) / 2 with a weight of 1/32 per sample,
-  and it is 0 after a restart. The values are then +-1 and +-3, with sign 0
-  for plus and magnitude 1 for 3.
+  where the carrier's mean m (22 bits, 6 of them fraction) is 0 after a
+  restart and is updated after each sample as
+  m + floor((32 (abs(I) + abs(Q)) - m) / 2^s). The shift s is 0 for the
+  first sample after the restart, 1 for the second, 2, 3 and 4 for the next
+  2, 4 and 8 samples, and 5 from the 17th sample on. T therefore starts at
+  the first sample's (abs(I) + abs(Q)) / 2, close to a running average over
+  the first 16 samples, and then follows that mean with a weight of 1/32 per
+  sample. A threshold that started at 0 would quantize the prefix of a
+  symbol near a restart against a lower threshold than its copy, which moves
+  the lock peak late. The values are then +-1 and +-3,
+  with sign 0 for plus and magnitude 1 for 3.
 * ``lane_delay`` keeps 5,120 quantized samples per carrier in five 256x64
   macros, 16 samples of one carrier per word, and returns the samples N, L
   and N + L back. The longest need is N plus the long prefix at 15 kHz, 4,416
@@ -196,7 +202,10 @@ throughout.
 * Verdicts. Each mark sent with sym_known at 0 gets a verdict on the
   judgement sample of the following symbol. It is ok when the predicted body
   end is the sole maximum of its search, or a tied maximum under a trusted
-  count, and bad otherwise. When a judgement corrects the counter, the
+  count, and bad otherwise. The mark sent on a lock from a tied maximum (a
+  plateau of 1 to 15 samples) always gets a bad verdict, because one later
+  peak that agrees with it does not show which sample of the tie was the
+  body end. When a judgement corrects the counter, the
   tracker sends a bad verdict for the mark already sent under the old count
   and sends that mark again from the corrected count, one sample later, so
   the symbol's window is not lost. A mark carries sym_known at 1, and owes no

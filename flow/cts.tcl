@@ -67,10 +67,11 @@ proc choose_tap {taps wanted x y} {
   set best ""
   set best_cost 0
   foreach {net arrival tap_x tap_y} $taps {
-    if {$arrival > $wanted} {
+    set wire [expr {0.1 * (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$arrival + $wire > $wanted} {
       continue
     }
-    set cost [expr {$wanted - $arrival + 0.1 * (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set cost [expr {$wanted - $arrival + $wire}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -97,8 +98,23 @@ foreach net [$block getNets] {
   lappend taps $net [fast_arrival [[$driver getInst] getName]/Y] $x $y
 }
 
-# The first guess takes the buffer and its climb at 35 ps; each SRAM is then measured
-# and moved until its lead lies within 15 ps above the wanted one.
+# The port net ahead of the root buffer serves an SRAM whose write registers sit on
+# the earliest leaves, where even the root net leads them too little.
+set root_arrivals {}
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_arrivals [fast_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+lassign [[lindex [$clock_root getBTerms] 0] getFirstPinLocation] found x y
+lappend taps $clock_root [tcl::mathfunc::min {*}$root_arrivals] $x $y
+set tap_arrivals {}
+foreach {net arrival tap_x tap_y} $taps {
+  dict set tap_arrivals $net $arrival
+}
+
+# The first guess takes the buffer and its climb at 35 ps. Each SRAM is then measured
+# and, while its lead falls short, moved to an earlier net.
 set sram_clock_nets {}
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
@@ -128,7 +144,7 @@ foreach {pin root} $sram_clocks {
   lappend sram_clock_nets [[$pin getNet] getName]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set moved 0
   foreach {pin root} $sram_clocks {
@@ -136,13 +152,15 @@ for {set round 0} {$round < 4} {incr round} {
     set write_arrival($sram) [write_arrival $sram]
     set input [$sram_buffer($sram) findITerm A]
     set tap [$input getNet]
-    set buffer_delay [expr {[fast_arrival [$sram getName]/clk] - [fast_arrival [[[$tap getFirstOutput] getInst] getName]/Y]}]
+    set buffer_delay [expr {[fast_arrival [$sram getName]/clk] - [fast_arrival [$sram_buffer($sram) getName]/A]}]
     set lead [expr {$write_arrival($sram) - [fast_arrival [$sram getName]/clk]}]
-    if {$lead >= $sram_clock_lead && $lead < $sram_clock_lead + 15.0} {
+    if {$lead >= $sram_clock_lead} {
       continue
     }
     lassign [$input getAvgXY] found x y
-    set better [choose_tap $taps [expr {$write_arrival($sram) - $sram_clock_lead - $buffer_delay}] $x $y]
+    set wanted [expr {$write_arrival($sram) - $sram_clock_lead - $buffer_delay}]
+    set earlier [expr {[dict get $tap_arrivals $tap] - 0.1}]
+    set better [choose_tap $taps [expr {min($wanted, $earlier)}] $x $y]
     if {$better ne "" && $better ne $tap} {
       $input disconnect
       $input connect $better

@@ -93,6 +93,7 @@ module lane_track
     logic                       long_wait;
     logic                       kill;
     logic                       remark;        // resend the current mark after a correction
+    logic                       tied;          // judged mark comes from a lock on a tied peak
     logic                       owed_judge;
     logic                       owed_current;
     logic [2:0]                 misses;
@@ -435,6 +436,7 @@ module lane_track
         update.judge_index = current.current_index;
         update.owed_judge = current.owed_current;
         update.owed_current = 1'b0;
+        update.tied = 1'b0;
         verdict_valid = current.owed_judge;
         if (current.judging) begin
           found_now = update.found;
@@ -443,9 +445,11 @@ module lane_track
 
           // A window is good when its predicted body end is the sole maximum, or a maximum tied
           // with a neighbour under a trusted count. Near a restart the quantizer threshold is
-          // still settling and can leave the lock peak one sample off without a tie.
+          // still settling and can leave the lock peak one sample off without a tie. The mark
+          // of a lock on a tied peak is always bad, because one later peak that agrees does
+          // not show which sample of the tie was the body end.
           if (found_now && update.passed && (update.aligned || peak_good)) begin
-            verdict_ok = update.alone || (update.aligned && trusted);
+            verdict_ok = (update.alone || (update.aligned && trusted)) && !current.tied;
             update.misses = '0;
             if (update.alone) begin
               update.votes = '0;
@@ -501,14 +505,16 @@ module lane_track
     end
 
     // lock and long prefix found
-    // Both resume the counter in the symbol that follows the peak, CONFIRM - 1 samples in.
+    // Both resume the counter in the symbol that follows the peak, CONFIRM - 1 samples in, or
+    // later after a tie. The mark goes straight to the judge slot, since a resume past
+    // POS_DECIDE would skip the decision that moves it there.
     if (lock_gain || long_gain) begin
       update.run = 1'b1;
       update.lock = 1'b1;
       update.known = long_gain || (update.plateau >= COUNT_W'(PLATEAU_LONG));
       update.symbol = update.known ? 5'd1 : 5'd0;
       update.position = r_resume_position;
-      update.decided = 1'b0;
+      update.decided = 1'b1;
       update.search = 1'b0;
       update.judging = 1'b0;
       update.found = 1'b0;
@@ -516,8 +522,10 @@ module lane_track
       update.misses = '0;
       update.votes = '0;
       update.fresh = !long_gain || (update.plateau != COUNT_W'(LONG_EXTRA));
-      update.current_index = r_resume_index;
-      update.owed_current = !(update.known && !update.fresh);
+      update.judge_index = r_resume_index;
+      update.owed_judge = !(update.known && !update.fresh);
+      update.owed_current = 1'b0;
+      update.tied = !update.known && (update.plateau != '0);
       update.marks = current.marks + 16'd1;
     end
 
