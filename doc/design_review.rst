@@ -58,9 +58,9 @@ First review
      - minor
      - a 32-bit holding register per carrier, loaded by the first read of
        each odd window before it is used
-     - odd starts come only from the random start phases and offsets of
-       ``+test=workload`` and ``+test=credit_gap``; a directed run with two
-       odd-start slots of one lane is not written yet
+     - ``+test=credit_gap`` (slots 1 and 2 of lane 0 start every window on
+       an odd sample, slots 0 and 3 on an even one, while credit pauses make
+       their reads interleave)
    * - E1
      - rx_rst_n2 alone stops reads in all lanes. No transmitter sends a new
        ILAS, the earliest lane overflows and all 16 carriers stop for good.
@@ -69,7 +69,9 @@ First review
      - the lane_sync_n output, low from reset until all enabled lanes have
        fresh code-group sync, and again after each realignment event
      - ``+test=rx_reset``, ``+test=core_reset`` (transmitter model that
-       obeys lane_sync_n, aligned windows after each reset)
+       obeys lane_sync_n, aligned windows after each reset), ``+test=lanes``
+       (transmitter that answers at once, lane_sync_n low for at least 96
+       cycles at the port after each event)
    * - E2
      - A one-octet comma slip in lane 1, or rx_clk1 stopping for 20 cycles,
        leaves the lanes misaligned for good while windows go out as good.
@@ -228,6 +230,10 @@ an access in the first cycle after it, on carriers whose symbol edges may give
 tied peaks. ``+test=reset_min`` applies each reset at its
 minimum length, alone and together, from a random state and in each cycle of
 a transfer between clocks. Register reads and writes through the ring, with
-hop forwarding, run in ``+test=ring_reset`` and ``+test=config``. A run over
-every register with unmapped and read-only addresses and a frame sent while
-the node is busy is not written yet.
+hop forwarding, run in ``+test=ring_reset`` and ``+test=config``.
+``+test=numerology`` writes and reads back every top register, every word
+address of lane 0, the registers of lanes 1 to 3 and unmapped addresses, with a
+frame for another node after each access, and sends a frame into the busy node,
+which must be dropped. The mark latency of the Beardfish-SYNC specification,
+section Mark latency, is checked in every run by assertions in the top's RTL
+(run record "Top bench: run time and the checks it lacked").

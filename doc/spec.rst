@@ -536,6 +536,13 @@ by the search, and the carrier locks one symbol later. After a lock on a tied
 peak the first window ends with an abort, and the first aligned window comes
 one symbol later, which a 50,000-cycle run does not reach.
 
+The hand-off run of the testbench (``+test=workload``) therefore starts each
+carrier's first whole symbol 8 to 400 samples after the data phase begins, with a
+symbol number from 1 to 25 so that no long prefix falls in its first two symbols,
+and draws the samples at the copy boundaries unlike their partners so that no lock
+peak is tied. Every carrier then locks within 1,503 samples and ends its first
+window within about 2,600 samples of its restart, inside the run.
+
 Sizes and margins
 =================
 

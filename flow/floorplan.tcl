@@ -63,6 +63,16 @@ set rows [expr {2 * int(ceil($core_height / (2 * $row_height)))}]
 set core_height [expr {$rows * $row_height}]
 set die_x [expr {$core_width + 2 * $core_margin}]
 set die_y [expr {$core_height + 2 * $core_margin}]
+puts "derived die [format %.3f $die_x] x [format %.3f $die_y] um"
+
+# The outline was frozen with the RTL, and the top is planned around it, so a later
+# netlist keeps it and takes a little more utilization.
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_x die_y
+  set core_width [expr {$die_x - 2 * $core_margin}]
+  set rows [expr {int(round(($die_y - 2 * $core_margin) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+}
 puts "die [format %.3f $die_x] x [format %.3f $die_y] um, $rows rows"
 
 initialize_floorplan -site $site \

@@ -409,4 +409,32 @@ module bfsync
   // Top chains are stitched after placement.
   assign scan_out[SCAN_CHAINS-1:LANES*LANE_SCAN] = '0;
 
+  // MARK LATENCY
+  // A mark must be placed at most 16 core cycles after the partition's port flop took its
+  // sample's read enable. A data word reaches the smp_ port 4 cycles after the read enable at
+  // the lane pins, and its mark must reach the scheduler's ports within 9 more cycles, which
+  // leaves the scheduler's input flop and its 3 cycles of placement. Marks sent on lock, for a
+  // long prefix or after a counter correction point 28 words or more back and are not timed.
+  // The checks are off while core_rst_n is low at the port, which covers the cycles before a
+  // reset has passed the synchronizer and the flops still hold their start values.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_mark_latency
+    assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                     smp_valid[lane] |-> $past(eb_rd_en, 4))
+      else $error("lane %0d: word %0d at the smp_ port without its read 4 cycles before", lane, smp_index[lane]);
+
+    assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+                     sym_valid[lane] && sym_kind[lane] == SYM_MARK && IDX_W'(smp_index[lane] - sym_index[lane]) < IDX_W'(28)
+                     |->
+                         ($past(smp_valid[lane], 1) && $past(smp_index[lane], 1) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 2) && $past(smp_index[lane], 2) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 3) && $past(smp_index[lane], 3) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 4) && $past(smp_index[lane], 4) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 5) && $past(smp_index[lane], 5) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 6) && $past(smp_index[lane], 6) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 7) && $past(smp_index[lane], 7) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 8) && $past(smp_index[lane], 8) == sym_index[lane]) ||
+                         ($past(smp_valid[lane], 9) && $past(smp_index[lane], 9) == sym_index[lane]))
+      else $error("lane %0d: mark for word %0d reached the scheduler more than 12 cycles after its read", lane, sym_index[lane]);
+  end
+
 endmodule

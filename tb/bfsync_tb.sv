@@ -56,6 +56,7 @@ module bfsync_tb;
   real watchdog_us = 200.0;
   bit verbose = 0;
   bit free_edges = 0;                      // boundary samples random, first window may abort
+  bit count_missing = 0;                   // windows that must appear are counted, not failed
 
   function automatic void fail(string text);
     errors++;
@@ -70,12 +71,13 @@ module bfsync_tb;
   endfunction
 
   // CLOCKS
+  localparam longint RX_PERIOD_PS = 4069;
+  localparam longint RING_PERIOD_PS = 10000;
   real core_period = 0.941;
-  real rx_period = 4.069;
-  real ring_period = 10.0;
-  real rx_phase [LANES];
-  real tx_phase = 0.3;
-  real ring_phase = 1.7;
+  real rx_period = RX_PERIOD_PS / 1000.0;
+  real ring_period = RING_PERIOD_PS / 1000.0;
+  longint rx_phase_ps [LANES];
+  longint ring_phase_ps = 1700;
   logic core_clk = 0;
   logic ring_clk = 0;
   logic tx_clk = 0;
@@ -85,55 +87,82 @@ module bfsync_tb;
   int core_cycle = 0;
   int ring_cycle = 0;
 
-  initial begin
-    real high;
-    wait (setup_ready);
-    high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(high) core_clk = 0;
-      #(core_period - high) core_clk = 1;
+  // Every distinct time step evaluates the whole design, so the falling edges of the slower
+  // clocks are moved onto the next core_clk edge after about 45% of their period. The design
+  // uses rising edges only, and the rising edges keep their exact periods and phases. The
+  // generators count whole picoseconds from the start of the clocks themselves, because
+  // $realtime scaled to picoseconds was seen to lose its fraction in Verilator.
+  longint core_period_ps;
+  longint core_high_ps;
+
+  function automatic longint next_core_edge(longint after_ps);
+    longint cycle_start;
+    cycle_start = after_ps / core_period_ps * core_period_ps;
+    if (cycle_start >= after_ps) begin
+      return cycle_start;
     end
-  end
+    if (cycle_start + core_high_ps >= after_ps) begin
+      return cycle_start + core_high_ps;
+    end
+    return cycle_start + core_period_ps;
+  endfunction
+
+  task automatic slow_clock(int index, longint phase_ps, longint period_ps);
+    longint now;
+    longint fall;
+    #(phase_ps / 1000.0);
+    now = phase_ps;
+    forever begin
+      if (index < LANES && rx_pause[index] > 0) begin
+        #(period_ps * rx_pause[index] / 1000.0);
+        now += period_ps * rx_pause[index];
+        phy_drop[index] = 4 * rx_pause[index];
+        rx_pause[index] = 0;
+      end
+      set_slow_clock(index, 1);
+      fall = next_core_edge(now + period_ps * 45 / 100);
+      #((fall - now) / 1000.0);
+      set_slow_clock(index, 0);
+      #((now + period_ps - fall) / 1000.0);
+      now += period_ps;
+    end
+  endtask
+
+  function automatic void set_slow_clock(int index, logic value);
+    case (index)
+      LANES: tx_clk = value;
+      LANES + 1: ring_clk = value;
+      default: rx_clk[index] = value;
+    endcase
+  endfunction
 
   initial begin
     wait (setup_ready);
-    #(ring_phase);
+    core_period_ps = longint'(core_period * 1000.0);
+    core_high_ps = (core_period_ps + 1) / 2;
     forever begin
-      ring_clk = 1;
-      #(ring_period / 2.0) ring_clk = 0;
-      #(ring_period / 2.0);
-    end
-  end
-
-  initial begin
-    real high;
-    wait (setup_ready);
-    high = $floor(rx_period * 500.0 + 0.5) / 1000.0;
-    #(tx_phase);
-    forever begin
-      tx_clk = 1;
-      #(high) tx_clk = 0;
-      #(rx_period - high);
+      #(core_high_ps / 1000.0) core_clk = 0;
+      #((core_period_ps - core_high_ps) / 1000.0) core_clk = 1;
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_rx_clock
     initial begin
-      real high;
       wait (setup_ready);
-      high = $floor(rx_period * 500.0 + 0.5) / 1000.0;
-      #(rx_phase[l]);
-      forever begin
-        if (rx_pause[l] > 0) begin
-          #(rx_period * rx_pause[l]);
-          phy_drop[l] = 4 * rx_pause[l];
-          rx_pause[l] = 0;
-        end
-        rx_clk[l] = 1;
-        #(high) rx_clk[l] = 0;
-        #(rx_period - high);
-      end
+      slow_clock(l, rx_phase_ps[l], RX_PERIOD_PS);
     end
+  end
+
+  // The transmitter's frame clock is in phase with lane 0's recovered clock, so the two
+  // share their time steps.
+  initial begin
+    wait (setup_ready);
+    slow_clock(LANES, rx_phase_ps[0], RX_PERIOD_PS);
+  end
+
+  initial begin
+    wait (setup_ready);
+    slow_clock(LANES + 1, ring_phase_ps, RING_PERIOD_PS);
   end
 
   always @(posedge core_clk) begin
@@ -209,6 +238,7 @@ module bfsync_tb;
   int phase_min = 8;
   int phase_max = 400;
   int first_symbol [16];                   // symbol number at the first prefix, -1 for random
+  int start_parity [16];                   // window start sample odd (1) or even (0), -1 for random
   int epoch_seed = 1;
 
   function automatic int sample_now();
@@ -233,6 +263,9 @@ module bfsync_tb;
     end
     a = random_range(phase_min, phase_max);
     k = first_symbol[c] >= 0 ? first_symbol[c] : random_range(1, symbols_per_half(code) - 3);
+    if (start_parity[c] >= 0 && ((n0 + a + prefix_length(code, k == 0) - cfg_offset[c][$]) & 1) != start_parity[c]) begin
+      a += a < phase_max ? 1 : -1;
+    end
     lanes[c / 4].carrier[c % 4].set_timing(n0, code, carrier_model::h0_for(code, k, n0 + a), epoch_seed);
   endfunction
 
@@ -301,6 +334,7 @@ module bfsync_tb;
   int tx_data_start = NEVER;
   int tx_links = 0;
   int tx_sync_low = 0;
+  int tx_sync_frames = TX_SYNC_REQUEST;    // request length that the transmitter acts on
   logic [1:0] tx_sync_pipe = '0;
   logic [7:0] tx_last_octet [LANES];
   int skew [LANES];
@@ -365,7 +399,7 @@ module bfsync_tb;
     end else begin
       tx_sync_low = 0;
     end
-    if (tx_sync_low >= TX_SYNC_REQUEST) begin
+    if (tx_sync_low >= tx_sync_frames) begin
       tx_state = TX_CGS;
     end
     if (tx_state == TX_CGS && tx_sync_pipe[1] && tx_frame % 32 == 0) begin
@@ -507,8 +541,11 @@ module bfsync_tb;
   logic [31:0] win_samples [16][$];
   window_t accepted [16][$];
   int carrier_aborts [16];
+  int carrier_misplaced [16];
   int closed_count [16];
   int windows_checked = 0;
+  int misplaced_count = 0;
+  int aborted_misplaced = 0;
 
   property no_valid_in_reset;
     @(posedge core_clk) (core_reset_cycles >= 8) |-> !fft_valid;
@@ -573,6 +610,9 @@ module bfsync_tb;
         s = model.symbol_at(s.ps - 1);
       end
     end
+    if (found != 1) begin
+      carrier_misplaced[c]++;
+    end
     if (found == 0) begin
       int near;
       near = NEVER;
@@ -586,6 +626,7 @@ module bfsync_tb;
       if (near != NEVER && near - s.ps >= s.n) begin
         near -= s.n;
       end
+      misplaced_count++;
       fail($sformatf("carrier %0d: window of %0d samples matches no aligned window (its first sample was sent as sample %0d, in the symbol whose prefix starts at %0d with length %0d, whose window starts at %0d)",
                      c, count, near, s.ps, s.lact, s.ps + s.lact - cfg_offset[c][$]));
       return;
@@ -600,6 +641,24 @@ module bfsync_tb;
       accepted[c].push_back(best);
       if (verbose) begin
         $display("bench: carrier %0d window at sample %0d (prefix %0d, symbol %0d) at cycle %0d", c, best.ws, best.ps, best.k, core_cycle);
+      end
+    end
+  endfunction
+
+  // An aborted window is traced to its symbol by its first sample to count the misplaced ones.
+  function automatic void note_abort(int c);
+    carrier_model model;
+    symbol_t s;
+    int slot;
+    slot = c % 4;
+    model = lanes[c / 4].carrier[slot];
+    for (int n = sample_now(); n > sample_now() - 12000 && n > 0; n--) begin
+      if (lanes[c / 4].tx_value(slot, n) == win_samples[c][0]) begin
+        s = model.symbol_at(n);
+        if (n != window_of(s, cfg_offset[c][$]).ws) begin
+          aborted_misplaced++;
+        end
+        return;
       end
     end
   endfunction
@@ -630,6 +689,7 @@ module bfsync_tb;
       win_open[c] = 0;
       carrier_aborts[c]++;
       abort_count++;
+      note_abort(c);
       closed_count[c]++;
       return;
     end
@@ -687,6 +747,7 @@ module bfsync_tb;
   logic [55:0] ring_partial;
   int ring_bytes = 0;
   int ring_last_start = -1000;
+  int ring_gap = RING_GAP;                 // ring cycles from one frame start to the next
   real ring_release_time = 0.0;
 
   bit ring_cut = 0;
@@ -738,7 +799,7 @@ module bfsync_tb;
         ring_tx_index = 0;
         ring_tx_request = 0;
       end
-    end else if (ring_tx_request && ring_cycle - ring_last_start >= RING_GAP
+    end else if (ring_tx_request && ring_cycle - ring_last_start >= ring_gap
                  && $realtime - ring_release_time >= ring_period * (RING_RESET_END - 2)) begin
       ring_last_start = ring_cycle;
       ring_in_data <= ring_tx_bytes[0];
@@ -846,6 +907,150 @@ module bfsync_tb;
     end
   endtask
 
+  // REGISTER SWEEP
+  // Value of an address under a mask, for a run with all lanes enabled and in RUN. Live fields
+  // are left out of the mask. The write goes to the address before it is read: RW registers get
+  // their current value with the unused bits set, RW1C registers only unused bits, and every
+  // other address a value that would disable lanes or carriers if it reached a register.
+  function automatic void sweep_entry(logic [15:0] address, int realigns, int events [LANES],
+                                      output logic [31:0] mask, output logic [31:0] value, output logic [31:0] written);
+    int l;
+    int c;
+    logic [7:0] offset;
+    mask = 32'hFFFF_FFFF;
+    value = '0;
+    if (address < 16'h1000) begin
+      written = 32'hA5A5_A5A0;
+      case (address)
+        REG_ID: value = ID_VALUE;
+        REG_LANE_ENABLE: begin
+          value = 32'hF;
+          written = 32'hFFFF_FFFF;
+        end
+        REG_LINK_STATUS: value = 32'hFF6;
+        REG_REALIGN_CAUSE: written = 32'hFFF0_0000;
+        REG_REALIGN_COUNT: value = realigns;
+        REG_OVERRUN: written = 32'hFFFF_0000;
+        REG_SKIP_COUNT: mask = 32'hFFFF_0000;
+        REG_CREDIT_COUNT: mask = 32'hFFFF_FFC0;
+        default: ;
+      endcase
+      return;
+    end
+    written = 32'h5A5A_5C03;
+    l = int'(address[15:12]) - 1;
+    offset = address[7:0];
+    if (l >= LANES || address[11:8] != 0) begin
+      return;
+    end
+    c = 4 * l + int'(offset[3:2]);
+    case (offset)
+      LANE_ID: value = {16'd0, 8'hB5, 4'h0, 4'(CONTEXTS)};
+      LANE_STATUS: begin
+        mask = 32'hFFFF_C0FB;
+        value = 32'h3;
+      end
+      LANE_EVENT_COUNT: value = events[l];
+      8'h10, 8'h14, 8'h18, 8'h1C: begin
+        value = cfg_value(c);
+        written = 32'hFFFF_FE00 | cfg_value(c);
+      end
+      8'h20, 8'h24, 8'h28, 8'h2C: mask = 32'h0000_E0FC;
+      default: ;
+    endcase
+  endfunction
+
+  // Frame for another node: done set, or a hop count to pass on.
+  task automatic ring_forward();
+    logic [31:0] value;
+    int status;
+    bit done;
+    done = $urandom % 4 == 0;
+    ring_access($urandom % 2 == 1, 16'($urandom), $urandom, value, status, 5'(1 + $urandom % 31), done);
+  endtask
+
+  // Every word address of the top's register block and of lane 0, the registers and some unmapped
+  // addresses of lanes 1 to 3, and addresses outside the map. The partitions are four copies of
+  // one module, so lane 0 stands for the lane decode and the others for the top's lane select. A
+  // frame for another node follows every address, and each frame starts as soon as the last one
+  // has come back, when the node has just left its busy state.
+  task automatic register_sweep(int realigns);
+    logic [15:0] addresses [$];
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    logic [31:0] written;
+    int events [LANES];
+    int status;
+    for (int a = 0; a < 32; a += 4) begin
+      addresses.push_back(16'(a));
+    end
+    addresses.push_back(16'h0020);
+    addresses.push_back(16'h0040);
+    addresses.push_back(16'h0100);
+    addresses.push_back(16'h0FFC);
+    addresses.push_back(16'h5000);
+    addresses.push_back(16'h8000);
+    addresses.push_back(16'hFFFC);
+    for (int a = 0; a < 256; a += 4) begin
+      addresses.push_back(lane_reg(0, 8'(a)));
+    end
+    addresses.push_back(lane_reg(0, 8'h01));
+    addresses.push_back(lane_reg(0, 8'h12));
+    addresses.push_back(lane_reg(0, 8'h13));
+    for (int l = 1; l < LANES; l++) begin
+      for (int a = 0; a < 48; a += 4) begin
+        addresses.push_back(lane_reg(l, 8'(a)));
+      end
+      addresses.push_back(lane_reg(l, 8'hFC));
+      addresses.push_back(lane_reg(l, 8'h11));
+      addresses.push_back(lane_reg(l, 8'h00) | 16'h0100);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      reg_read(lane_reg(l, LANE_EVENT_COUNT), value);
+      events[l] = int'(value[15:0]);
+    end
+    ring_gap = 0;
+
+    foreach (addresses[i]) begin
+      sweep_entry(addresses[i], realigns, events, mask, expected, written);
+      ring_access(1, addresses[i], written, value, status);
+      if (status != 0) begin
+        fail($sformatf("register sweep: write of %h ended with status %0d", addresses[i], status));
+      end
+      ring_forward();
+    end
+    foreach (addresses[i]) begin
+      sweep_entry(addresses[i], realigns, events, mask, expected, written);
+      reg_read(addresses[i], value);
+      if ((value & mask) != (expected & mask)) begin
+        fail($sformatf("register sweep: %h reads %h, expected %h under mask %h", addresses[i], value, expected, mask));
+      end
+      if (addresses[i] == REG_CREDIT_COUNT && value[5:0] > CREDITS || addresses[i][7:0] == LANE_STATUS && addresses[i] >= 16'h1000
+          && addresses[i][11:8] == 0 && value[13:8] > 32) begin
+        fail($sformatf("register sweep: %h reads %h, beyond its range", addresses[i], value));
+      end
+    end
+
+    // A frame that starts while the node is busy is dropped without an answer.
+    fork
+      ring_access(0, REG_ID, '0, value, status);
+      begin
+        wait (ring_tx_index > 0);
+        wait (ring_tx_request == 0);
+        repeat (2) @(posedge ring_clk);
+        ring_send(ring_bytes_of(1, REG_LANE_ENABLE, 32'h3));
+      end
+    join
+    repeat (40) @(posedge ring_clk);
+    if (status != 0 || value != ID_VALUE || ring_frames.size() != 0) begin
+      fail($sformatf("ring: frame into a busy node: first access status %0d, ID %h, %0d frames after it", status, value, ring_frames.size()));
+    end
+    ring_gap = RING_GAP;
+    expect_reg(REG_LANE_ENABLE, 32'hFFFF_FFFF, 32'hF, "frame into a busy node");
+    $display("bench: register sweep over %0d addresses, each followed by a forwarded frame", addresses.size());
+  endtask
+
   // RESETS
   task automatic core_reset(int cycles);
     int n;
@@ -949,9 +1154,13 @@ module bfsync_tb;
 
   // With free_edges the lock peak can be tied, or moved by the threshold still settling after a
   // restart, so the first window of an epoch may end with an abort. Later windows must appear.
+  // The specification allows more to be lost with free edges (an untrusted count passes no tied
+  // maximum, and a count that one peak has confirmed wrongly needs three votes to correct), so
+  // seed sweeps and their cases run with count_missing and fail only when no window arrived.
   function automatic int check_must_windows(int deadline);
     int missing;
     int total;
+    int delivered;
     missing = 0;
     total = 0;
     for (int c = 0; c < 16; c++) begin
@@ -992,15 +1201,26 @@ module bfsync_tb;
             total++;
             if (!accepted_has(c, s.ps)) begin
               missing++;
-              fail($sformatf("carrier %0d: no aligned window for the symbol whose prefix starts at sample %0d (window %0d to %0d, restart at %0d)",
-                             c, s.ps, w.ws, w.ws + w.n - 1, epoch_start[c][e]));
+              if (!count_missing) begin
+                fail($sformatf("carrier %0d: no aligned window for the symbol whose prefix starts at sample %0d (window %0d to %0d, restart at %0d)",
+                               c, s.ps, w.ws, w.ws + w.n - 1, epoch_start[c][e]));
+              end
             end
           end
           s = model.next_symbol(s);
         end
       end
     end
+    if (count_missing && total > 0 && missing == total) begin
+      fail("none of the windows that had to appear arrived");
+    end
     $display("bench: %0d windows had to appear, %0d missing; %0d windows checked, %0d aborts", total, missing, windows_checked, abort_count);
+    delivered = 0;
+    foreach (accepted[c]) begin
+      delivered += accepted[c].size();
+    end
+    $display("bench: windows %0d delivered aligned, %0d misplaced, %0d aborted (%0d of them misplaced)",
+             delivered, misplaced_count, abort_count, aborted_misplaced);
     return total;
   endfunction
 
@@ -1035,18 +1255,22 @@ module bfsync_tb;
       for (int c = 0; c < 4; c++) begin
         lanes[l].carrier[c].free_edges = free_edges;
       end
-      rx_phase[l] = real'($urandom % 4069) / 1000.0 + 0.05;
+      rx_phase_ps[l] = longint'($urandom % 4069) + 50;
       octet_lane[l] = random_boundary ? int'($urandom % 4) : l;
       skew[l] = int'($urandom % (skew_spread + 1));
     end
     skew[0] = skew_spread;
     zero_lane = 1 + int'($urandom % 3);
     skew[zero_lane] = 0;
-    tx_phase = real'($urandom % 4069) / 1000.0 + 0.05;
-    ring_phase = real'($urandom % 10000) / 1000.0 + 0.05;
+
+    // The transmitter takes lane 0's phase, but its draw is kept, so that the later draws of
+    // each run, and with them its start phases and tied peaks, stay as they were.
+    void'($urandom);
+    ring_phase_ps = longint'($urandom % 10000) + 50;
     for (int c = 0; c < 16; c++) begin
       tx_code[c] = NUM_60K;
       first_symbol[c] = -1;
+      start_parity[c] = -1;
       cfg_push(c, CFG_DEFAULT, -NEVER, -NEVER);
     end
     for (int l = 0; l < LANES; l++) begin
@@ -1219,21 +1443,77 @@ module bfsync_tb;
   endfunction
 
   // TESTS
+  // The hand-off run: 50,000 core cycles of 60 kHz carriers from random start phases, with
+  // unrelated lane phases and 16 words of skew. Fill and events are read through the ring
+  // while the run goes on, so the highest fill is the highest one sampled.
   task automatic test_workload();
     real lowest;
     int start_cycle;
+    int fill_highest [LANES] = '{default: 0};
+    int events_before [LANES] = '{default: 0};
+    int events_after [LANES];
+    bit baseline = 0;
+    int delivered_least;
+    int aborted_total;
+    int misplaced_total;
+    int fill_top;
+    int events_total;
+    logic [31:0] value;
+    logic [31:0] cause;
     setup(16, 1);
     phase_min = 8;
     phase_max = 400;
     power_up();
     start_cycle = core_cycle;
     check_identity();
+
+    // fill polling
+    for (int poll = 0; core_cycle - start_cycle < 49700; poll++) begin
+      reg_read(lane_reg(poll % LANES, LANE_STATUS), value);
+      if (int'(value[13:8]) > fill_highest[poll % LANES]) begin
+        fill_highest[poll % LANES] = int'(value[13:8]);
+      end
+      if (!baseline && tx_state == TX_DATA && lane_sync_n === 1'b1) begin
+        for (int l = 0; l < LANES; l++) begin
+          reg_read(lane_reg(l, LANE_EVENT_COUNT), value);
+          events_before[l] = int'(value[15:0]);
+        end
+        baseline = 1;
+      end
+    end
     wait_cycles(50000 - (core_cycle - start_cycle));
-    expect_reg(REG_REALIGN_COUNT, 32'hFFFF, 0, "workload");
-    expect_reg(REG_REALIGN_CAUSE, 32'hF_FFFF, 0, "workload");
-    expect_reg(REG_OVERRUN, 32'hFFFF, 0, "workload");
-    if (tx_links != 1) begin
-      fail($sformatf("the link started %0d times", tx_links));
+
+    reg_read(REG_REALIGN_CAUSE, cause);
+    for (int l = 0; l < LANES; l++) begin
+      reg_read(lane_reg(l, LANE_EVENT_COUNT), value);
+      events_after[l] = int'(value[15:0]);
+    end
+
+    // figures per carrier and lane
+    $display("bench: carrier  delivered  aborted  misplaced");
+    delivered_least = NEVER;
+    aborted_total = 0;
+    misplaced_total = 0;
+    for (int c = 0; c < 16; c++) begin
+      if (c % 4 >= CONTEXTS) begin
+        continue;
+      end
+      $display("bench: %7d  %9d  %7d  %9d", c, accepted[c].size(), carrier_aborts[c], carrier_misplaced[c]);
+      if (accepted[c].size() < delivered_least) begin
+        delivered_least = accepted[c].size();
+      end
+      aborted_total += carrier_aborts[c];
+      misplaced_total += carrier_misplaced[c];
+    end
+    $display("bench: lane  highest fill  events after link-up  overflow cause");
+    fill_top = 0;
+    events_total = 0;
+    for (int l = 0; l < LANES; l++) begin
+      $display("bench: %4d  %9d/32  %20d  %14d", l, fill_highest[l], events_after[l] - events_before[l], cause[5 * l]);
+      if (fill_highest[l] > fill_top) begin
+        fill_top = fill_highest[l];
+      end
+      events_total += events_after[l] - events_before[l];
     end
     lowest = 1000.0;
     for (int l = 0; l < LANES; l++) begin
@@ -1245,10 +1525,36 @@ module bfsync_tb;
       end
     end
     $display("FIGURE lane_rate_pct %.1f", lowest);
+    $display("FIGURE windows_delivered_least %0d", delivered_least);
+    $display("FIGURE windows_aborted %0d", aborted_total);
+    $display("FIGURE windows_misplaced %0d", misplaced_total);
+    $display("FIGURE eb_fill_highest %0d", fill_top);
+    $display("FIGURE eb_events_after_link %0d", events_total);
+
+    // An overflow is an event of its lane, so no event after the link came up means no overflow.
+    if (!baseline) begin
+      fail("the link did not reach the data phase");
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (events_after[l] != events_before[l] || cause[5 * l]) begin
+        fail($sformatf("lane %0d: %0d events after the link came up, overflow cause %0d", l, events_after[l] - events_before[l], cause[5 * l]));
+      end
+    end
+    if (cause[19:0] != 0) begin
+      fail($sformatf("workload: REALIGN_CAUSE reads %h", cause[19:0]));
+    end
+    if (misplaced_total != 0) begin
+      fail($sformatf("%0d misplaced windows", misplaced_total));
+    end
     for (int c = 0; c < 16; c++) begin
       if (c % 4 < CONTEXTS && accepted[c].size() == 0) begin
         fail($sformatf("carrier %0d delivered no aligned window", c));
       end
+    end
+    expect_reg(REG_REALIGN_COUNT, 32'hFFFF, 0, "workload");
+    expect_reg(REG_OVERRUN, 32'hFFFF, 0, "workload");
+    if (tx_links != 1) begin
+      fail($sformatf("the link started %0d times", tx_links));
     end
     finish_test();
   endtask
@@ -1278,7 +1584,12 @@ module bfsync_tb;
         lock_by = lock_deadline(lanes[c / 4].carrier[c % 4], data_starts[$]);
       end
     end
-    wait_sample(lock_by + SLACK);
+
+    // The register sweep runs while the 15 kHz carriers acquire, and must disturb none of them.
+    fork
+      register_sweep(0);
+      wait_sample(lock_by + SLACK);
+    join
     wait_must_windows(active_mask() & 16'hFEF0, 1, 120000);
     for (int c = 0; c < 16; c++) begin
       if (codes[c] == NUM_15K && c % 4 < CONTEXTS) begin
@@ -1351,6 +1662,7 @@ module bfsync_tb;
     setup(16, 1);
     phase_min = 8;
     phase_max = 100;
+
     power_up();
     check_identity();
     wait_link(5000);
@@ -1513,7 +1825,6 @@ module bfsync_tb;
     phase_min = 8;
     phase_max = 60;
     setup_ready = 1;
-    #50;
     fork
       core_reset(CORE_RESET_MIN);
       ring_reset(RING_RESET_MIN);
@@ -1559,7 +1870,8 @@ module bfsync_tb;
   endtask
 
   // Credit gap beyond the limit (aborts, overrun bits), pauses of 100 cycles with back-to-back
-  // reads of one lane, and a gap at the limit with no abort.
+  // reads of one lane, and a gap at the limit with no abort. Slots 1 and 2 of lane 0 start their
+  // windows on odd samples, so two holding registers are in use while their reads interleave.
   task automatic test_credit_gap();
     int gap_start;
     int gap_end;
@@ -1568,6 +1880,9 @@ module bfsync_tb;
     setup(16, 1);
     phase_min = 8;
     phase_max = 36;
+    for (int c = 0; c < 4; c++) begin
+      start_parity[c] = c == 1 || c == 2;
+    end
     power_up();
     check_identity();
     for (int c = 4; c < 16; c++) begin
@@ -1637,6 +1952,16 @@ module bfsync_tb;
     end
     expect_reg(REG_OVERRUN, 32'hFFFF, 0, "tolerated credit gap");
     expect_reg(REG_REALIGN_COUNT, 32'hFFFF, 0, "credit gaps");
+    for (int c = 0; c < 4; c++) begin
+      int odd;
+      odd = 0;
+      foreach (accepted[c][i]) begin
+        odd += accepted[c][i].ws & 1;
+      end
+      if (odd != (start_parity[c] == 1 ? accepted[c].size() : 0) || c < CONTEXTS && start_parity[c] == 1 && odd == 0) begin
+        fail($sformatf("carrier %0d: %0d of its %0d aligned windows start on an odd sample, parity %0d", c, odd, accepted[c].size(), start_parity[c]));
+      end
+    end
     finish_test();
   endtask
 
@@ -1771,6 +2096,10 @@ module bfsync_tb;
     int count;
     int links;
     setup(8, 1);
+
+    // The transmitter answers a request at once, so the low time of lane_sync_n after each event
+    // is set by deskew alone, and the check at the port holds it to 96 cycles.
+    tx_sync_frames = 1;
     power_up();
     check_identity();
     wait_link(5000);
@@ -1896,12 +2225,15 @@ module bfsync_tb;
     end
     verbose = $test$plusargs("verbose");
     free_edges = $test$plusargs("free_edges");
+    count_missing = $test$plusargs("count_missing");
     void'($urandom(seed));
     run_test();
   end
 
+  // +watchdog_us lets a free-edge run of a test wait for the windows of a later lock.
   initial begin
     wait (setup_ready);
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
     while ($realtime < watchdog_us * 1000.0) begin
       #1000;
     end

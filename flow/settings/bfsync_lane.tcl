@@ -4,6 +4,7 @@ set vt_flavors {RVT LVT}
 # FLOORPLAN
 set core_margin 1.08
 set utilization 0.54
+set frozen_die {105.786 97.200} ;# um, fixed at the RTL freeze
 set sram_master fakeram_256x64
 set sram_halo 1.0
 set least_channel 4.0

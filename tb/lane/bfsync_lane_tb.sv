@@ -114,12 +114,12 @@ module bfsync_lane_tb;
   end
 
   // DESIGN
-  logic rx_rst_n = 1;
-  logic [31:0] rx_data = '0;
-  logic [3:0] rx_ctrl = '0;
-  logic core_rst_n = 1;
-  logic eb_rd_en = 0;
-  logic eb_realign = 0;
+  logic drive_rx_rst_n = 1;
+  logic [31:0] drive_rx_data = '0;
+  logic [3:0] drive_rx_ctrl = '0;
+  logic drive_core_rst_n = 1;
+  logic drive_eb_rd_en = 0;
+  logic drive_eb_realign = 0;
   logic eb_ready;
   logic eb_level_ok;
   logic eb_cgs;
@@ -136,13 +136,39 @@ module bfsync_lane_tb;
   logic sym_known;
   logic [1:0] sym_numerology;
   logic [5:0] sym_offset;
-  logic cfg_req = 0;
-  logic cfg_write = 0;
-  logic [7:0] cfg_addr = '0;
-  logic [31:0] cfg_wdata = '0;
+  logic drive_cfg_req = 0;
+  logic drive_cfg_write = 0;
+  logic [7:0] drive_cfg_addr = '0;
+  logic [31:0] drive_cfg_wdata = '0;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
   logic [LANE_SCAN-1:0] scan_out;
+
+  // PORT DRIVE
+  // The bench changes inputs on the clock edge. In a routed netlist the edge reaches
+  // the flops through the clock tree, so every input reaches its pin, and the checks
+  // that watch it, 50 ps later, as it would from a register of the top.
+  localparam real PIN_DELAY = 0.05;
+  wire rx_rst_n;
+  wire [31:0] rx_data;
+  wire [3:0] rx_ctrl;
+  wire core_rst_n;
+  wire eb_rd_en;
+  wire eb_realign;
+  wire cfg_req;
+  wire cfg_write;
+  wire [7:0] cfg_addr;
+  wire [31:0] cfg_wdata;
+  assign #(PIN_DELAY) rx_rst_n = drive_rx_rst_n;
+  assign #(PIN_DELAY) rx_data = drive_rx_data;
+  assign #(PIN_DELAY) rx_ctrl = drive_rx_ctrl;
+  assign #(PIN_DELAY) core_rst_n = drive_core_rst_n;
+  assign #(PIN_DELAY) eb_rd_en = drive_eb_rd_en;
+  assign #(PIN_DELAY) eb_realign = drive_eb_realign;
+  assign #(PIN_DELAY) cfg_req = drive_cfg_req;
+  assign #(PIN_DELAY) cfg_write = drive_cfg_write;
+  assign #(PIN_DELAY) cfg_addr = drive_cfg_addr;
+  assign #(PIN_DELAY) cfg_wdata = drive_cfg_wdata;
 
   bfsync_lane dut (
     .rx_clk         (rx_clk),
@@ -440,8 +466,8 @@ module bfsync_lane_tb;
         r_sent = 1;
       end
     end
-    rx_data <= word;
-    rx_ctrl <= flags;
+    drive_rx_data <= word;
+    drive_rx_ctrl <= flags;
   end
 
   // LINK CONTROL
@@ -471,20 +497,20 @@ module bfsync_lane_tb;
       ds_ready_q = 0;
       ds_cgs_q = 0;
       realign_request = 0;
-      eb_rd_en <= 0;
-      eb_realign <= 0;
+      drive_eb_rd_en <= 0;
+      drive_eb_realign <= 0;
       sync_n <= 0;
     end else begin
       trigger = realign_request || (ds_state != DS_SYNC && ds_event_q != 0);
       realign_request = 0;
       if (force_reads || (ds_state == DS_RUN && !trigger && eb_level_ok === 1'b1 && !hold_reads
                           && !(pause_word >= 0 && reads_issued - 129 == pause_word))) begin
-        eb_rd_en <= 1;
+        drive_eb_rd_en <= 1;
         reads_issued++;
       end else begin
-        eb_rd_en <= 0;
+        drive_eb_rd_en <= 0;
       end
-      eb_realign <= trigger;
+      drive_eb_realign <= trigger;
       sync_n <= ds_state != DS_SYNC;
       if (trigger) begin
         ds_state = DS_SYNC;
@@ -1147,15 +1173,15 @@ module bfsync_lane_tb;
   task automatic cfg_access(bit write, logic [7:0] address, logic [31:0] wdata, output logic [31:0] rdata);
     int limit;
     @(posedge core_clk);
-    cfg_req <= 1;
-    cfg_write <= write;
-    cfg_addr <= address;
-    cfg_wdata <= wdata;
+    drive_cfg_req <= 1;
+    drive_cfg_write <= write;
+    drive_cfg_addr <= address;
+    drive_cfg_wdata <= wdata;
     @(posedge core_clk);
-    cfg_req <= 0;
-    cfg_write <= $urandom;
-    cfg_addr <= $urandom;
-    cfg_wdata <= $urandom;
+    drive_cfg_req <= 0;
+    drive_cfg_write <= $urandom;
+    drive_cfg_addr <= $urandom;
+    drive_cfg_wdata <= $urandom;
     limit = core_cycle + 8;
     do begin
       @(posedge core_clk);
@@ -1188,18 +1214,18 @@ module bfsync_lane_tb;
   // RESETS
   task automatic core_reset(int cycles);
     @(posedge core_clk);
-    core_rst_n <= 0;
+    drive_core_rst_n <= 0;
     repeat (cycles) @(posedge core_clk);
-    core_rst_n <= 1;
+    drive_core_rst_n <= 1;
   endtask
 
   task automatic rx_reset(int cycles);
     mark_clear();
     smp_tail_optional = 1;
-    rx_rst_n = 0;
+    drive_rx_rst_n = 0;
     repeat (cycles) @(posedge rx_clk);
     #(rx_period * 0.4);
-    rx_rst_n = 1;
+    drive_rx_rst_n = 1;
   endtask
 
   // WAITS
@@ -1347,13 +1373,13 @@ module bfsync_lane_tb;
   endtask
 
   task automatic power_up(int reset_ns = 60);
-    core_rst_n = 0;
-    rx_rst_n = 0;
+    drive_core_rst_n = 0;
+    drive_rx_rst_n = 0;
     clocks_on = 1;
     #(reset_ns);
     @(posedge core_clk);
-    core_rst_n <= 1;
-    rx_rst_n = 1;
+    drive_core_rst_n <= 1;
+    drive_rx_rst_n = 1;
   endtask
 
   // EVENT EXPECTATIONS
@@ -1498,16 +1524,16 @@ module bfsync_lane_tb;
     signal.loud[0] = 1;
     tx_code[0] = NUM_15K;
     tx_code[1] = NUM_30K;
-    core_rst_n = 0;
-    rx_rst_n = 0;
+    drive_core_rst_n = 0;
+    drive_rx_rst_n = 0;
     clocks_on = 1;
     #60;
     @(posedge core_clk);
-    core_rst_n <= 1;
+    drive_core_rst_n <= 1;
     wait_cycles(8);
     set_carrier(0, NUM_15K, 0, 1);
     set_carrier(1, NUM_30K, 0, 1);
-    rx_rst_n = 1;
+    drive_rx_rst_n = 1;
     wait_link(5000);
     wait_good(4'b1100, 60000, "60 kHz carriers");
 
@@ -1578,23 +1604,23 @@ module bfsync_lane_tb;
       begin
         wait_cycles(40);
         @(posedge core_clk);
-        cfg_req <= 1;
-        cfg_addr <= LANE_ID;
-        cfg_write <= 0;
+        drive_cfg_req <= 1;
+        drive_cfg_addr <= LANE_ID;
+        drive_cfg_write <= 0;
         @(posedge core_clk);
-        cfg_req <= 0;
+        drive_cfg_req <= 0;
       end
     join
 
     // The pin rose after the last edge, so a request now is seen in the last cycle of the
     // partition's reset and dropped, and the next one is taken.
-    cfg_req <= 1;
-    cfg_write <= 0;
-    cfg_addr <= CARRIER_CFG + 8'd4;
+    drive_cfg_req <= 1;
+    drive_cfg_write <= 0;
+    drive_cfg_addr <= CARRIER_CFG + 8'd4;
     @(posedge core_clk);
-    cfg_addr <= LANE_ID;
+    drive_cfg_addr <= LANE_ID;
     @(posedge core_clk);
-    cfg_req <= 0;
+    drive_cfg_req <= 0;
     wait_cycles(8);
     expect_reg(CARRIER_CFG + 8'd4, 32'hFFFF_FFFF, CFG_DEFAULT, "after the core reset");
     expect_reg(EVENT_COUNT, 32'hFFFF_FFFF, 0, "after the core reset");
@@ -1814,11 +1840,11 @@ module bfsync_lane_tb;
     // back-to-back requests, each in the cycle after the last acknowledge
     for (int a = 0; a < 64; a++) begin
       @(posedge core_clk);
-      cfg_req <= 1;
-      cfg_write <= 0;
-      cfg_addr <= 8'(4 * a);
+      drive_cfg_req <= 1;
+      drive_cfg_write <= 0;
+      drive_cfg_addr <= 8'(4 * a);
       @(posedge core_clk);
-      cfg_req <= 0;
+      drive_cfg_req <= 0;
       repeat (ACK_DELAY - 1) @(posedge core_clk);
     end
     wait_cycles(10);
