@@ -142,32 +142,40 @@ of branches (97.7% and 95.5% before), with the same points uncovered:
   PASS  bench        19 of 19 items passed, 97 s
   PASS  coverage     3 of 3 items passed, 100 s
 
-The lane's mutants (``signoff/bfsync_lane.toml``, judged through the top bench as
-before) are caught as on the frozen RTL, with the same draw and the same seven
-survivors:
-
-::
-
-  fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
-
-The control draw has 17 of 20, also as before. The top's mutants were not run.
+The partition's own bench, which came later, judges the lane's mutants at its ports
+(run record "A bench of the lane partition's own"). Its whole sign-off run on this RTL
+passes, with 28 of 30 caught.
 
 Directed cases
 --------------
 
-``tests/cases/`` holds one file of plusargs per failing seed, and
-``tests/run_cases.sh`` builds the bench and runs each of them. On the frozen RTL it
-reports ``cases: 0 of 4 passed`` and exits with 1, on the fixed RTL
-``cases: 4 of 4 passed``.
+``tests/cases/top`` and ``tests/cases/lane`` hold one file of plusargs per failing
+seed of the top and the lane bench, and ``tests/run_cases.sh`` (``make cases``, also in
+CI) builds both benches and runs each case. The top bench's clock edges were moved
+afterwards to shorten its runs (run record "Top bench: run time and the checks it
+lacked"), which changed the interleaving of the clocks, and the first four seeds
+(reset_min 25 and 3, ring_reset 10, realign 21) no longer failed on the frozen RTL.
+The top cases were therefore drawn again from a sweep of the frozen RTL with the
+bench as it now stands (reset_min, ring_reset and core_reset, seeds 1 to 200 of
+reset_min and 1 to 60 of the others), which sent misplaced windows in reset_min seeds
+95 and 129 and left the overrun bit set in 53 others. The lane case is the free-edge
+core_reset run of the lane bench, which found the lost verdict at the partition's
+ports. On the frozen RTL ``make cases`` reports ``cases: 0 of 6 passed``, and on the
+fixed RTL ``cases: 6 of 6 passed``.
 
-===========================  ========================================  ======  =====
-case                         fault                                     before  after
-===========================  ========================================  ======  =====
-reset_min_free_edges_25      tied lock sent misplaced, lost verdict    fails   passes
-reset_min_free_edges_3       lost verdict                              fails   passes
-ring_reset_free_edges_10     lost verdict                              fails   passes
-realign_free_edges_21        unique lock sent misplaced                fails   passes
-===========================  ========================================  ======  =====
+=============================  ==============================  =========================================
+case                           fault                           failing line on the frozen RTL
+=============================  ==============================  =========================================
+top/reset_min_free_edges_95    misplaced window sent as good   carrier 7: window of 1024 samples matches
+                                                               no aligned window (first sample sent as
+                                                               sample 2326)
+top/reset_min_free_edges_129   misplaced window sent as good   carrier 7, first sample sent as 2335
+top/reset_min_free_edges_61    lost verdict                    register 0014 reads 00004000
+top/ring_reset_free_edges_2    lost verdict                    register 0014 reads 00002000
+top/core_reset_free_edges_1    lost verdict                    register 0014 reads 00008000
+lane/core_reset_free_edges     lost verdict                    carrier 2: no verdict for the mark at word
+                                                               4474
+=============================  ==============================  =========================================
 
 Open
 ----
@@ -191,5 +199,5 @@ Open
   credit_gap expects overrun bits on carriers whose first window was aborted.
 * No run reached a long-prefix identification often enough to judge the marks sent
   with sym_known at 1 under free edges.
-* The lane and the top are not laid out again from this RTL, and gate-level runs and
-  timing are not checked.
+* Both levels were laid out again from this RTL, and their sign-off runs are in the
+  run record "Sign-off of both levels".
