@@ -193,6 +193,36 @@ proc order_by_leaves {flops count root} {
   return $chains
 }
 
+# The first and last flops of a chain are port registers, whose clock must lie near the
+# mean of their clock. A leaf walk starts each chain on its latest leaf, which at the
+# top can lie 60 ps after the mean, so where the level asks for it (scan_ends_near_mean)
+# each chain starts and ends on its flops clocked nearest the mean. The two links that
+# this moves may need hold delay in shift.
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc ends_near_mean {chain mean} {
+  set ranked {}
+  foreach inst $chain {
+    lappend ranked [list $inst [expr {abs([clock_arrival $inst] - $mean)}]]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  set head [lindex $ranked 0 0]
+  set tail ""
+  foreach entry [lrange $ranked 1 end] {
+    if {![is_sync_stage [lindex $entry 0]]} {
+      set tail [lindex $entry 0]
+      break
+    }
+  }
+  if {$tail eq ""} {
+    return $chain
+  }
+  set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $chain $head] $tail]
+  return [concat [list $head] $middle [list $tail]]
+}
+
 # A chain must not end on a synchronizer stage, whose output would then also load the
 # scan output port.
 proc is_sync_stage {inst} {
@@ -221,6 +251,11 @@ foreach {port indexes} $scan_chains {
   }
   if {[info exists scan_restitch]} {
     set chains [order_by_leaves $domain_flops($port) [llength $indexes] [[$block findBTerm $port] getNet]]
+    if {[info exists scan_ends_near_mean] && $scan_ends_near_mean} {
+      set arrivals [lmap inst $domain_flops($port) {clock_arrival $inst}]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set chains [lmap chain $chains {ends_near_mean $chain $mean}]
+    }
   } else {
     set chains [order_chains $domain_flops($port) [llength $indexes]]
   }

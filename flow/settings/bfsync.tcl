@@ -50,6 +50,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set rx_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
+set scan_ends_near_mean 1
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
