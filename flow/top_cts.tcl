@@ -71,6 +71,22 @@ foreach sram $srams {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
+# PARTITION CLOCK DELAY
+# The builder balances the top's registers against a partition's latest register, but
+# most of the partition's registers come 40 to 55 ps before that one. The routed block
+# then spread over 121 ps, and the partitions' outputs reached top registers clocked
+# about 50 ps later, which took all of their flat hold. A few buffers in front of each
+# partition's core_clk pin move its registers towards the middle of the top's.
+foreach partition $partitions {
+  set pin [$partition findITerm core_clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  for {set i 0} {$i < $partition_clock_delay_buffers} {incr i} {
+    insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins [get_pins [$partition getName]/core_clk] \
+      -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu) - 1.0 * $i}]] \
+      -buffer_name partition_clock_delay -net_name partition_clock_delay
+  }
+}
+
 # PENDING-WRITE GATES
 # A lane's pending-write registers take every bit from its gather registers. The
 # pending gate drives two buffer levels and the gather gates one, so the pending

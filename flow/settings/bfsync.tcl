@@ -51,6 +51,8 @@ set rx_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
 set scan_ends_near_mean 1
+set partition_clock_delay_cell BUFx4_ASAP7_75t_R
+set partition_clock_delay_buffers 2 ;# about 30 ps at SS in front of each partition
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
