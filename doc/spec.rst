@@ -668,15 +668,31 @@ Clock nets use double spacing. ASAP7 has
 no double width (the next legal width is five times the least on M2 to M6),
 so only the SRAM clock nets get that wider rule.
 
-The routed partition shows a mean core_clk arrival of 218 ps and an rx_clk
-arrival of 188 ps at SS, with 30 ps of core_clk skew. The top's trunk to the
-partition clock pins therefore has about 350 ps of the 595 ps limit. The
-routed top, timed flat, measures 340 to 473 ps from the port at SS. Skew is
+Each window-buffer SRAM is clocked ahead of the pending-write registers that
+write it by the same rule. At FF the SDFHx1 write register takes about 40 ps from
+clock to output with the 0.95 early derate, so the SRAM must lead by at least
+50 + 8 - 40 = 18 ps, and the flow asks for 20 ps. Its buffer hangs on the
+ungated net that feeds its write registers' clock gate, or on the net above where
+that leads by less. The pending-write gate of each lane is clocked one net higher
+than the tree builder places it, because it drives two buffer levels where the
+gather gates drive one, and its registers would otherwise come about 40 ps after
+the gather registers that feed them.
+
+The tree builder balances the top's registers against each partition's latest
+register, as its timing view gives it, while most of the partition's registers
+come 40 to 55 ps earlier. Two BUFx4 are therefore placed in front of each
+partition's core_clk pin once the tree stands, which moves the partition's
+registers towards the middle of the top's. Without them the routed block spread
+over 121 ps and the partitions' outputs into the window buffer lost their flat
+hold.
+
+The routed partition (run record "Sign-off of both levels") shows
+core_clk arrivals of 235 to 319 ps and rx_clk arrivals of 169 to 211 ps at SS,
+with 40.5 ps of core_clk skew. The routed top, timed flat, measures 399 to
+558 ps from the port at SS, with 93.5 ps of skew across the block. Skew is
 judged on the midpoint of early and late arrival at each flop, where the
-derates cancel, and is 75 ps across the block and 25 ps within each
-partition. Each
-window-buffer macro has a buffer of its own beside its clock pin, and each
-rx_clkL buffer adds 33 to 39 ps before its partition pin.
+derates cancel. Each window-buffer macro has a buffer of its own beside its
+clock pin, and each rx_clkL buffer adds about 35 ps before its partition pin.
 
 Resets
 ======
@@ -1012,6 +1028,16 @@ slack and fft_credit 194 ps. The lane inputs are referenced to the rx clock
 at the block's pin with a minimum delay of 0, while the partition's port flops
 see about 250 ps of rx insertion, so the top pads the lane data with hold
 buffers (about 1,100 in the routed top).
+
+The partition's scan inputs come from the top's scan ports through two port
+buffers and no register. Flat timing finds the top register that those ports
+count from up to 41 ps ahead of the flops of the latest partition at FF. The port
+buffers give back about 13 ps, and the partition repairs its own ports to an 8 ps
+margin. To keep 5 ps of flat hold, a scan input must be allowed to arrive
+41 - 13 - 8 + 5 = 25 ps before the partition's own mean clock, so the partition's
+constraints give scan_in a minimum input delay of -30 ps in both modes. The other
+inputs keep more than 80 ps of flat hold and keep a minimum delay of 0. Flat timing
+must keep at least 5 ps of hold at every corner and mode.
 
 lane_sync_n is a level that the transmitter synchronizes, and only its low
 time matters, so half the period is left to the chip's wiring to the PHY. scan_en is constant within each

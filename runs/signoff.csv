@@ -14,16 +14,16 @@ bfsync,synth_cells,16674
 bfsync,timed_endpoints,27608
 bfsync,wire_length_um,334333
 bfsync_lane,bench_lane_rate_pct,100
-bfsync_lane,cell_area_um2,3246.05
+bfsync_lane,cell_area_um2,3151.04
 bfsync_lane,core_area_um2,5371.97
 bfsync_lane,die_area_um2,10282.4
 bfsync_lane,excepted_endpoints,276
 bfsync_lane,exceptions,14
-bfsync_lane,hold_slack_ns,0.010062
+bfsync_lane,hold_slack_ns,0.013206
 bfsync_lane,max_delays_ns,0.941
 bfsync_lane,period_ns,0.941
-bfsync_lane,power_mw,28.5078
-bfsync_lane,setup_slack_ns,0.078341
-bfsync_lane,synth_cells,15788
-bfsync_lane,timed_endpoints,20920
-bfsync_lane,wire_length_um,118869
+bfsync_lane,power_mw,28.6
+bfsync_lane,setup_slack_ns,0.063118
+bfsync_lane,synth_cells,16301
+bfsync_lane,timed_endpoints,21060
+bfsync_lane,wire_length_um,126062
