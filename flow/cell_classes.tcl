@@ -15,6 +15,7 @@ set rules {
   clock_tree  {tree buffers}       CORE          {^(BUF|INV|CKINV)}         {^clkbuf_}
   clock_tree  {SRAM clock buffers} CORE          {^BUF}                     {^sram_clock}
   clock_tree  {rx clock buffers}   CORE          {^BUF}                     {^rx_clock_buffer}
+  clock_tree  {partition clock delay} CORE        {^BUF}                     {^partition_clock_delay}
   clock_tree  {clock gates}        CORE          {^ICG}                     {.}
   hold        {hold buffers}       CORE          {^(BUF|HB)}                {^hold[0-9]+$}
   repair      {setup buffers}      CORE          {^(BUF|INV|CKINV)}         {^rebuffer[0-9]+$}
