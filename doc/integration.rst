@@ -2,114 +2,575 @@
 Beardfish-SYNC integration notes
 ==================================
 
-Beardfish-SYNC (``bfsync``) is one hard block that serves four JESD204B-style
-lanes of one link, and the chip places four of them for its 16 lanes. Its four
-lane partitions are hardened inside it, and the chip sees one macro, whose
-outline is derived in the Beardfish-SYNC specification, section Floorplan.
-These notes give what the chip must provide around it. The figures that
-verification needs stand in the Beardfish-SYNC specification and in
-Beardfish-SYNC interface, which these notes cite by section.
+Beardfish-SYNC (``bfsync``) is one hard block that serves the four
+JESD204B-style lanes of one link, and the chip places four of them for its 16
+lanes. Its four lane partitions (``bfsync_lane``, instances ``u_lane0`` to
+``u_lane3``) are hardened inside it, so the chip sees one macro of 228.474 x
+422.280 um. The chip needs only the top's views. The partition's views are
+delivered for timing the block flat and for reading the partition's own
+constraints.
+
+The figures below come from the layouts of the release commit, built from the
+RTL of commit fbe138c, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
+in Beardfish-SYNC interface, and the derivations behind the budgets are in the
+Beardfish-SYNC specification.
+
+Pins
+====
+
+Positions are the pin centres, in um from the block's South-West corner, along
+the edge named. Every signal pin is a single shape on the layer given. They are
+read from the hand-off LEF abstracts of both levels.
+
+.. list-table:: Top, 228.474 x 422.280 um
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position
+   * - lane0_data, lane0_ctrl, rx_clk0, rx_rst_n0
+     - West
+     - M4
+     - 338.9 to 348.5
+   * - lane1_data, lane1_ctrl, rx_clk1, rx_rst_n1
+     - West
+     - M4
+     - 231.5 to 241.1
+   * - lane_sync_n
+     - West
+     - M4
+     - 213.8
+   * - lane2_data, lane2_ctrl, rx_clk2, rx_rst_n2
+     - West
+     - M4
+     - 123.9 to 133.5
+   * - lane3_data, lane3_ctrl, rx_clk3, rx_rst_n3
+     - West
+     - M4
+     - 16.5 to 26.1
+   * - fft_data, fft_carrier, fft_sow, fft_eow, fft_abort, fft_valid
+     - East
+     - M4
+     - 196.9 to 229.7
+   * - core_clk, fft_credit
+     - East
+     - M4
+     - 211.2, 232.1
+   * - core_rst_n
+     - East
+     - M4
+     - 179.4
+   * - ring_clk, ring_rst_n, ring_in_data, ring_in_frame, ring_out_data,
+       ring_out_frame
+     - North
+     - M5
+     - 197.9 to 204.7
+   * - scan_in, scan_out
+     - South
+     - M5
+     - 6.0 to 226.1
+   * - scan_en
+     - South
+     - M5
+     - 110.8
+   * - VDD, VSS
+     - M9 straps over the whole block
+     - M9
+     -
+
+.. list-table:: Lane partition, 105.786 x 97.200 um
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position
+   * - rx_clk, rx_rst_n, rx_data, rx_ctrl
+     - West
+     - M4
+     - 15.5 to 25.1
+   * - core_clk
+     - East
+     - M4
+     - 24.2
+   * - eb_ready, eb_level_ok, eb_cgs, eb_event, eb_fill, eb_realign
+     - East
+     - M4
+     - 27.3 to 32.7
+   * - eb_rd_en
+     - East
+     - M4
+     - 48.6
+   * - smp_valid, smp_data, smp_index
+     - East
+     - M4
+     - 2.8 to 23.2
+   * - sym_valid, sym_kind, sym_index, sym_long, sym_lock, sym_known,
+       sym_numerology, sym_offset
+     - East
+     - M4
+     - 5.1 to 38.5
+   * - core_rst_n, cfg_req, cfg_write, cfg_addr, cfg_ack, cfg_rdata
+     - East
+     - M4
+     - 19.5 to 39.2
+   * - cfg_wdata
+     - East
+     - M4
+     - 2.0 to 95.1
+   * - scan_in, scan_en, scan_out
+     - South
+     - M5
+     - 2.0 to 2.7, 46.2, 81.1 to 82.7
+   * - VDD, VSS
+     - M6 straps over the whole partition
+     - M6
+     -
+
+The block routes its signals on M1 to M7 and the partitions on M1 to M6. M8
+and M9 carry the power mesh, which the chip's mesh continues over the block.
+The chip routes no signals over the block.
 
 Clocks
 ======
 
-* core_clk comes from the chip PLL at 1.0625 GHz and enters at mid-East.
-  The block's tree takes it to all flops and macros, with the insertion
-  given in its timing views. The FFT port budget is referenced to the mean
-  clock at the block's port flops, and the chip balances the FFT engine's
-  clock against that arrival.
-* rx_clk0 to rx_clk3 come from the PHY, one per lane, at 245.76 MHz with
-  unrelated phases. Each enters on the West edge beside its lane's data pins
-  and drives only that lane's partition. The PHY must not stop a lane's
-  clock during that lane's reset, because the resets are synchronous, nor
-  shortly after a core reset (Beardfish-SYNC specification, section Resets).
-* ring_clk comes from the register-ring master at 100 MHz.
-* All clocks are asynchronous to each other, and the chip times no path
-  between them. In mode ``shift`` all clock ports run at 100 MHz with
-  scan_en at 1.
+All clocks are asynchronous to each other, and the chip times no path between
+them. The constraints carry the uncertainty of each clock, which must cover
+the source's jitter and the chip's own uncertainty up to the block's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - setup / hold uncertainty in the constraints
+   * - core_clk
+     - chip PLL, East edge
+     - 1.0625 GHz (941 ps)
+     - 28.3 / 8 ps
+   * - rx_clk0 to rx_clk3
+     - PHY, one per lane, West edge
+     - 245.76 MHz (4,069 ps), one frequency, unrelated phases
+     - 122.1 / 8 ps
+   * - ring_clk
+     - register-ring master, North edge
+     - 100 MHz
+     - 300 / 8 ps
+
+In mode ``shift`` every clock pin runs at 100 MHz with 300 ps of setup
+uncertainty, and scan_en is 1.
+
+Insertion
+---------
+
+The table gives the clock tree delay from each clock pin to the registers, as
+the delivered timing views state it (min and max clock tree path, rising edge,
+10 ps transition at the pin), from the hand-off run. Timed flat at SS, the
+routed top measures 558.3 ps from the core_clk pin to its latest flop against
+the 595 ps limit, with 93.5 ps of skew (run record "Sign-off of both
+levels"). Each partition's core_clk pin is driven through two
+BUFx4_ASAP7_75t_R after the top's clock tree, which moves the partition's
+registers toward the middle of the top's (274.6 to 292.1 ps from the block's
+pin to the four partition pins at SS).
+
+.. list-table:: Insertion in ps, least / greatest
+   :header-rows: 1
+
+   * - pin
+     - SS
+     - TT
+     - FF
+   * - top core_clk
+     - 316.5 / 569.6
+     - 228.8 / 412.9
+     - 178.8 / 322.0
+   * - top rx_clk0 to rx_clk3
+     - 196.3 / 218.8
+     - 139.5 / 155.3
+     - 106.3 / 118.4
+   * - top ring_clk
+     - 116.8 / 128.4
+     - 82.5 / 91.8
+     - 62.3 / 70.7
+   * - partition core_clk
+     - 74.9 / 258.3
+     - 58.8 / 189.1
+     - 48.5 / 148.8
+   * - partition rx_clk
+     - 163.1 / 185.1
+     - 116.2 / 131.7
+     - 88.8 / 100.7
+
+The four rx clocks of the top differ by less than 0.1 ps.
+
+The port budgets count from the mean clock arrival at the registers of each
+clock, which the hand-off SDC names through a reference pin. At the top these
+are its own registers, since the partitions are macros there. The table gives
+that mean, with derates, from the hand-off run. The top has no registers on
+the rx clocks, so the lane inputs count from the clock at the block's pin.
+
+.. list-table:: Mean clock arrival at the registers in ps
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - top core_clk
+     - 468.9
+     - 329.9
+     - 251.5
+   * - top ring_clk
+     - 131.0
+     - 91.5
+     - 69.0
+   * - partition core_clk
+     - 272.7
+     - 187.5
+     - 140.5
+   * - partition rx_clk
+     - 189.5
+     - 132.2
+     - 99.7
+
+What the chip supplies
+----------------------
+
+* core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
+  way counts from the mean core_clk arrival at the top's registers (468.9 ps
+  after the pin at SS), so the chip must balance the FFT
+  engine's clock against that arrival.
+* rx_clkL from the PHY, with lane L's data. The data at the block's pins must
+  change no earlier than the rx_clkL edge at the pin (input delay 0) and be
+  stable 1,627.6 ps after it (40% of the period). The block pads the lane data
+  for its own rx insertion. The PHY must keep a lane's clock running during
+  that lane's reset and for 32 core cycles after a core reset or a
+  realignment, or the lane keeps a stale code-group sync and needs an rx
+  reset.
+* ring_clk at 100 MHz from the ring master, with its frames spaced by at least
+  24 ring_clk cycles (Beardfish-SYNC interface, section Ring frame).
+
+Port budgets
+============
+
+The top's budgets are in the Beardfish-SYNC specification, section Port and path
+budgets. The partition's budgets below bind the top's side of each boundary
+path. Every delay counts from the mean clock arrival at the partition's
+registers of that clock. Each minimum delay is 0, except on scan_in, which has
+a minimum input delay of -30 ps in both modes. The scan inputs reach the
+partition from the top's scan ports through port buffers alone, so the
+partition repairs hold on them for data up to 30 ps early. Inputs are driven by
+BUFx4_ASAP7_75t_R and outputs are loaded with 5 fF.
+
+.. list-table:: Lane partition, maximum delays in ps
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - rx_data, rx_ctrl (in)
+     - rx_clk
+     - 1,627.6 (40%)
+     - 4,000
+   * - core_rst_n, eb_rd_en, eb_realign, cfg_req, cfg_write, cfg_addr,
+       cfg_wdata (in)
+     - core_clk
+     - 564.6 (60%)
+     - 6,000
+   * - eb_ready, eb_level_ok, eb_cgs, eb_event, eb_fill, smp\_, sym\_,
+       cfg_ack, cfg_rdata (out)
+     - core_clk
+     - 564.6 (60%)
+     - 6,000
+   * - scan_in[1:0], scan_out[1:0]
+     - rx_clk
+     - 1,627.6
+     - 4,000
+   * - scan_in[7:2], scan_out[7:2]
+     - core_clk
+     - 564.6
+     - 6,000
+   * - scan_en (in)
+     - core_clk
+     - 376.4 (40%)
+     - 4,000
+   * - rx_rst_n (in)
+     - rx_clk
+     - at most 941 to its synchronizer, no hold check
+     - the same
+
+The top thus has 564.6 ps from its launching clock edge to a partition input,
+and the partition keeps the rest of the period less uncertainty, 348 ps. The
+release path from the top's read-enable flop to the four eb_rd_en pins is the
+one path that must reach all four partitions in the same core cycle.
 
 Resets
 ======
 
-The three resets (core_rst_n, rx_rst_n0 to rx_rst_n3 and ring_rst_n) are
-active low and may be asserted and released asynchronously, in any order. Each
-must be held for its minimum length with its clock running, as the
-Beardfish-SYNC specification gives in section Resets. The block needs no reset
-sequence and no release order.
+The resets are active low and may be asserted and released asynchronously, in
+any order and any combination. The block needs no reset sequence. Each reset
+must be held for its minimum length with its clock running (Beardfish-SYNC
+specification, section Resets).
 
-core_rst_n must also reset this block's port in the FFT engine. The engine
-then holds none of this block's transfers, expects the scheduler to start
-again with the full credit count, and discards a window of this block that
-began before the reset. The engine's port must be out of reset before this
-block's first transfer after the reset. That transfer follows a complete
-synchronization request and a new ILAS, so an engine port that leaves reset
-within the minimum low time of lane_sync_n after core_rst_n rises meets it.
-The engine returns one credit per transfer, abort included, and has
-room for as many transfers of this block as the credit count allows
-(Beardfish-SYNC interface, section FFT transfer).
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - inputs taken again
+     - alone it clears
+   * - core_rst_n
+     - 32 core_clk cycles (30 ns)
+     - 4 core cycles after it rises in the top, 6 in the partitions
+     - all core_clk state of the top and the partitions, registers included,
+       and the FFT engine's port for this block
+   * - rx_rst_nL
+     - 4 rx_clkL cycles (16.3 ns)
+     - 3 rx_clkL cycles after it rises
+     - lane L's rx logic and buffer write side, and starts a realignment of
+       all lanes
+   * - ring_rst_n
+     - 4 ring_clk cycles (40 ns)
+     - 3 ring_clk cycles after it rises
+     - the ring node, and cuts any frame in flight. The register file keeps
+       its values.
+
+core_rst_n must also reset this block's port in the FFT engine, so that both
+ends restart with the full credit count. The engine's port must be out of
+reset before the block's first transfer after the reset. That transfer follows
+a full synchronization request and a new ILAS, so a port that leaves reset
+within 96 core cycles of core_rst_n rising meets it.
 
 Link and sync request
 =====================
 
 lane_sync_n is the one synchronization request of the link, low to request.
 The chip routes it to the SYNC~ inputs of the four transmitters, which
-synchronize it into their clocks. Its timing is in the Beardfish-SYNC
-specification, section Link control and deskew.
+synchronize it into their own clocks.
 
-The transmitters must send frames of four octets (one 16-bit I/Q sample) with
-multiframes of 32 frames, /K/ while the request is low, and a four multiframe
-ILAS from the next multiframe boundary after it rises, with character
-replacement as JESD204B defines it and scrambling off. The skew between the
-four lanes at the block's pins must stay within the share of the elastic
-buffer given in the Beardfish-SYNC specification, section Elastic buffer. Each
-lane carries up to four carriers interleaved sample by sample, slot 0 first
-after the ILAS.
+* It is low from core reset for at least 96 core cycles (90 ns) and until each
+  enabled lane reports fresh code-group sync, and again after each realignment
+  event in any enabled lane.
+* Its output budget is 470.5 ps (50% of the core period), since only its low
+  time matters to the transmitters.
+* While it is low the transmitters send /K/. From the next multiframe boundary
+  after it rises they send a four-multiframe ILAS, with frames of four octets,
+  multiframes of 32 frames, JESD204B character replacement and scrambling off.
+* The lane skew at the block's pins must stay within the 16 words of the
+  elastic buffer set aside for it (Beardfish-SYNC specification, section
+  Elastic buffer).
 
-Ports and budgets
-=================
+FFT engine port
+===============
 
-The ports are listed in Beardfish-SYNC interface, section Top ports, and their
-budgets in the Beardfish-SYNC specification, section Port and path budgets.
-The block is characterized with BUFx4_ASAP7_75t_R driving each input and 5 fF
-on each output. The chip keeps to these assumptions or re-times the block with
-its own values.
+The block sends one transfer per core cycle at most, a pair of samples or an
+abort, with fft_valid. The formats are in Beardfish-SYNC interface, section
+FFT transfer.
 
-* The West edge holds lanes 0 to 3, north to south, each group beside its
-  partition. lane_sync_n leaves between lanes 1 and 2.
-* The East edge holds the FFT port, core_clk and core_rst_n. The FFT engine
-  sits across the die, and the port budget leaves most of the period to the
-  wiring between them.
-* The North edge holds the register ring. The ring master must keep the
-  frame spacing given in Beardfish-SYNC interface, section Ring frame.
-* The South edge holds scan_en and the scan chains (Beardfish-SYNC
-  specification, section Scan). scan_en is held at 0 in functional operation.
+* Credits. The block's count is 32 when core reset ends. Each transfer, pair
+  or abort, takes one credit, and each cycle with fft_credit at 1 returns one.
+  The engine must return one credit per transfer, abort included, and have
+  room for 32 transfers of this block.
+* Abort. fft_abort comes with fft_eow and ends a window that has sent
+  fft_sow. The engine discards that window. An abort follows a bad verdict,
+  an overrun or a realignment.
+* Credit gap. The block keeps its windows whole through a credit gap of up to
+  1,016 samples of a carrier (16.5 us, 17,570 core cycles). A longer gap ends
+  the open windows with aborts and sets their overrun bits.
+* Reset. The engine's port for this block is reset by core_rst_n, as above.
+
+Scan
+====
+
+Every flop is a scan flop. Chains never mix clocks and have no lockup latches.
+They shift at 100 MHz with scan_en at 1, and scan_en is held at 0 in
+functional operation. Each scan flop passes on the complement of what it
+holds, so a chain of odd length delivers its pattern inverted. The lengths are
+those of the stitched layouts (``scan_chains.txt`` of each level's build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_in / scan_out bits
+     - where
+     - clock
+     - flops per chain
+   * - [8L], [8L+1]
+     - lane L, its chains 0 and 1
+     - rx_clkL
+     - 645, 645
+   * - [8L+2] to [8L+7]
+     - lane L, its chains 2 to 7
+     - core_clk
+     - 615 each
+   * - [37:32]
+     - top
+     - core_clk
+     - 910 each
+   * - [38]
+     - top
+     - ring_clk
+     - 139
+
+The partition's chains leave through its own scan_in and scan_out bits [7:0],
+and the top connects lane L's to bits [8L+7:8L] of its South ports.
+
+Power
+=====
+
+The supply is VDD and VSS, 0.70 V nominal. The grid is built as follows.
+
+* Partition: M1 and M2 rails, M5 and M6 straps at 5.4 um, and its supply pins
+  on M6.
+* Top: M1 and M2 rails in its own rows, M5 and M6 straps over each
+  window-buffer macro to reach its M4 supply pins, M7 straps at 10.8 um over
+  the partitions and macros, and a mesh of 1.6 um straps at 8 um on M8 and
+  M9. The M9 straps are the block's supply pins.
+* Bumps. VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at
+  (50 + 50i, 50 + 50j) um from the block's South-West corner. Each is modelled
+  by its 16 um pad as three source points, 6 um apart, on each M9 strap of its
+  net under the pad, 408 points in all. The chip's bumps must keep this
+  pattern, or the block's IR drop must be judged again with the chip's.
+
+The 2.5% static drop allowed per rail is shared out between the levels,
+because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - static drop
+     - run
+   * - lane partition
+     - 0.5%
+     - 0.20% (1.4 mV)
+     - "Lane partition: whole sign-off"
+   * - top
+     - 2.0%
+     - 1.92% (13.4 mV)
+     - "Top: whole sign-off"
+   * - block
+     - 2.5%
+     - 2.12%
+     -
+
+The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
+and the logic power of each level's workload run. It is an estimate.
 
 Hand-off views
 ==============
 
-Both levels are delivered, each built by make from a clean checkout:
+``make handoff`` builds every view of both levels from the final databases and
+gathers them in ``build/handoff/``, one folder per level.
 
-* GDS and LEF abstract
-* Liberty timing views for the slow and fast corners
-* the routed netlist and SPEF from extracted parasitics
-* SDC for modes ``func`` and ``shift``
-* the Gray-bus report from extracted parasitics
+.. list-table::
+   :header-rows: 1
 
-The top's views contain the four partitions as placed instances, and the
-chip needs only the top's views. The partition views are for flat timing of the
-block.
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout. The SRAMs are black boxes, since the kit has no layout for them.
+   * - ``LEVEL.lef``
+     - abstract, pins and obstructions
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing view of each corner, with the scan enable free so that one view
+       serves both modes
+   * - ``LEVEL.v``
+     - routed netlist, fill and taps left out
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics extracted on the final database
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of modes ``func`` and ``shift`` at each corner
+   * - ``gray_bus_lane_SS.txt`` and the other three
+     - Gray-bus reports of both levels at SS and FF
+   * - ``read_views.txt``
+     - the result of reading the delivered views
 
-Floorplan constraints
-=====================
+.. list-table:: Corners of the views
+   :header-rows: 1
 
-* The block is placed with its West edge toward the PHY and its East edge
-  toward the FFT engine.
-* The block routes signals on M1 to M7. The chip routes no signals over it,
-  and its M8 and M9 carry the chip's power mesh, which continues over the
-  block.
-* The mesh is fed from the chip's bumps over the block. The block's IR-drop
-  figures assume the bump pattern and pad footprint given in the
-  Beardfish-SYNC specification, section Power, and the chip must keep to
-  them.
-* The block holds its halos and pin strips. The chip needs only a
-  channel for the port wiring on each edge.
+   * - corner
+     - cells
+     - parasitics
+   * - SS
+     - 0.63 V, 100 C
+     - the kit's one rule set
+   * - TT
+     - 0.70 V, 25 C
+     - the same
+   * - FF
+     - 0.77 V, 0 C
+     - the same
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
+the same values. The SRAMs have a typical view only (0.70 V, 25 C), which
+serves every corner with 10% derates on its arcs.
+
+How the SDC is made
+-------------------
+
+The constraints under ``constraints/`` set each port budget against the mean
+clock arrival at the registers of its clock, which the sign-off's constraint procedures
+measures on the layout. The delivered SDC must read without those procedures, so it
+is written afresh on each final database.
+
+* Each mode's constraints are read in a session with one corner loaded,
+  propagated clocks and the hand-off parasitics of that corner, as at sign-off.
+  The procedures then name, for each clock, the register whose clock arrival lies
+  nearest the mean.
+* The session writes the constraints out. Each port delay keeps its budget as a
+  number and names that register's clock pin as its reference pin, so the
+  budget counts from the mean arrival in any timer.
+* The register is chosen at each corner, so each mode has one file per corner.
+  The file states its units (ps and fF), and sources nothing.
+* Clocks without registers at that level (the rx clocks at the top) have no
+  reference pin, and their delays count from the clock at the block's pin.
+
+Apart from the units line and the reference pins, each file holds the same
+commands and values as the constraints that the sign-off run read in that mode
+and corner. The sign-off run extracts its own parasitics, so it may choose
+other registers. On the layouts of commit 4b07f3a the two choices differed by at most 1.9 ps of
+clock arrival (run record "Hand-off views"); that comparison was not repeated on
+the final layouts.
+
+Reading the views
+-----------------
+
+``make handoff`` ends by reading the delivered files, and only those, in fresh
+timing sessions that load nothing of the sign-off installation. Each level,
+mode and corner has a session of its own. The top is linked with the
+partition's LEF and Liberty, and each SDC is read with its netlist and SPEF. A
+session fails on any of the following:
+
+* a warning or an error while it reads a delivered file or links the netlist
+* a port that the level's LEF or Liberty lacks, or a pin that the netlist lacks
+* an instance without a Liberty cell
+* a loaded net without parasitics (nets with a driver and no load have no wire)
+* a constraint file that sources another file
+* any finding of ``check_setup``, except unconstrained endpoints in mode
+  ``shift``
+
+In mode ``shift`` the clock gates have SE held at 1, and OpenSTA then passes no
+rising edge through the kit's ICG, so the registers behind the gates are
+untimed in such a session (5,029 endpoints in the partition and 8,944 at the
+top at SS). The sign-off command times them. Slack in mode
+``shift`` from a plain OpenSTA session is therefore not complete.
+
+All twelve sessions pass on the final layouts (``build/handoff/read_views.txt``
+of the hand-off run at the release commit), for example the top in mode func at
+FF with 173.7 ps of setup and 14.5 ps of hold slack.
+
+Estimates
+=========
+
+The kit's SRAM models (fakeram_256x64 and fakeram7_256x256) are typical views
+without a layout. The following rest on them and are estimates:
+
+* paths that start or end at an SRAM pin, at every corner, including the hold
+  padding in front of the window-buffer macros
+* power, and with it the static IR drop of both levels
+* the SRAMs' part of each level's GDS, which is a black box

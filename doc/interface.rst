@@ -389,8 +389,8 @@ pulse. Overflow, /A/ and loss-of-sync events may come as often as one per
 rx_clk cycle, and each gives a pulse.
 
 Counted from the cycle in which the partition's read-enable input flop is set,
-a data-phase word is on smp_ in cycle 3 and its mark, if it starts a prefix, on
-sym_ in cycle 12, which is the partition's share of the mark-latency bound.
+a data-phase word is on ``smp_`` in cycle 3 and its mark, if it starts a prefix, on
+``sym_`` in cycle 12, which is the partition's share of the mark-latency bound.
 eb_level_ok is 1 exactly when eb_fill of the cycle before was at least 4. After
 the cycle in which the partition samples eb_realign, its rx side takes words
 again from the second or third rx_clk edge after core cycle 28, depending on

@@ -1,5 +1,5 @@
 Free symbol edges: lost verdicts and misplaced windows
-=====================================================
+======================================================
 
 The top bench normally draws the two samples at each copy boundary unlike their
 partners, so that the correlation peak of a clean symbol is never tied. With

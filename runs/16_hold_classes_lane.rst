@@ -38,18 +38,18 @@ Each column adds one fix to the one before it. The last column was built after t
 partition's constraints gave ``scan_in`` a hold budget of 30 ps, and is the layout
 that the timing below was judged on.
 
-======================  ======  =========  ============  ======  ===========
-class                   before  lead and   hold on       gate    scan_in
-                                leaf order routed wires  pairs   budget
-======================  ======  =========  ============  ======  ===========
-SRAM inputs             1,217   45         0             0       0
-scan shift (SI)         1,305   26         27            34      49
-gated bank transfer     169     336        277           35      33
-input ports             117     144        159           146     145
-other                   13      3          2             18      16
-total                   2,821   554        465           233     243
-placed cells            20,406  18,200     18,111        17,865  17,880
-======================  ======  =========  ============  ======  ===========
+======================  ======  ===========  ============  ======  ===========
+class                   before  lead and     hold on       gate    scan_in
+                                leaf order   routed wires  pairs   budget
+======================  ======  ===========  ============  ======  ===========
+SRAM inputs             1,217   45           0             0       0
+scan shift (SI)         1,305   26           27            34      49
+gated bank transfer     169     336          277           35      33
+input ports             117     144          159           146     145
+other                   13      3            2             18      16
+total                   2,821   554          465           233     243
+placed cells            20,406  18,200       18,111        17,865  17,880
+======================  ======  ===========  ============  ======  ===========
 
 **SRAM inputs.** The SRAM clock buffer hung one level above the register leaves,
 and its 42 um climb to the pin made the SRAM the latest sink of its branch. Routed,
