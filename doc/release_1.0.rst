@@ -44,7 +44,7 @@ for this release.
      - 15 passed, 0 failed (run record "Sign-off of both levels")
    * - top (``bfsync``)
      - SIGNOFF PASS, 29 passed (run record "Sign-off of both levels")
-     - @TOP_RELEASE@
+     - SIGNOFF PASS, 30 passed
      - 15 passed, 0 failed (run record "Sign-off of both levels")
 
 The figures of each run are in the run table of ``runs/`` and in the README.

@@ -19,7 +19,7 @@ bfsync_lane         ``signoff run signoff/bfsync_lane.toml``     SIGNOFF PASS, 2
                     ``-j 6 --release``
 bfsync              ``signoff run signoff/bfsync.toml``          SIGNOFF PASS, 29 passed
                     ``-j 8 --record``
-bfsync              ``signoff run signoff/bfsync.toml``          @TOP_RELEASE@
+bfsync              ``signoff run signoff/bfsync.toml``          SIGNOFF PASS, 30 passed
                     ``-j 8 --release``
 both                ``make own-checks``                          15 passed, 0 failed
 ==================  ===========================================  ===============
@@ -56,6 +56,15 @@ The top's run (excerpt):
            bench_windows_misplaced=0 bench_eb_fill_highest=20
            bench_eb_events_after_link=0 setup_slack_ns=0.048264 hold_slack_ns=0.014384
   SIGNOFF PASS bfsync: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release runs apply the release bars and compare every figure with
+``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS bfsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS bfsync: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The own checks (excerpt):
 
