@@ -70,11 +70,10 @@ The target ends by reading every delivered file in fresh timing sessions, one
 for each level, mode and corner, and fails on any name that does not match.
 Its result is ``build/handoff/read_views.txt``. On the release layouts all
 twelve sessions pass, the top with 45.1 ps of setup slack at SS and 14.5 ps of
-hold slack at FF in mode func, and every Gray bus meets its bounds at SS and FF
-(at most 11.7 ps of bit spread against 150 ps and 502.6 ps of crossing against
-941 ps, at SS, in every
-lane). How the views are made and
-what the chip must supply is in Beardfish-SYNC integration notes.
+hold slack at FF in mode func, and every Gray bus meets its bounds at SS and
+FF (at most 11.7 ps of bit spread against 150 ps and 502.6 ps of crossing
+against 941 ps, at SS, in every lane). How the views are made and what the
+chip must supply is in Beardfish-SYNC integration notes.
 
 Open items
 ==========
