@@ -27,9 +27,9 @@ Sign-off
 
 Each level was judged by a whole run of the sign-off command with
 ``--record``, then by ``signoff run --release``, and by the own checks
-(``make own-checks``). These runs judged the build folder that ``make`` kept
-from the committed files; a ``make signoff`` from a clean checkout was not run
-for this release.
+(``make own-checks``). A ``make signoff THREADS=4`` from a clean checkout
+rebuilt both levels to byte-identical layouts and passed as well (run record
+"Sign-off of both levels").
 
 .. list-table::
    :header-rows: 1

@@ -125,8 +125,13 @@ flat hold, shift FF                       +3.5 ps    +13.4 ps
 Not checked
 -----------
 
-* The repository was not checked out afresh for these runs: they judge the build
-  folder that ``make`` kept from the committed files at THREADS=4. A ``make
-  signoff`` from a clean checkout was not run.
+* The recorded runs judged the build folder that ``make`` kept from the committed
+  files at THREADS=4. A clean checkout of commit 315b25b, built by ``make signoff
+  THREADS=4``, gave byte-identical DEFs and netlists at both levels. Its partition
+  run ended ``SIGNOFF PASS bfsync_lane: 28 passed``. Its top run was started by hand
+  with ``-j 12`` after the partition's, in place of the make target's ``-j 4``, to
+  finish in time, and ended ``SIGNOFF PASS bfsync: 29 passed`` with every figure
+  within its record. Its own checks passed 15 of 15. The lock check had nothing to
+  compare there, because that checkout lies outside the project's usual place.
 * Skew is judged at the midpoint of early and late arrival. The block's earliest
   early to latest late arrival spans more than 100 ps.
