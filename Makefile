@@ -275,8 +275,10 @@ top-gds: $(TOP)/final.gds
 # timing sessions that know nothing of the sign-off installation.
 HANDOFF := $(BUILD)/handoff
 VIEW_READ_RUN = openroad -no_init -exit
-handoff_env_bfsync = $(top_env)
-handoff_deps_bfsync = $(TOP_CORNER_LIBS)
+EXTRACT_RUN = openroad -no_init -exit
+HANDOFF_LANE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bfsync_lane/handoff_views/bfsync_lane_$(corner).lib)
+handoff_env_bfsync = MACRO_LIBS="$(MACRO_LIBS_bfsync) $(BUILD)/bfsync_lane/handoff_views/bfsync_lane_SS.lib" MACRO_LEFS="$(TOP_LEFS)"
+handoff_deps_bfsync = $(HANDOFF_LANE_LIBS)
 handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
 handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
 
@@ -289,15 +291,16 @@ $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 # The views are kept where they are built, although make reaches some only through
 # the pattern that copies them.
 HANDOFF_VIEW_FILES = $(addprefix $(BUILD)/$(1)/views/$(1),.lef \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc))) \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff_views/$(1)_$(corner).lib)
 .SECONDARY: $(call HANDOFF_VIEW_FILES,bfsync_lane) $(call HANDOFF_VIEW_FILES,bfsync)
 
 # The port budgets of each mode are written once per corner, because the register that
 # stands for the mean clock arrival is chosen at each corner, as at sign-off.
 define handoff_rules
 $(BUILD)/$(1)/views/$(1)_SS.spef: $(BUILD)/$(1)/final.odb flow/handoff_spef.tcl
-	$$(call run_stage,$(1),handoff_spef,$(handoff_env_$(1)) VIEW_CORNERS="$(VIEW_CORNERS)" $$(PNR_RUN) flow/handoff_spef.tcl)
+	$$(call run_stage,$(1),handoff_spef,$(handoff_env_$(1)) VIEW_CORNERS="$(VIEW_CORNERS)" $$(EXTRACT_RUN) flow/handoff_spef.tcl)
 
 $(BUILD)/$(1)/views/$(1)_TT.spef $(BUILD)/$(1)/views/$(1)_FF.spef: $(BUILD)/$(1)/views/$(1)_SS.spef ;
 
@@ -306,6 +309,14 @@ $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)
 	$$(call run_stage,$(1),handoff_sdc_$$*,$(handoff_env_$(1)) VIEW_MODE=$$(call handoff_sdc_mode,$$*) \
 	  VIEW_CORNER=$$(call handoff_sdc_corner,$$*) SDC_FILE=constraints/$(1)_$$(call handoff_sdc_mode,$$*).sdc \
 	  $$(PNR_RUN) flow/handoff_sdc.tcl)
+
+$(BUILD)/$(1)/handoff_views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)_SS.spef flow/timing_view.tcl \
+  $(handoff_deps_$(1))
+	$$(call run_stage,$(1),handoff_view_$$*,$(handoff_env_$(1)) VIEW_CORNER=$$* \
+	  VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_$$*.spef VIEW_DIR=$(BUILD)/$(1)/handoff_views $$(PNR_RUN) flow/timing_view.tcl)
+
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/handoff_views/$(1)_%.lib
+	@install -D -m 644 $$< $$@
 
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	@install -D -m 644 $$< $$@
