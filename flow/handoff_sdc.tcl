@@ -13,6 +13,12 @@ read_spef $stage_dir/views/$::env(DESIGN)_$corner.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# SCAN ENABLE IN SHIFT
+if {$mode eq "shift"} {
+  source flow/shift_case.tcl
+  hold_scan_enable_at_loads
+}
+
 set body $stage_dir/views/$::env(DESIGN)_${mode}_$corner.body.sdc
 write_sdc -digits 4 $body
 
@@ -26,6 +32,16 @@ file delete $body
 
 if {[regexp -line {^\s*source\s} $constraints] || [string match *mean_arrival* $constraints]} {
   error "the written constraints still depend on the sign-off constraint procedures"
+}
+
+# NOTE IN THE SHIFT FILE
+if {$mode eq "shift"} {
+  set note "# scan_en is held at its loads, not at the port, and left free at the clock gates' SE\n"
+  append note "# pins, whose setup and hold checks are disabled instead. The gates then pass the\n"
+  append note "# rising clock edge, which a constant on SE would stop in OpenSTA."
+  if {![regsub -line {^set_case_analysis } $constraints "$note\n&" constraints]} {
+    error "no case analysis in the written shift constraints"
+  }
 }
 
 set time_unit [sta::unit_scale_abbreviation time][sta::unit_suffix time]

@@ -5,6 +5,10 @@ set checkpoint $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 read_db $stage_dir/$checkpoint.odb
 read_sdc $::env(SDC_FILE)
+if {$mode eq "shift"} {
+  source flow/shift_case.tcl
+  hold_scan_enable_at_loads
+}
 source $rc_script
 estimate_parasitics -placement
 

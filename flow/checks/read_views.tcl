@@ -179,20 +179,7 @@ step "$mode SDC" [list read_sdc $views/$level/${level}_${mode}_$corner.sdc]
 rename ::source {}
 rename ::view_source ::source
 
-# In shift the clock gates have SE held at 1, and OpenSTA then passes no rising edge
-# through the kit's ICG, so the registers behind them have no timed paths in this
-# timer. Unconstrained endpoints are therefore counted in that mode and not judged.
-# Every other item of check_setup is judged in both modes.
-set unconstrained 0
-if {$mode eq "shift"} {
-  step "$mode check_setup" {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock \
-    -loops -generated_clocks}
-  sta::redirect_string_begin
-  check_setup -unconstrained_endpoints
-  regexp {There (?:are|is) (\d+) unconstrained endpoint} [sta::redirect_string_end] -> unconstrained
-} else {
-  step "$mode check_setup" {check_setup -verbose}
-}
+step "$mode check_setup" {check_setup -verbose}
 
 # RESULT
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -202,9 +189,6 @@ foreach text $faults {
 }
 set summary [format "%d instances, %d ports, setup WNS %.1f ps, hold WNS %.1f ps" \
   [llength $cells] [llength $ports] $setup $hold]
-if {$mode eq "shift"} {
-  append summary ", $unconstrained endpoints untimed behind clock gates"
-}
 if {[llength $faults] > 0} {
   puts "read views $level $mode $corner: FAIL, [llength $faults] faults, first: [lindex $faults 0]"
   exit 1

@@ -46,3 +46,10 @@ if {$partition_spef ne ""} {
   read_sdc constraints/$::env(DESIGN)_flat.sdc
 }
 set_propagated_clock [all_clocks]
+
+# The kit's clock gate passes no rising edge in this timer with scan_en held at its SE
+# pin, so in shift the case value is held at the scan flops instead.
+if {[string match *_shift.sdc $::env(SDC_FILE)]} {
+  source flow/shift_case.tcl
+  hold_scan_enable_at_loads
+}
