@@ -88,13 +88,27 @@ gray_lane_env = $(lane_timing_env) CORNER=$(1) SPEF=$(call lane_view_spef,$(1)) 
 gray_top_env = $(top_timing_env) CORNER=$(1) SPEF=$(call top_view_spef,$(1)) PARTITION_SPEF=$(call lane_view_spef,$(1)) \
   SDC_FILE=constraints/bfsync_func.sdc REPORT=$(CHECKS)/gray_bus_top_$(1).txt
 
+# Each corner runs and prints its whole report, or the end of its log if it stopped
+# before one. The target fails once every corner has been reported.
+gray_corner = env $(2) $(TIMING_RUN) flow/checks/gray_bus.tcl > $(CHECKS)/$(1).log 2>&1 \
+    && grep -q '^gray bus pass' $(CHECKS)/$(1).log || failed=$$((failed + 1)); \
+  if grep -q '^Gray pointer' $(CHECKS)/$(1).log; then \
+    grep -v '^Warning' $(CHECKS)/$(1).log | sed -n '/^Gray pointer/,$$p'; \
+  else \
+    grep -v '^Warning' $(CHECKS)/$(1).log | tail -20; echo "gray bus FAIL: no report in $(CHECKS)/$(1).log"; \
+  fi;
+
 check-gray-lane: $(call lane_view_spef,SS) $(call lane_view_spef,FF)
-	$(call timing_check,gray_lane_SS,$(call gray_lane_env,SS),gray_bus)
-	$(call timing_check,gray_lane_FF,$(call gray_lane_env,FF),gray_bus)
+	@mkdir -p $(CHECKS); failed=0; \
+	$(call gray_corner,gray_lane_SS,$(call gray_lane_env,SS)) \
+	$(call gray_corner,gray_lane_FF,$(call gray_lane_env,FF)) \
+	[ $$failed -eq 0 ] || { echo "$@: $$failed of 2 corners failed"; exit 1; }
 
 check-gray-top: $(call top_view_spef,SS) $(call top_view_spef,FF) $(call lane_view_spef,SS) $(call lane_view_spef,FF)
-	$(call timing_check,gray_top_SS,$(call gray_top_env,SS),gray_bus)
-	$(call timing_check,gray_top_FF,$(call gray_top_env,FF),gray_bus)
+	@mkdir -p $(CHECKS); failed=0; \
+	$(call gray_corner,gray_top_SS,$(call gray_top_env,SS)) \
+	$(call gray_corner,gray_top_FF,$(call gray_top_env,FF)) \
+	[ $$failed -eq 0 ] || { echo "$@: $$failed of 2 corners failed"; exit 1; }
 
 # One corner and mode per session, as check-flat-func-SS.
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF

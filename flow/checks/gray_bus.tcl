@@ -1,8 +1,15 @@
 source flow/checks/timing_setup.tcl
 
 # LIMITS
+# GRAY_SPREAD_LIMIT and GRAY_CROSSING_LIMIT, in ps, can tighten a bound for a trial run
+# that must fail. They never loosen one.
 set spread_limit 150.0
 set crossing_limit 941.0
+foreach {name variable} {spread_limit GRAY_SPREAD_LIMIT crossing_limit GRAY_CROSSING_LIMIT} {
+  if {[info exists ::env($variable)]} {
+    set $name [expr {min([set $name], $::env($variable))}]
+  }
+}
 
 set failures 0
 set report [open $::env(REPORT) w]
@@ -73,6 +80,12 @@ foreach lane $lanes {
     set bits [dict size $arrivals]
     if {$bits == 0} {
       line "$lane $bus: no synchronizer stage found for $prefix$pointer"
+      incr failures
+      continue
+    }
+    set untimed [dict keys [dict filter $arrivals script {bit times} {expr {"" in $times}}]]
+    if {[llength $untimed] > 0} {
+      line "$lane $bus: no arrival from $clocks($from) at bits $untimed of $prefix$sync"
       incr failures
       continue
     }
