@@ -163,7 +163,7 @@ $(PLACED_VIEWS)/bfsync_lane_%.lib: $(BUILD)/bfsync_lane/8_place_detail.odb flow/
 $(PLACED_VIEWS)/bfsync_lane.lef: $(PLACED_VIEWS)/bfsync_lane_SS.lib ;
 
 define top_stage_rules
-$(BUILD)/bfsync/$(1).hash: FORCE $(BUILD)/bfsync/$(2) $(TOP_LIBS) $(TOP_LEFS)
+$(BUILD)/bfsync/$(1).hash: FORCE $(BUILD)/bfsync/$(2) $(TOP_LIBS) $(TOP_LEFS) $(4)
 	$$(call hash_inputs,$(BUILD)/bfsync/$(2) flow/$(3).tcl $(4) $(TOP_LIBS) $(TOP_LEFS) tools/tools.mk $(call flow_common,bfsync),$(THREADS))
 
 $(BUILD)/bfsync/$(1).odb: $(BUILD)/bfsync/$(1).hash

@@ -167,13 +167,13 @@ Insertion
 
 The table gives the clock tree delay from each clock pin to the registers, as
 the delivered timing views state it (min and max clock tree path, rising edge,
-10 ps transition at the pin), from the hand-off run. Timed flat at SS, the
-routed top measures 558.3 ps from the core_clk pin to its latest flop against
-the 595 ps limit, with 93.5 ps of skew (run record "Sign-off of both
-levels"). Each partition's core_clk pin is driven through two
-BUFx4_ASAP7_75t_R after the top's clock tree, which moves the partition's
-registers toward the middle of the top's (274.6 to 292.1 ps from the block's
-pin to the four partition pins at SS).
+10 ps transition at the pin), from the hand-off run. Timed flat at SS by the
+own checks, on the router's extraction, the routed top measures 558.3 ps from
+the core_clk pin to its latest flop against the 595 ps limit, with 93.5 ps of
+skew (run record "Sign-off of both levels"). Each partition's core_clk pin is
+driven through two BUFx4_ASAP7_75t_R after the top's clock tree, which moves
+the partition's registers toward the middle of the top's (274.6 to 292.1 ps
+from the block's pin to the four partition pins at SS).
 
 .. list-table:: Insertion in ps, least / greatest
    :header-rows: 1
@@ -183,33 +183,34 @@ pin to the four partition pins at SS).
      - TT
      - FF
    * - top core_clk
-     - 316.5 / 569.6
-     - 228.8 / 412.9
-     - 178.8 / 322.0
+     - 325.1 / 583.8
+     - 235.2 / 424.2
+     - 184.2 / 331.4
    * - top rx_clk0 to rx_clk3
-     - 196.3 / 218.8
-     - 139.5 / 155.3
-     - 106.3 / 118.4
+     - 196.0 / 217.9
+     - 139.4 / 154.9
+     - 106.3 / 118.2
    * - top ring_clk
-     - 116.8 / 128.4
-     - 82.5 / 91.8
-     - 62.3 / 70.7
+     - 115.8 / 127.6
+     - 81.9 / 91.3
+     - 61.9 / 70.4
    * - partition core_clk
-     - 74.9 / 258.3
-     - 58.8 / 189.1
-     - 48.5 / 148.8
+     - 81.8 / 259.3
+     - 67.9 / 190.1
+     - 59.0 / 149.9
    * - partition rx_clk
-     - 163.1 / 185.1
-     - 116.2 / 131.7
-     - 88.8 / 100.7
+     - 162.4 / 183.9
+     - 115.9 / 131.1
+     - 88.7 / 100.3
 
 The four rx clocks of the top differ by less than 0.1 ps.
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, which the hand-off SDC names through a reference pin. At the top these
 are its own registers, since the partitions are macros there. The table gives
-that mean, with derates, from the hand-off run. The top has no registers on
-the rx clocks, so the lane inputs count from the clock at the block's pin.
+that mean, with derates, from the hand-off run. It lies within 0.2 ps of the
+sign-off's own measure at every corner. The top has no registers on the rx clocks,
+so the lane inputs count from the clock at the block's pin.
 
 .. list-table:: Mean clock arrival at the registers in ps
    :header-rows: 1
@@ -219,19 +220,19 @@ the rx clocks, so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 468.9
-     - 329.9
-     - 251.5
+     - 479.1
+     - 337.4
+     - 257.4
    * - top ring_clk
-     - 131.0
-     - 91.5
-     - 69.0
+     - 129.7
+     - 90.8
+     - 68.5
    * - partition core_clk
-     - 272.7
-     - 187.5
-     - 140.5
+     - 275.0
+     - 189.0
+     - 141.6
    * - partition rx_clk
-     - 189.5
+     - 189.4
      - 132.2
      - 99.7
 
@@ -239,7 +240,7 @@ What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (468.9 ps
+  way counts from the mean core_clk arrival at the top's registers (479.1 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -477,12 +478,12 @@ gathers them in ``build/handoff/``, one folder per level.
    * - ``LEVEL.lef``
      - abstract, pins and obstructions
    * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing view of each corner, with the scan enable free so that one view
-       serves both modes
+     - timing view of each corner, written from the delivered SPEF, with the
+       scan enable free so that one view serves both modes
    * - ``LEVEL.v``
      - routed netlist, fill and taps left out
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics extracted on the final database
+     - parasitics extracted by OpenRCX on the final layout, as at sign-off
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of modes ``func`` and ``shift`` at each corner
    * - ``gray_bus_lane_SS.txt`` and the other three
@@ -510,6 +511,28 @@ ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
 the same values. The SRAMs have a typical view only (0.70 V, 25 C), which
 serves every corner with 10% derates on its arcs.
 
+Extraction
+----------
+
+The delivered SPEF of each level is extracted as the sign-off extracts it: OpenRCX
+on the final DEF, with the kit's rules and cut resistances. It equals the sign-off's
+SPEF apart from the date line. The router's own extraction, which the layout stages
+use, gives about 10% more capacitance on the partition and 7% more on the top, most
+of it on wires under sparse crossings of the layer above (run record "Release
+1.0.1: shift constraints and one extraction").
+
+* The delivered Liberty of each level is written from the delivered SPEF, and the
+  top's is written with the partition's delivered Liberty.
+* The top's layout read the partition's views of the flow, which rest on the
+  router's extraction, so that the layouts rebuild unchanged. On the top's paths the
+  two partition Liberty sets differ by at most 2.9 ps.
+* OpenRCX prices the partition's five wide-rule SRAM clock nets (120 to 160 nm on
+  M4 to M6) at the default width, so their resistance is pessimistic. The sign-off
+  and the delivered views share this view.
+
+Read back from the delivered views, worst setup at SS and hold at FF agree with the
+sign-off runs to 0.6 ps at both levels in both modes.
+
 How the SDC is made
 -------------------
 
@@ -530,12 +553,33 @@ is written afresh on each final database.
 * Clocks without registers at that level (the rx clocks at the top) have no
   reference pin, and their delays count from the clock at the block's pin.
 
-Apart from the units line and the reference pins, each file holds the same
-commands and values as the constraints that the sign-off run read in that mode
-and corner. The sign-off run extracts its own parasitics, so it may choose
-other registers. On the layouts of commit 4b07f3a the two choices differed by at most 1.9 ps of
-clock arrival (run record "Hand-off views"); that comparison was not repeated on
-the final layouts.
+Apart from the units line, the reference pins and the scan enable in mode
+``shift`` (below), each file holds the same commands and values as the constraints
+that the sign-off run read in that mode and corner. The sign-off run chooses its
+registers in a session of its own and may choose others. The top's func setup at
+SS read back from the views lies 0.6 ps above the sign-off's, which we put down to
+that choice.
+
+Scan enable in shift
+--------------------
+
+The kit's clock gate (ICGx1_ASAP7_75t_R and _L) has a CLK to GCLK fall arc under
+``ENA + !ENA*SE`` beside its unconditional arc. With scan_en held at 1 on SE that
+condition is constant, and OpenSTA then drops the unconditional arc, the only one
+that passes a rising edge. The registers behind the gates would be untimed. The
+delivered shift SDC therefore holds the case value elsewhere:
+
+* ``set_case_analysis 1`` on the SE pins of the scan flops, found through the
+  scan_en tree's buffers and inverters (4,980 in the partition, and at the top its
+  5,599 and the four partitions' scan_en pins), and none on the port
+* the clock gates' SE pins left free (77 in the partition, 93 at the top)
+* ``set_disable_timing -from CLK -to SE`` on those gates
+
+This is how the hardware shifts. Every scan flop selects SI, and each gate, with SE
+at 1, is transparent while CLK is low and passes the clock, which the unconditional
+arc models. SE is static through shift, so its setup and hold checks at the gates
+have nothing to judge. Timed from the port, the gates outside core_clk would be
+held to the 941 ps crossing bound with the port's shift input delay of 4,000 ps.
 
 Reading the views
 -----------------
@@ -551,18 +595,38 @@ session fails on any of the following:
 * an instance without a Liberty cell
 * a loaded net without parasitics (nets with a driver and no load have no wire)
 * a constraint file that sources another file
-* any finding of ``check_setup``, except unconstrained endpoints in mode
-  ``shift``
-
-In mode ``shift`` the clock gates have SE held at 1, and OpenSTA then passes no
-rising edge through the kit's ICG, so the registers behind the gates are
-untimed in such a session (5,029 endpoints in the partition and 8,944 at the
-top at SS). The sign-off command times them. Slack in mode
-``shift`` from a plain OpenSTA session is therefore not complete.
+* any finding of ``check_setup``, in both modes
 
 All twelve sessions pass on the final layouts (``build/handoff/read_views.txt``
 of the hand-off run at the release commit), for example the top in mode func at
-FF with 173.7 ps of setup and 14.5 ps of hold slack.
+FF with 173.5 ps of setup and 14.4 ps of hold slack.
+
+Gray buses
+----------
+
+The Gray-bus reports time the pointer buses and the rx-to-core crossings of each
+lane from the delivered SPEF, at the partition alone and at the top, at SS and FF.
+Both corners are reported before the verdict. The four lanes at the top agree with
+the partition alone to 0.1 ps.
+
+.. list-table:: Gray buses, from OpenRCX parasitics
+   :header-rows: 1
+
+   * - corner
+     - write pointer bit spread
+     - read pointer bit spread
+     - worst rx-to-core crossing
+   * - SS
+     - 11.0 ps
+     - 7.0 ps
+     - 496.7 ps
+   * - FF
+     - 4.2 ps
+     - 3.1 ps
+     - 257.1 ps
+
+The limits are 150 ps of spread and 941 ps of crossing. The worst crossing ends at
+``u_eb.data_index[11]`` in every lane and corner.
 
 Estimates
 =========
