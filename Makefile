@@ -116,7 +116,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds_merge.py
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
 	$$(call run_stage,$(1),abstract,$$(PNR_RUN) flow/abstract.tcl)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/timing_view.tcl
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/timing_view.tcl $(BUILD)/$(1)/views/$(1)_SS.spef
 	$$(call run_stage,$(1),timing_view_$$*,VIEW_CORNER=$$* $$(PNR_RUN) flow/timing_view.tcl)
 endef
 
@@ -195,7 +195,7 @@ $(BUILD)/bfsync/reports/final.clocks.txt: $(BUILD)/bfsync/final.odb flow/top_clo
 $(BUILD)/bfsync/views/bfsync.lef: $(BUILD)/bfsync/final.odb flow/abstract.tcl
 	$(call run_stage,bfsync,abstract,$(top_env) $(PNR_RUN) flow/abstract.tcl)
 
-$(BUILD)/bfsync/views/bfsync_%.lib: $(BUILD)/bfsync/final.odb flow/timing_view.tcl $(TOP_CORNER_LIBS)
+$(BUILD)/bfsync/views/bfsync_%.lib: $(BUILD)/bfsync/final.odb flow/timing_view.tcl $(TOP_CORNER_LIBS) $(BUILD)/bfsync/views/bfsync_SS.spef
 	$(call run_stage,bfsync,timing_view_$*,$(top_env) VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl)
 
 # The partition's layout comes from its own GDS. The SRAMs of both levels have no
@@ -276,9 +276,8 @@ top-gds: $(TOP)/final.gds
 HANDOFF := $(BUILD)/handoff
 VIEW_READ_RUN = openroad -no_init -exit
 EXTRACT_RUN = openroad -no_init -exit
-HANDOFF_LANE_LIBS = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/bfsync_lane/handoff_views/bfsync_lane_$(corner).lib)
-handoff_env_bfsync = MACRO_LIBS="$(MACRO_LIBS_bfsync) $(BUILD)/bfsync_lane/handoff_views/bfsync_lane_SS.lib" MACRO_LEFS="$(TOP_LEFS)"
-handoff_deps_bfsync = $(HANDOFF_LANE_LIBS)
+handoff_env_bfsync = $(top_env)
+handoff_deps_bfsync = $(TOP_CORNER_LIBS)
 handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
 handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
 
@@ -291,9 +290,8 @@ $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 # The views are kept where they are built, although make reaches some only through
 # the pattern that copies them.
 HANDOFF_VIEW_FILES = $(addprefix $(BUILD)/$(1)/views/$(1),.lef \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef) \
-  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc))) \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff_views/$(1)_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).sdc)))
 .SECONDARY: $(call HANDOFF_VIEW_FILES,bfsync_lane) $(call HANDOFF_VIEW_FILES,bfsync)
 
 # The port budgets of each mode are written once per corner, because the register that
@@ -309,14 +307,6 @@ $(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)
 	$$(call run_stage,$(1),handoff_sdc_$$*,$(handoff_env_$(1)) VIEW_MODE=$$(call handoff_sdc_mode,$$*) \
 	  VIEW_CORNER=$$(call handoff_sdc_corner,$$*) SDC_FILE=constraints/$(1)_$$(call handoff_sdc_mode,$$*).sdc \
 	  $$(PNR_RUN) flow/handoff_sdc.tcl)
-
-$(BUILD)/$(1)/handoff_views/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/views/$(1)_SS.spef flow/timing_view.tcl \
-  $(handoff_deps_$(1))
-	$$(call run_stage,$(1),handoff_view_$$*,$(handoff_env_$(1)) VIEW_CORNER=$$* \
-	  VIEW_SPEF=$(BUILD)/$(1)/views/$(1)_$$*.spef VIEW_DIR=$(BUILD)/$(1)/handoff_views $$(PNR_RUN) flow/timing_view.tcl)
-
-$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/handoff_views/$(1)_%.lib
-	@install -D -m 644 $$< $$@
 
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	@install -D -m 644 $$< $$@
@@ -366,12 +356,13 @@ handoff: $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsy
 # SIGN-OFF
 # Both levels from their sources to GDS, then the sign-off command at each level, the
 # partition first, and the own checks. Every step runs, and the target fails if any
-# of them failed.
+# of them failed. SIGNOFF_FLAGS=--record records the runs' figures.
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff
 signoff: lane-gds lane-views top-gds
 	@failed=0; \
-	signoff run signoff/bfsync_lane.toml -j $(THREADS) || failed=1; \
-	signoff run signoff/bfsync.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/bfsync_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/bfsync.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	[ $$failed -eq 0 ]
 

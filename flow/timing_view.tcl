@@ -4,25 +4,21 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 read_db $stage_dir/final.odb
 
-# The partition's views in views/ are read by the top's layout and keep the flow's own
-# extraction, so that the top builds unchanged. The delivered views are written to
-# VIEW_DIR from the delivered parasitics (VIEW_SPEF), which are the sign-off's.
 set view_dir $stage_dir/views
-set spef $stage_dir/final.spef
-if {[info exists ::env(VIEW_SPEF)]} {
-  set view_dir $::env(VIEW_DIR)
-  set spef $::env(VIEW_SPEF)
-}
 file mkdir $view_dir
 
 # CONSTRAINTS
-# The model is written without the port driving cells, which would otherwise be
-# counted into every arc, and with the scan enable free, so that one view serves both
-# modes at the top.
+# The model rests on the delivered parasitics, which are the sign-off's. It is written
+# without the port driving cells, which would otherwise be counted into every arc,
+# without the port loads, which are the user's, and without the derates, which the
+# reader applies to the model's arcs as to any cell. The scan enable is free, so that
+# one view serves both modes at the top.
 set sdc_file [open $::env(SDC_FILE)]
 set constraints [read $sdc_file]
 close $sdc_file
-regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
+foreach command {set_driving_cell set_load set_timing_derate} {
+  regsub -all -line "^\\s*$command\\s.*$" $constraints {} constraints
+}
 set view_sdc $view_dir/view_$corner.sdc
 set sdc_file [open $view_sdc w]
 puts $sdc_file $constraints
@@ -31,7 +27,7 @@ close $sdc_file
 read_sdc $view_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_spef $view_dir/$::env(DESIGN)_$corner.spef
 
 # TIMING VIEW
 write_timing_model -corner $corner -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
