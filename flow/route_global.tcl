@@ -19,6 +19,28 @@ report_figures 10_route_global.routed
 # and hold buffers placed by it were found 30 to 150 ps beyond their margin after
 # extraction.
 global_route -start_incremental
+
+# SETUP BUFFERS WITHOUT A NEED
+# Placement repair buffers long paths on estimated wires and ideal clocks. Buffers on
+# paths that keep more than setup_recovery_slack on global routes at the slow corner
+# are taken out, and the repairs below put back only what the limits then ask for.
+if {[info exists setup_recovery_slack]} {
+  set spare {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^rebuffer\d+$} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+    if {[string is double -strict $slack] && $slack > $setup_recovery_slack} {
+      lappend spare [$inst getName]
+    }
+  }
+  puts "[llength $spare] setup buffers on paths with more than $setup_recovery_slack ps taken out"
+  if {[llength $spare] > 0} {
+    remove_buffers {*}[get_cells $spare]
+  }
+  estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

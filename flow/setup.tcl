@@ -38,11 +38,36 @@ proc read_stage {name} {
     source $::env(LAYOUT_HOOK)
   }
   read_sdc $::env(SDC_FILE)
-  # The flow leaves scan_en free, so shift paths are timed and repaired along with
-  # functional ones; each mode's own constraints hold it at sign-off.
+  flow_exceptions
+  source $::rc_script
+}
+
+# The flow leaves scan_en free, so shift paths are timed and repaired along with
+# functional ones; each mode's own constraints hold it at sign-off. Inputs whose
+# budgets count from registers inside the partitions have their hold closed there,
+# since the top sees those registers only through the partitions' timing views.
+# The registers that capture the partitions' outputs get a larger hold uncertainty,
+# because a timing view gives one clock-to-output arc, taken from the late path, which
+# the flat block reads up to 25 ps earlier at FF.
+proc flow_exceptions {} {
   unset_case_analysis [get_ports scan_en]
   if {[info exists ::untimed_inputs]} {
     set_false_path -from [get_ports $::untimed_inputs]
   }
-  source $::rc_script
+  if {[info exists ::partition_timed_inputs]} {
+    set_false_path -hold -from [get_ports $::partition_timed_inputs]
+  }
+  if {[info exists ::partition_output_hold_uncertainty]} {
+    set clock_pins {}
+    foreach inst [get_cells * -filter "ref_name == $::partition_master"] {
+      set outputs [get_pins -of_objects $inst -filter "direction == output"]
+      foreach endpoint [get_fanout -from $outputs -endpoints_only] {
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+        if {$clock_pin ne ""} {
+          lappend clock_pins $clock_pin
+        }
+      }
+    }
+    set_clock_uncertainty -hold $::partition_output_hold_uncertainty [lsort -unique $clock_pins]
+  }
 }

@@ -71,41 +71,24 @@ foreach sram $srams {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
-# PARTITION CLOCK DELAY
+# PARTITION CLOCK PINS
 # The builder balances the top's registers against a partition's latest register, but
-# most of the partition's registers come 40 to 55 ps before that one. The routed block
-# then spread over 121 ps, and the partitions' outputs reached top registers clocked
-# about 50 ps later, which took all of their flat hold. A few buffers in front of each
-# partition's core_clk pin move its registers towards the middle of the top's.
+# most of the partition's registers come 40 to 55 ps before that one, and the pin's
+# 16.5 fF of port wire needs a strong driver. Each core_clk pin therefore gets a BUFx4
+# for about 25 ps of delay, which centres the partition's registers on the top's, and a
+# BUFx16f beside the pin that drives it. Without them the routed block spread over 121
+# ps and the partitions' outputs lost their flat hold, and with two BUFx4 the pin's
+# slew was 90 ps at SS.
 foreach partition $partitions {
   set pin [$partition findITerm core_clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  for {set i 0} {$i < $partition_clock_delay_buffers} {incr i} {
-    insert_buffer -buffer_cell $partition_clock_delay_cell -load_pins [get_pins [$partition getName]/core_clk] \
+  set i 0
+  foreach cell $partition_clock_delay_cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$partition getName]/core_clk] \
       -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu) - 1.0 * $i}]] \
       -buffer_name partition_clock_delay -net_name partition_clock_delay
+    incr i
   }
-}
-
-# PENDING-WRITE GATES
-# A lane's pending-write registers take every bit from its gather registers. The
-# pending gate drives two buffer levels and the gather gates one, so the pending
-# registers came about 40 ps after the registers that feed them, and every bit needed
-# hold delay. Each pending-write gate is therefore clocked from one net higher.
-set pending_gates 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_winbuf\.g_pending\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set parent [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A]
-  $clock_pin disconnect
-  $clock_pin connect [$parent getNet]
-  puts "[$inst getName] clocked from [[$parent getNet] getName]"
-  incr pending_gates
-}
-if {$pending_gates != [llength $partitions]} {
-  error "found $pending_gates pending-write clock gates for [llength $partitions] lanes"
 }
 
 # SRAM CLOCK BUFFERS
@@ -253,8 +236,7 @@ assign_ndr -ndr clock_spacing -all_clocks
 # finds only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports $untimed_inputs]
+flow_exceptions
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_figures 9_cts.built

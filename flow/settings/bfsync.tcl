@@ -44,15 +44,23 @@ set place_density 0.55
 # which leave it free, do not time its paths into the partitions at the core period.
 set untimed_inputs {scan_en}
 
+# The lane inputs and the scan inputs of the rx chains have budgets that count from
+# the partitions' rx registers. The partition closes their hold against that mean
+# arrival, and the top only adds delay, so the stages do not repair their hold.
+# Registers that capture partition outputs carry a larger hold uncertainty, because
+# the views' clock-to-output arcs are late paths.
+set partition_output_hold_uncertainty 33.0 ;# ps, the constraints' 8 ps and 25 ps for the views
+set partition_timed_inputs {lane*_data* lane*_ctrl* scan_in[0] scan_in[1] scan_in[8] scan_in[9]
+  scan_in[16] scan_in[17] scan_in[24] scan_in[25]}
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set rx_clock_buffer BUFx12_ASAP7_75t_R
-set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
 set scan_ends_near_mean 1
-set partition_clock_delay_cell BUFx4_ASAP7_75t_R
-set partition_clock_delay_buffers 2 ;# about 30 ps at SS in front of each partition
+set partition_clock_delay_cells {BUFx4_ASAP7_75t_R BUFx16f_ASAP7_75t_R} ;# the last drives the pin
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
@@ -61,5 +69,6 @@ set hold_margin 10
 
 # ROUTING
 set clock_min_layer M4
+set setup_recovery_slack 150 ;# ps at SS on global routes
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
