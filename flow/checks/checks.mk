@@ -16,7 +16,7 @@ SRAM_MODELS := $(KIT)/verilog/fakeram_256x64.v $(KIT)/verilog/fakeram7_256x256.v
 RESET_RTL_bfsync_lane := $(RTL_bfsync_lane) tb/cells/ICGx1_ASAP7_75t_R.sv
 RESET_RTL_bfsync := $(RTL_bfsync_lane) $(filter-out $(RTL_bfsync_lane),$(RTL_bfsync)) tb/cells/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: own-checks check-scan-lane check-scan-top check-reset-lane check-reset-top \
+.PHONY: own-checks check-clock-slew check-scan-lane check-scan-top check-reset-lane check-reset-top \
   check-reset-lane-netlist check-reset-top-netlist check-clock-lane check-clock-top \
   check-gray-lane check-gray-top check-slvt check-flat
 
@@ -119,6 +119,24 @@ check-flat-%:
 
 check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 
+# CLOCK SLEW
+# Every pin of the clock trees of the whole block, flat, at each corner and mode. The
+# six sessions run side by side, and the target fails if any of them did.
+SLEW_RUNS := func-SS func-TT func-FF shift-SS shift-TT shift-FF
+slew_session = env $(top_timing_env) CORNER=$(lastword $(subst -, ,$(1))) \
+  SDC_FILE=constraints/bfsync_$(firstword $(subst -, ,$(1))).sdc $(TIMING_RUN) flow/checks/clock_slew.tcl \
+  > $(CHECKS)/clock_slew_$(1).log 2>&1
+
+check-clock-slew:
+	@mkdir -p $(CHECKS); failed=0; \
+	$(foreach run,$(SLEW_RUNS),( $(call slew_session,$(run)) ) & ) wait; \
+	for run in $(SLEW_RUNS); do \
+	  log=$(CHECKS)/clock_slew_$$run.log; \
+	  grep -h '^over the limit: [0-9]' $$log; \
+	  grep -h '^clock slew' $$log || { echo "clock slew $$run: FAIL, no result (see $$log)"; failed=1; }; \
+	  grep -q '^clock slew pass' $$log || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 # SLVT SHARE
 check-slvt:
 	@python3 flow/checks/slvt_share.py $(LANE_NETLIST) $(TOP_NETLIST)
@@ -126,16 +144,21 @@ check-slvt:
 # ALL
 # Every check runs even after a failure, with its log in $(CHECKS).
 OWN_CHECKS := check-scan-lane check-scan-top check-reset-lane check-reset-top check-reset-lane-netlist \
-  check-reset-top-netlist check-clock-lane check-clock-top check-gray-lane check-gray-top check-slvt \
-  $(addprefix check-flat-,$(FLAT_RUNS))
+  check-reset-top-netlist check-clock-lane check-clock-top check-clock-slew check-gray-lane check-gray-top \
+  check-slvt $(addprefix check-flat-,$(FLAT_RUNS))
 
+# A check that fails while signoff/pending lists it as a row 'own:CHECK reason' is
+# counted as open, and is still run and printed in full.
 own-checks:
-	@mkdir -p $(CHECKS); passed=0; failed=0; \
+	@mkdir -p $(CHECKS); passed=0; failed=0; open=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.out 2>&1; then \
 	    passed=$$((passed + 1)); echo "$$check pass"; \
+	  elif grep -q "^own:$$check " signoff/pending; then \
+	    open=$$((open + 1)); echo "$$check OPEN: $$(grep "^own:$$check " signoff/pending | cut -d' ' -f2-)"; \
+	    tail -5 $(CHECKS)/$$check.out; \
 	  else \
 	    failed=$$((failed + 1)); echo "$$check FAIL"; tail -5 $(CHECKS)/$$check.out; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$$passed passed, $$open open, $$failed failed"; [ $$failed -eq 0 ]

@@ -70,6 +70,86 @@ proc judge {label value limit} {
   puts [format "%-44s %8.1f ps  limit %6.1f  %s" $label $value $limit $status]
 }
 
+# FULL SPREAD
+# The greatest difference between one register's late arrival and another's early
+# arrival, less the pessimism of the clock path that the two share: the late less the
+# early arrival at the output of their last common cell. It is searched among the
+# registers with the latest late and the earliest early arrivals.
+proc clock_driver {pin} {
+  set connected [[$pin net] connected_pin_iterator]
+  set driver ""
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {([$other is_leaf] && [$other is_driver]) || [$other is_top_level_port]} {
+      set driver $other
+    }
+  }
+  $connected finish
+  return $driver
+}
+
+proc clock_path_cells {pin} {
+  set cells {}
+  while {1} {
+    set driver [clock_driver $pin]
+    if {$driver eq "" || [$driver is_top_level_port]} {
+      return $cells
+    }
+    dict set cells [get_full_name [$driver instance]] 1
+    set pin ""
+    foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+      if {[sta::is_clock $input]} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} {
+      return $cells
+    }
+  }
+}
+
+proc full_spread {clock pins early late} {
+  set count 40
+  set by_late [lrange [lsort -real -decreasing -index 1 [lmap pin $pins time $late {list $pin $time}]] 0 [expr {$count - 1}]]
+  set by_early [lrange [lsort -real -index 1 [lmap pin $pins time $early {list $pin $time}]] 0 [expr {$count - 1}]]
+  foreach row [concat $by_late $by_early] {
+    set pin [lindex $row 0]
+    set path([get_full_name $pin]) [clock_path_cells $pin]
+  }
+  set best {}
+  foreach late_row $by_late {
+    lassign $late_row late_pin late_time
+    foreach early_row $by_early {
+      lassign $early_row early_pin early_time
+      set common ""
+      set credit 0.0
+      dict for {cell flag} $path([get_full_name $late_pin]) {
+        if {![dict exists $path([get_full_name $early_pin]) $cell]} {
+          continue
+        }
+        if {![info exists pessimism($cell)]} {
+          set pessimism($cell) 0.0
+          foreach output [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+            set times [arrivals $output $clock]
+            if {[dict exists $times max]} {
+              set pessimism($cell) [expr {max($pessimism($cell), [dict get $times max] - [dict get $times min])}]
+            }
+          }
+        }
+        if {$pessimism($cell) > $credit} {
+          set credit $pessimism($cell)
+          set common $cell
+        }
+      }
+      set spread [expr {$late_time - $early_time - $credit}]
+      if {$best eq "" || $spread > [lindex $best 0]} {
+        set best [list $spread [get_full_name $late_pin] [get_full_name $early_pin] [expr {$common eq "" ? "the port" : $common}]]
+      }
+    }
+  }
+  return $best
+}
+
 # MEASURE
 # The arrivals are read from the timing graph, which a slack query brings up to date.
 sta::worst_slack_cmd max
@@ -79,6 +159,7 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   set late {}
   set middle {}
   set owner {}
+  set flop_pins {}
   foreach pin [clock_flops $clock] {
     set times [arrivals $pin $clock]
     if {![dict exists $times max]} {
@@ -93,6 +174,7 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     }
     lappend early [dict get $times min]
     lappend late [dict get $times max]
+    lappend flop_pins $pin
     lappend middle [expr {([dict get $times min] + [dict get $times max]) / 2}]
     lappend owner $part
   }
@@ -118,6 +200,9 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     judge "$clock insertion" [tcl::mathfunc::max {*}$late] $core_insertion
     if {[llength $partitions] > 0} {
       judge "$clock skew across the block" $skew $core_block_skew
+      lassign [full_spread $clock $flop_pins $early $late] spread late_pin early_pin common
+      puts [format "%s: latest late to earliest early arrival, common path removed, %.1f ps (%s late, %s early, apart after %s)" \
+        $clock $spread $late_pin $early_pin $common]
       dict for {part values} $spans {
         set times [lmap value $values {lindex $value 0}]
         set pin_time [partition_pin_arrival $part core_clk $clock]
