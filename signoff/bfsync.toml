@@ -522,3 +522,9 @@ scheme = "other"
 from = ["rx_rst_n*"]
 to = ["u_lane*.rx_rst_n"]
 reason = "each lane reset goes unregistered to its partition, which takes it into its own two-stage rx_clk synchronizer; the partition's own run checks that structure"
+
+# Workload power (estimate) below release 1.0's 190.9 mW, which the crosstalk cures
+# and the hold and setup buffers that answered no limit had raised.
+[[goal]]
+figure = "power_mw"
+max = 190.8
