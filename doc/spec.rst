@@ -671,20 +671,34 @@ so only the SRAM clock nets get that wider rule.
 Each window-buffer SRAM is clocked ahead of the pending-write registers that
 write it by the same rule. At FF the SDFHx1 write register takes about 40 ps from
 clock to output with the 0.95 early derate, so the SRAM must lead by at least
-50 + 8 - 40 = 18 ps, and the flow asks for 20 ps. Its buffer hangs on the
+50 + 8 - 40 = 18 ps, and the flow asks for 20 ps. Its BUFx12 hangs on the
 ungated net that feeds its write registers' clock gate, or on the net above where
-that leads by less. The pending-write gate of each lane is clocked one net higher
-than the tree builder places it, because it drives two buffer levels where the
-gather gates drive one, and its registers would otherwise come about 40 ps after
-the gather registers that feed them.
+that leads by less.
 
 The tree builder balances the top's registers against each partition's latest
 register, as its timing view gives it, while most of the partition's registers
-come 40 to 55 ps earlier. Two BUFx4 are therefore placed in front of each
-partition's core_clk pin once the tree stands, which moves the partition's
-registers towards the middle of the top's. Without them the routed block spread
-over 121 ps and the partitions' outputs into the window buffer lost their flat
-hold.
+come 40 to 55 ps earlier. Once the tree stands, each partition's core_clk pin is
+driven by a BUFx16f beside it, behind one BUFx4. The BUFx4 adds about 25 ps at SS,
+which moves the partition's registers to the middle of the top's, and the BUFx16f
+drives the 16.5 fF of the partition's port wire with an edge of about 20 ps. The
+four pins hang on the builder's own balanced branches. Feeding them instead from
+nearby nets of the top's tree chosen by arrival left them 30 to 40 ps apart, and an
+H-tree of their own was too slow by about 110 ps (run record "Release 1.1: the
+top's clock tree without crosstalk cures").
+
+The tree is built for 45 ps of slew at SS (the builder's aim at the register pins),
+with BUFx4 to BUFx12 and a BUFx12 root, and its nets take M4 to M7 with double
+spacing. The longest nets of its upper levels run 150 to 250 um on M6 and M7.
+
+Hold at the partition boundary is closed as follows. The registers that capture
+partition outputs are repaired with 25 ps more hold uncertainty than the
+constraints' 8 ps, because a timing view's clock-to-output arc is the late path,
+which the flat block reads up to 25 ps earlier at FF. The rx inputs' budgets count
+from the mean clock arrival at the partitions' rx registers. Timed through the
+views, where the rx clocks have no registers, they count from the clock at the port
+instead, so their hold asks for about the partitions' rx insertion in delay (100 to
+190 ps), which the top's stages add. Timed flat, from the registers, these paths
+need none.
 
 The routed partition (run record "Sign-off of both levels") shows
 core_clk arrivals of 235 to 319 ps and rx_clk arrivals of 169 to 211 ps at SS,

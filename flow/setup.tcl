@@ -43,19 +43,14 @@ proc read_stage {name} {
 }
 
 # The flow leaves scan_en free, so shift paths are timed and repaired along with
-# functional ones; each mode's own constraints hold it at sign-off. Inputs whose
-# budgets count from registers inside the partitions have their hold closed there,
-# since the top sees those registers only through the partitions' timing views.
-# The registers that capture the partitions' outputs get a larger hold uncertainty,
-# because a timing view gives one clock-to-output arc, taken from the late path, which
-# the flat block reads up to 25 ps earlier at FF.
+# functional ones; each mode's own constraints hold it at sign-off. The registers
+# that capture the partitions' outputs get a larger hold uncertainty, because a timing
+# view gives one clock-to-output arc, taken from the late path, which the flat block
+# reads up to 25 ps earlier at FF.
 proc flow_exceptions {} {
   unset_case_analysis [get_ports scan_en]
   if {[info exists ::untimed_inputs]} {
     set_false_path -from [get_ports $::untimed_inputs]
-  }
-  if {[info exists ::partition_timed_inputs]} {
-    set_false_path -hold -from [get_ports $::partition_timed_inputs]
   }
   if {[info exists ::partition_output_hold_uncertainty]} {
     set clock_pins {}

@@ -44,14 +44,9 @@ set place_density 0.55
 # which leave it free, do not time its paths into the partitions at the core period.
 set untimed_inputs {scan_en}
 
-# The lane inputs and the scan inputs of the rx chains have budgets that count from
-# the partitions' rx registers. The partition closes their hold against that mean
-# arrival, and the top only adds delay, so the stages do not repair their hold.
 # Registers that capture partition outputs carry a larger hold uncertainty, because
 # the views' clock-to-output arcs are late paths.
 set partition_output_hold_uncertainty 33.0 ;# ps, the constraints' 8 ps and 25 ps for the views
-set partition_timed_inputs {lane*_data* lane*_ctrl* scan_in[0] scan_in[1] scan_in[8] scan_in[9]
-  scan_in[16] scan_in[17] scan_in[24] scan_in[25]}
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
