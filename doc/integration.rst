@@ -166,14 +166,15 @@ Insertion
 ---------
 
 The table gives the clock tree delay from each clock pin to the registers, as
-the delivered timing views state it (min and max clock tree path, rising edge,
-10 ps transition at the pin), from the hand-off run. Timed flat at SS by the
-own checks, on the router's extraction, the routed top measures 558.3 ps from
-the core_clk pin to its latest flop against the 595 ps limit, with 93.5 ps of
-skew (run record "Sign-off of both levels"). Each partition's core_clk pin is
-driven through two BUFx4_ASAP7_75t_R after the top's clock tree, which moves
-the partition's registers toward the middle of the top's (274.6 to 292.1 ps
-from the block's pin to the four partition pins at SS).
+the delivered timing views of release 1.0.1 state it (min and max clock tree path,
+rising edge, 10 ps transition at the pin), from its hand-off run; it was not read
+again from the views of release 1.1. Timed flat at SS by the own checks, on the
+router's extraction, the routed top of release 1.1 measures 550.1 ps from the
+core_clk pin to its latest flop against the 595 ps limit, with 62.3 ps of skew
+(run record "Release 1.1: the top's clock tree without crosstalk cures"). Each
+partition's core_clk pin is driven by a BUFx16f_ASAP7_75t_R beside it, behind one
+BUFx4_ASAP7_75t_R, after the top's clock tree, which moves the partition's registers
+to the middle of the top's.
 
 .. list-table:: Insertion in ps, least / greatest
    :header-rows: 1
@@ -208,8 +209,9 @@ The four rx clocks of the top differ by less than 0.1 ps.
 The port budgets count from the mean clock arrival at the registers of each
 clock, which the hand-off SDC names through a reference pin. At the top these
 are its own registers, since the partitions are macros there. The table gives
-that mean, with derates, from the hand-off run. It lies within 0.2 ps of the
-sign-off's own measure at every corner. The top has no registers on the rx clocks,
+that mean, with derates, from the hand-off run of release 1.0.1, except the top's
+core_clk row, which is the sign-off's own measure on release 1.1 (the hand-off's lay
+within 0.2 ps of it in release 1.0.1). The top has no registers on the rx clocks,
 so the lane inputs count from the clock at the block's pin.
 
 .. list-table:: Mean clock arrival at the registers in ps
@@ -220,9 +222,9 @@ so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 479.1
-     - 337.4
-     - 257.4
+     - 481.4
+     - 338.4
+     - 258.0
    * - top ring_clk
      - 129.7
      - 90.8
@@ -240,7 +242,7 @@ What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (479.1 ps
+  way counts from the mean core_clk arrival at the top's registers (481.4 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -453,7 +455,7 @@ because their drops add.
    * - top
      - 2.0%
      - 1.92% (13.4 mV)
-     - "Top: whole sign-off"
+     - "Release 1.1: the top's clock tree without crosstalk cures"
    * - block
      - 2.5%
      - 2.12%
@@ -479,7 +481,8 @@ gathers them in ``build/handoff/``, one folder per level.
      - abstract, pins and obstructions
    * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing view of each corner, written from the delivered SPEF, with the
-       scan enable free so that one view serves both modes
+       scan enable free so that one view serves both modes, and without port
+       driving cells, port loads and derates
    * - ``LEVEL.v``
      - routed netlist, fill and taps left out
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -522,10 +525,14 @@ of it on wires under sparse crossings of the layer above (run record "Release
 1.0.1: shift constraints and one extraction").
 
 * The delivered Liberty of each level is written from the delivered SPEF, and the
-  top's is written with the partition's delivered Liberty.
-* The top's layout read the partition's views of the flow, which rest on the
-  router's extraction, so that the layouts rebuild unchanged. On the top's paths the
-  two partition Liberty sets differ by at most 2.9 ps.
+  top's is written with the partition's delivered Liberty. Since release 1.1 the
+  top's layout reads the same partition views.
+* The views carry no OCV derate. Apply the chip's derates to their arcs as to any
+  cell; the top's stages and its sign-off apply 0.95 and 1.05.
+* A view has one clock-to-output arc per output, taken from the late path. Read
+  flat, the partition's outputs come up to 25 ps earlier at FF than its FF view says,
+  so keep that much hold margin at registers that capture them (the top's own
+  stages do).
 * OpenRCX prices the partition's five wide-rule SRAM clock nets (120 to 160 nm on
   M4 to M6) at the default width, so their resistance is pessimistic. The sign-off
   and the delivered views share this view.

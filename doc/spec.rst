@@ -702,8 +702,10 @@ need none.
 
 The routed partition (run record "Sign-off of both levels") shows
 core_clk arrivals of 235 to 319 ps and rx_clk arrivals of 169 to 211 ps at SS,
-with 40.5 ps of core_clk skew. The routed top, timed flat, measures 399 to
-558 ps from the port at SS, with 93.5 ps of skew across the block. Skew is
+with 40.5 ps of core_clk skew. The routed top of release 1.1, timed flat, measures
+423 to 550 ps from the port at SS, with 62.3 ps of skew across the block and 109.2
+ps from the latest late to the earliest early arrival with the shared path removed
+(run record "Release 1.1: the top's clock tree without crosstalk cures"). Skew is
 judged on the midpoint of early and late arrival at each flop, where the
 derates cancel. Each window-buffer macro has a buffer of its own beside its
 clock pin, and each rx_clkL buffer adds about 35 ps before its partition pin.

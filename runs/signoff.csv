@@ -5,19 +5,19 @@ bfsync,bench_lane_rate_pct,100
 bfsync,bench_windows_aborted,0
 bfsync,bench_windows_delivered_least,1
 bfsync,bench_windows_misplaced,0
-bfsync,cell_area_um2,4150.31
+bfsync,cell_area_um2,3526.06
 bfsync,core_area_um2,95079
 bfsync,die_area_um2,96480
 bfsync,excepted_endpoints,360
 bfsync,exceptions,14
-bfsync,hold_slack_ns,0.014384
+bfsync,hold_slack_ns,0.011403
 bfsync,max_delays_ns,0.941
 bfsync,period_ns,0.941
-bfsync,power_mw,190.869
-bfsync,setup_slack_ns,0.048264
+bfsync,power_mw,190.706
+bfsync,setup_slack_ns,0.064549
 bfsync,synth_cells,16674
 bfsync,timed_endpoints,27608
-bfsync,wire_length_um,322811
+bfsync,wire_length_um,307769
 bfsync_lane,bench_lane_rate_pct,100
 bfsync_lane,cell_area_um2,3151.04
 bfsync_lane,core_area_um2,5371.97
