@@ -134,7 +134,11 @@ Open items
 * Routed clock slew at buffer and gate pins: 106 buffer and 29 gate pins of the
   top's tree, and in each partition 60 buffer, 10 gate and 5 SRAM pins, are over the
   45 ps that the trees are built for at SS (up to 74.4 ps). Every register clock pin
-  of the top is within it. Listed in ``signoff/pending``.
+  of the top is within it. Listed in ``signoff/pending`` after three attempts, none
+  of which met it within the insertion limit. The release goes on from the routed
+  database of the release build, the best of the runs on insertion, skew and hold
+  together. The constraints set no clock-path slew limit, so the sign-off does not
+  judge it; ``make own-checks`` reports it as open.
 * The top's rx inputs keep about 1,150 hold buffers, which the sign-off's reading
   through the partitions' views asks for and flat timing does not.
 * The partition keeps its 1,118 repair buffers and its layout of release 1.0.
