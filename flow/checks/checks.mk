@@ -1,13 +1,11 @@
 # OWN CHECKS
 # Scan shift and reset simulations, clock trees, Gray buses, SLVT share and flat timing,
-# on the netlists of CHECK_STAGE (the routed ones by default) and the extracted SPEF.
+# on the netlists of CHECK_STAGE (the routed ones by default) and the hand-off SPEF.
 CHECKS ?= $(BUILD)/checks
 CHECK_STAGE ?= final
 CHECK_THREADS ?= 3
 LANE_NETLIST ?= $(BUILD)/bfsync_lane/$(CHECK_STAGE).v
 TOP_NETLIST ?= $(BUILD)/bfsync/$(CHECK_STAGE).v
-LANE_SPEF ?= $(BUILD)/bfsync_lane/final.spef
-TOP_SPEF ?= $(BUILD)/bfsync/final.spef
 LANE_CHAINS ?= $(BUILD)/bfsync_lane/scan_chains.txt
 TOP_CHAINS ?= $(BUILD)/bfsync/scan_chains.txt
 TIMING_RUN = sta -no_splash -exit
@@ -62,10 +60,18 @@ check-reset-top-netlist: $(CHECKS)/cells/cells.f
 	$(call reset_check,reset_top_netlist,$$(cat $<) $(SRAM_MODELS) $(RTL_DIR)/bfsync_pkg.sv $(LANE_NETLIST) $(TOP_NETLIST) flow/checks/reset_top.sv,reset_top)
 
 # TIMING FROM EXTRACTED PARASITICS
-lane_timing_env = DESIGN=bfsync_lane NETLIST=$(LANE_NETLIST) SPEF=$(LANE_SPEF) MACRO_LIBS="$(MACRO_LIBS_bfsync_lane)" \
-  CHECK_THREADS=$(CHECK_THREADS)
-top_timing_env = DESIGN=bfsync NETLIST=$(TOP_NETLIST) SPEF=$(TOP_SPEF) PARTITION_NETLIST=$(LANE_NETLIST) \
-  PARTITION_SPEF=$(LANE_SPEF) MACRO_LIBS="$(MACRO_LIBS_bfsync) $(MACRO_LIBS_bfsync_lane)" CHECK_THREADS=$(CHECK_THREADS)
+# Every timing check reads the OpenRCX parasitics of the hand-off views at its corner,
+# which are those that the sign-off times.
+lane_view_spef = $(BUILD)/bfsync_lane/views/bfsync_lane_$(1).spef
+top_view_spef = $(BUILD)/bfsync/views/bfsync_$(1).spef
+lane_spefs = $(foreach corner,$(1),$(call lane_view_spef,$(corner)))
+top_spefs = $(foreach corner,$(1),$(call top_view_spef,$(corner)) $(call lane_view_spef,$(corner)))
+
+lane_timing_env = DESIGN=bfsync_lane NETLIST=$(LANE_NETLIST) CORNER=$(1) SPEF=$(call lane_view_spef,$(1)) \
+  MACRO_LIBS="$(MACRO_LIBS_bfsync_lane)" CHECK_THREADS=$(CHECK_THREADS)
+top_timing_env = DESIGN=bfsync NETLIST=$(TOP_NETLIST) CORNER=$(1) SPEF=$(call top_view_spef,$(1)) \
+  PARTITION_NETLIST=$(LANE_NETLIST) PARTITION_SPEF=$(call lane_view_spef,$(1)) \
+  MACRO_LIBS="$(MACRO_LIBS_bfsync) $(MACRO_LIBS_bfsync_lane)" CHECK_THREADS=$(CHECK_THREADS)
 
 define timing_check
 	@mkdir -p $(CHECKS)
@@ -74,19 +80,15 @@ define timing_check
 	@grep -v '^Warning' $(CHECKS)/$(1).log | sed -n '/^clock tree\|^Gray pointer\|^flat timing/,$$p'
 endef
 
-check-clock-lane:
-	$(call timing_check,clock_lane,$(lane_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_lane_func.sdc,clock_tree)
+check-clock-lane: $(call lane_spefs,SS)
+	$(call timing_check,clock_lane,$(call lane_timing_env,SS) SDC_FILE=constraints/bfsync_lane_func.sdc,clock_tree)
 
-check-clock-top:
-	$(call timing_check,clock_top,$(top_timing_env) CORNER=SS SDC_FILE=constraints/bfsync_func.sdc,clock_tree)
+check-clock-top: $(call top_spefs,SS)
+	$(call timing_check,clock_top,$(call top_timing_env,SS) SDC_FILE=constraints/bfsync_func.sdc,clock_tree)
 
-# Both levels at the slow and the fast corner, from the parasitics of the hand-off views.
-lane_view_spef = $(BUILD)/bfsync_lane/views/bfsync_lane_$(1).spef
-top_view_spef = $(BUILD)/bfsync/views/bfsync_$(1).spef
-gray_lane_env = $(lane_timing_env) CORNER=$(1) SPEF=$(call lane_view_spef,$(1)) \
-  SDC_FILE=constraints/bfsync_lane_func.sdc REPORT=$(CHECKS)/gray_bus_lane_$(1).txt
-gray_top_env = $(top_timing_env) CORNER=$(1) SPEF=$(call top_view_spef,$(1)) PARTITION_SPEF=$(call lane_view_spef,$(1)) \
-  SDC_FILE=constraints/bfsync_func.sdc REPORT=$(CHECKS)/gray_bus_top_$(1).txt
+# Both levels at the slow and the fast corner.
+gray_lane_env = $(call lane_timing_env,$(1)) SDC_FILE=constraints/bfsync_lane_func.sdc REPORT=$(CHECKS)/gray_bus_lane_$(1).txt
+gray_top_env = $(call top_timing_env,$(1)) SDC_FILE=constraints/bfsync_func.sdc REPORT=$(CHECKS)/gray_bus_top_$(1).txt
 
 # Each corner runs and prints its whole report, or the end of its log if it stopped
 # before one. The target fails once every corner has been reported.
@@ -98,13 +100,13 @@ gray_corner = env $(2) $(TIMING_RUN) flow/checks/gray_bus.tcl > $(CHECKS)/$(1).l
     grep -v '^Warning' $(CHECKS)/$(1).log | tail -20; echo "gray bus FAIL: no report in $(CHECKS)/$(1).log"; \
   fi;
 
-check-gray-lane: $(call lane_view_spef,SS) $(call lane_view_spef,FF)
+check-gray-lane: $(call lane_spefs,SS FF)
 	@mkdir -p $(CHECKS); failed=0; \
 	$(call gray_corner,gray_lane_SS,$(call gray_lane_env,SS)) \
 	$(call gray_corner,gray_lane_FF,$(call gray_lane_env,FF)) \
 	[ $$failed -eq 0 ] || { echo "$@: $$failed of 2 corners failed"; exit 1; }
 
-check-gray-top: $(call top_view_spef,SS) $(call top_view_spef,FF) $(call lane_view_spef,SS) $(call lane_view_spef,FF)
+check-gray-top: $(call top_spefs,SS FF)
 	@mkdir -p $(CHECKS); failed=0; \
 	$(call gray_corner,gray_top_SS,$(call gray_top_env,SS)) \
 	$(call gray_corner,gray_top_FF,$(call gray_top_env,FF)) \
@@ -113,21 +115,25 @@ check-gray-top: $(call top_view_spef,SS) $(call top_view_spef,FF) $(call lane_vi
 # One corner and mode per session, as check-flat-func-SS.
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 
+check-flat-func-SS check-flat-shift-SS: $(call top_spefs,SS)
+check-flat-func-FF check-flat-shift-FF: $(call top_spefs,FF)
+
 check-flat-%:
-	$(call timing_check,flat_$*,$(top_timing_env) CORNER=$(lastword $(subst -, ,$*)) \
+	$(call timing_check,flat_$*,$(call top_timing_env,$(lastword $(subst -, ,$*))) \
 	  SDC_FILE=constraints/bfsync_$(firstword $(subst -, ,$*)).sdc REPORT=$(CHECKS)/flat_$*.txt,flat_timing)
 
 check-flat: $(addprefix check-flat-,$(FLAT_RUNS))
 
 # CLOCK SLEW
-# Every pin of the clock trees of the whole block, flat, at each corner and mode. The
-# six sessions run side by side, and the target fails if any of them did.
+# Every pin of the clock trees of the whole block, flat, at each corner and mode, with
+# each pin's slew and class in its report. The six sessions run side by side, and the
+# target fails if any of them did.
 SLEW_RUNS := func-SS func-TT func-FF shift-SS shift-TT shift-FF
-slew_session = env $(top_timing_env) CORNER=$(lastword $(subst -, ,$(1))) \
-  SDC_FILE=constraints/bfsync_$(firstword $(subst -, ,$(1))).sdc $(TIMING_RUN) flow/checks/clock_slew.tcl \
-  > $(CHECKS)/clock_slew_$(1).log 2>&1
+slew_session = env $(call top_timing_env,$(lastword $(subst -, ,$(1)))) \
+  SDC_FILE=constraints/bfsync_$(firstword $(subst -, ,$(1))).sdc REPORT=$(CHECKS)/clock_slew_$(1).txt \
+  $(TIMING_RUN) flow/checks/clock_slew.tcl > $(CHECKS)/clock_slew_$(1).log 2>&1
 
-check-clock-slew:
+check-clock-slew: $(call top_spefs,SS TT FF)
 	@mkdir -p $(CHECKS); failed=0; \
 	$(foreach run,$(SLEW_RUNS),( $(call slew_session,$(run)) ) & ) wait; \
 	for run in $(SLEW_RUNS); do \
