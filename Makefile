@@ -90,8 +90,8 @@ endef
 
 # CLOCK TREE, ROUTING AND HAND-OFF
 TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-CELL_GDS := $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds)
+CELL_LEFS := $(sort $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+CELL_GDS := $(sort $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds))
 GDS_RUN = klayout -zz -r flow/gds_merge.py
 VIEW_CORNERS := SS TT FF
 

@@ -83,8 +83,13 @@ if missing:
     raise RuntimeError("no layout for " + " ".join(missing))
 
 # WRITE
+# The time stamps are zeroed and the library is named after the top cell, so that a
+# rebuild from the same DEF gives the same bytes. The library name would otherwise be
+# that of the last kit GDS read.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.gds2_libname = top.name
 save.select_cell(top.cell_index())
 layout.write(out_file, save)
 print(f"wrote {out_file}: {len(top.called_cells())} cells under {top.name}")

@@ -32,6 +32,26 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 # files differ only in name. A kit with corner models needs an extraction per corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# SPEF FILES
+# OpenRCX writes the time into the header. The date is left empty, as in the router's
+# own SPEF, so that the same layout always gives the same file.
 foreach corner $::env(VIEW_CORNERS) {
-  write_spef $stage_dir/views/$::env(DESIGN)_$corner.spef
+  set spef $stage_dir/views/$::env(DESIGN)_$corner.spef
+  write_spef $spef.dated
+  set dated [open $spef.dated]
+  set undated [open $spef w]
+  fconfigure $dated -translation binary
+  fconfigure $undated -translation binary
+  while {[gets $dated line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      puts $undated {*DATE ""}
+      break
+    }
+    puts $undated $line
+  }
+  fcopy $dated $undated
+  close $dated
+  close $undated
+  file delete $spef.dated
 }
