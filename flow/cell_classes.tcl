@@ -15,7 +15,9 @@ set rules {
   clock_tree  {tree buffers}       CORE          {^(BUF|INV|CKINV)}         {^clkbuf_}
   clock_tree  {SRAM clock buffers} CORE          {^BUF}                     {^sram_clock}
   clock_tree  {rx clock buffers}   CORE          {^BUF}                     {^rx_clock_buffer}
-  clock_tree  {partition clock delay} CORE        {^BUF}                     {^partition_clock_delay}
+  clock_tree  {core clock trunk}   CORE          {^BUF}                     {^(trunk_|partition_clock|partition_wire)}
+  clock_tree  {delay lines}        CORE          {^BUF}                     {^line_}
+  clock_tree  {branch drivers}     CORE          {^BUF}                     {^(branch_|region_root_|gate_output_)}
   clock_tree  {clock gates}        CORE          {^ICG}                     {.}
   hold        {hold buffers}       CORE          {^(BUF|HB)}                {^hold[0-9]+$}
   repair      {setup buffers}      CORE          {^(BUF|INV|CKINV)}         {^rebuffer[0-9]+$}

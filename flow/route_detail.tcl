@@ -21,6 +21,19 @@ read_spef $stage_dir/11_route_detail.spef
 report_figures 11_route_detail.routed
 
 global_route -start_incremental
+
+# CLOCK BALANCE
+# A level whose settings name clock_balance_script moves its clock branches again on
+# the extracted wires, before hold is repaired; the nets whose loads changed lose
+# their wires.
+if {[info exists clock_balance_script]} {
+  source $clock_balance_script
+  foreach net [balance_branches] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -65,30 +65,197 @@ foreach sram $srams {
   $pin disconnect
 }
 
-# TREES
-# The partitions' pins are sinks whose own insertion, from their timing views, the
-# builder balances against the top's registers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+# TRUNK
+# The core clock's trunk from its port to the partition pins and the region roots is
+# built by script, and the tree builder builds the leaf trees below the region roots,
+# the gated nets and ring_clk.
+source flow/top_clock_trunk.tcl
 
-# PARTITION CLOCK PINS
-# The builder balances the top's registers against a partition's latest register, but
-# most of the partition's registers come 40 to 55 ps before that one, and the pin's
-# 16.5 fF of port wire needs a strong driver. Each core_clk pin therefore gets a BUFx4
-# for about 25 ps of delay, which centres the partition's registers on the top's, and a
-# BUFx16f beside the pin that drives it. Without them the routed block spread over 121
-# ps and the partitions' outputs lost their flat hold, and with two BUFx4 the pin's
-# slew was 90 ps at SS.
-foreach partition $partitions {
-  set pin [$partition findITerm core_clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set i 0
-  foreach cell $partition_clock_delay_cells {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [$partition getName]/core_clk] \
-      -location [list [expr {$pin_x / double($dbu) + 1.0}] [expr {$pin_y / double($dbu) - 1.0 * $i}]] \
-      -buffer_name partition_clock_delay -net_name partition_clock_delay
-    incr i
+# LEAF TREES
+# The gated nets come first, so that each region's tree is balanced against the trees
+# behind its gates.
+# The kit's only usable gate, ICGx1, gave the input of the tree's first buffer up to
+# 77 ps of slew over 15 to 35 um of wire, so each gate drives a buffer beside it.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set net [[$inst findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $gate_output_buffer -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name gate_output_ -net_name gate_output_
+    set buffer [[[[$inst findITerm GCLK] getNet] get1stSignalInput] getInst]
+    lappend leaf_nets [[[$buffer findITerm Y] getNet] getName]
   }
+}
+dict for {region root} $region_roots {
+  lappend leaf_nets [[[$root findITerm Y] getNet] getName]
+}
+lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none -distance_between_buffers $trunk_spacing
+
+# REGION DELAY LINES
+# The top's registers are centred on the partitions' registers, which come the
+# partition's own insertion after its pin: the slow view's max_clock_tree_path, less
+# half the spread of its registers. A gate's registers come the tree behind the gate
+# after its clock pin, from under 100 ps for a few registers to over 200 for the
+# largest, so the gates cannot share their region's tree. Each region therefore gets a
+# line of delay cells beside its lane's trunk end, and its root and each group of its
+# gates hang on the tap of that line which brings their registers nearest to the
+# target, each through a branch buffer beside the tap that drives the wire out to them.
+# Arrivals are taken at SS as the mean of early and late, over a sample of registers.
+source flow/top_clock_balance.tcl
+
+proc centre_of {iterms} {
+  set points [lmap iterm $iterms {pin_point $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+proc gate_clusters {gates} {
+  global gate_cluster_span gate_cluster_size
+  set clusters {}
+  set cluster {}
+  set low ""
+  foreach entry [lsort -real -index 1 [lmap gate $gates {list $gate [lindex [pin_point $gate] 1]}]] {
+    lassign $entry pin y
+    if {$low ne "" && ($y - $low > $gate_cluster_span || [llength $cluster] >= $gate_cluster_size)} {
+      lappend clusters $cluster
+      set cluster {}
+      set low ""
+    }
+    if {$low eq ""} {
+      set low $y
+    }
+    lappend cluster $pin
+  }
+  if {[llength $cluster] > 0} {
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lane_view [lsearch -inline $::env(MACRO_LIBS) *${partition_master}_SS.lib]
+
+# BRANCHES
+# A branch is the region's root or a group of gates, with what its registers lag its
+# input by and the tap arrival that it wants.
+proc region_targets {} {
+  global region_lane region_target
+  set targets [lane_targets]
+  dict for {region lane} $region_lane {
+    dict set region_target $region [lindex $targets $lane]
+  }
+}
+
+region_targets
+set branches {}
+dict for {region lane} $region_lane {
+  set target [dict get $region_target $region]
+  set start [net_arrival [[[lindex $ends [expr {2 * $lane}]] findITerm Y] getNet]]
+  if {[dict exists $region_roots $region]} {
+    set root [dict get $region_roots $region]
+    set wanted [expr {$target - [latency_below [$root findITerm A]] - $branch_delay}]
+    lappend branches [dict create region $region group [list [$root findITerm A]] wanted $wanted]
+  }
+  # Gates are grouped by the tap that each wants, and then by place.
+  set by_tap {}
+  if {[dict exists $region_gates $region]} {
+    foreach gate [dict get $region_gates $region] {
+      set wanted [expr {$target - [latency_below $gate] - $branch_delay}]
+      dict lappend by_tap [expr {max(0, int(floor(($wanted - $start) / $delay_cell_delay)))}] $gate
+    }
+  }
+  dict for {tap gates} $by_tap {
+    foreach group [gate_clusters $gates] {
+      lappend branches [dict create region $region group $group wanted [expr {$start + ($tap + 0.5) * $delay_cell_delay}]]
+    }
+  }
+}
+
+# LINES
+proc line_point {region index} {
+  global ends region_lane region_roots delay_cell_pitch
+  set end_point [lindex $ends [expr {2 * [dict get $region_lane $region] + 1}]]
+  set far [expr {[dict exists $region_roots $region] ? [pin_point [[dict get $region_roots $region] findITerm A]] : $end_point}]
+  set path [list $end_point [list [lindex $far 0] [lindex $end_point 1]] $far]
+  if {[path_length $path] < 1.0} {
+    set path [list $end_point [list [lindex $end_point 0] [expr {[lindex $end_point 1] + 1.0}]]]
+  }
+  return [path_point $path [expr {min([path_length $path], $index * $delay_cell_pitch)}]]
+}
+
+proc branch_head {branch} {
+  global gate_driver_cell branch_buffer_cell branch_reach
+  set group [dict get $branch group]
+  set tap_point [line_point [dict get $branch region] [dict get $branch tap]]
+  set name [dict get $branch name]
+  if {[llength $group] > 1 || [string match ICG* [[[[lindex $group 0] getInst] getMaster] getName]]} {
+    set driver [trunk_buffer $gate_driver_cell $group [centre_of $group] ${name}_gates_]
+    set head [$driver findITerm A]
+  } else {
+    set head [lindex $group 0]
+  }
+  set far [pin_point $head]
+  if {abs([lindex $far 0] - [lindex $tap_point 0]) + abs([lindex $far 1] - [lindex $tap_point 1]) > $branch_reach} {
+    set head [repeated_wire $head [list $tap_point [list [lindex $far 0] [lindex $tap_point 1]] $far] ${name}_wire]
+    set head [[trunk_buffer $branch_buffer_cell [list $head] $tap_point ${name}_branch_] findITerm A]
+  }
+  return $head
+}
+
+set line_cells {}
+set tap_nets {}
+set index 0
+set region_branches {}
+foreach branch $branches {
+  dict set branch name branch_[dict get $branch region]_$index
+  dict lappend region_branches [dict get $branch region] $branch
+  incr index
+}
+set branches {}
+dict for {region list} $region_branches {
+  set lane [dict get $region_lane $region]
+  set end_net [[[lindex $ends [expr {2 * $lane}]] findITerm Y] getNet]
+  set start [net_arrival $end_net]
+  set taps 0
+  foreach branch $list {
+    set tap [expr {max(0, int(floor(([dict get $branch wanted] - $start) / $delay_cell_delay)))}]
+    set taps [expr {max($taps, $tap)}]
+    dict set branch tap $tap
+    dict set branch head [branch_head $branch]
+    lappend branches $branch
+  }
+  # The line, from its far end back to the trunk end
+  set next ""
+  set cells {}
+  for {set tap $taps} {$tap >= 1} {incr tap -1} {
+    set loads [expr {$next eq "" ? {} : [list [$next findITerm A]]}]
+    foreach branch $branches {
+      if {[dict get $branch region] eq $region && [dict get $branch tap] == $tap} {
+        lappend loads [dict get $branch head]
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "line tap $tap of $region drives nothing"
+    }
+    set next [trunk_buffer $delay_cell $loads [line_point $region $tap] line_${region}_${tap}_]
+    set cells [linsert $cells 0 $next]
+  }
+  dict set line_cells $region $cells
+  dict set tap_nets $region [concat [list $end_net] [lmap cell $cells {[$cell findITerm Y] getNet}]]
+}
+
+# The first choice of taps rests on guessed delays, and each branch then moves to the
+# tap that the measured ones give.
+estimate_parasitics -placement
+balance_branches
+dict for {region cells} $line_cells {
+  puts [format "region %s: %d delay cells" $region [llength $cells]]
 }
 
 # SRAM CLOCK BUFFERS
@@ -217,6 +384,18 @@ foreach {pin root} $sram_clocks {
     error "[$sram getName] is clocked only [format %.1f $lead] ps ahead of its write registers"
   }
 }
+
+# The trunk, its delay cells and the gate drivers keep their sizes and places through
+# every repair.
+set trunk_cells {}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_)} [$inst getName]]} {
+    lappend trunk_cells [$inst getName]
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set_dont_touch [concat [get_cells $trunk_cells] [get_nets $trunk_nets]]
 
 # SCAN ORDER
 # The top's own chains are stitched again now that the tree stands, in the order of

@@ -55,7 +55,25 @@ set rx_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
 set scan_ends_near_mean 1
-set partition_clock_delay_cells {BUFx4_ASAP7_75t_R BUFx16f_ASAP7_75t_R} ;# the last drives the pin
+set trunk_buffer_cell BUFx16f_ASAP7_75t_L
+set trunk_spacing 60.0 ;# um of wire at most between two trunk cells
+set partition_pin_buffer BUFx16f_ASAP7_75t_L
+set delay_cell BUFx12_ASAP7_75t_R
+set gate_output_buffer BUFx12_ASAP7_75t_R
+set delay_cell_delay 25.0 ;# ps at SS, a short first guess, so that lines are long enough
+set delay_cell_pitch 3.0 ;# um between the cells of a delay line
+set branch_buffer_cell BUFx12f_ASAP7_75t_L
+set branch_reach 15.0 ;# um, a branch nearer to its tap needs no branch buffer
+set branch_delay 30.0 ;# ps at SS, first guess
+set gate_driver_cell BUFx12f_ASAP7_75t_L
+set gate_cluster_span 30.0 ;# um, widest group of clock gates on one driver
+set gate_cluster_size 6 ;# clock gates at most on one driver
+# The top's registers are centred this far ahead of a partition's latest register,
+# about the partition's own spread of 40 ps, so that the top's latest registers and the
+# partitions' earliest bound the late-to-early spread about equally.
+set top_register_lead 35.0 ;# ps at SS
+set clock_balance_script flow/top_clock_balance.tcl
+set balance_tolerance 5.0 ;# ps that a branch may come after its target
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
