@@ -53,16 +53,35 @@ proc flow_exceptions {} {
     set_false_path -from [get_ports $::untimed_inputs]
   }
   if {[info exists ::partition_output_hold_uncertainty]} {
-    set clock_pins {}
+    set block [ord::get_db_block]
+    set near {}
+    set far {}
     foreach inst [get_cells * -filter "ref_name == $::partition_master"] {
+      set box [[$block findInst [get_full_name $inst]] getBBox]
       set outputs [get_pins -of_objects $inst -filter "direction == output"]
       foreach endpoint [get_fanout -from $outputs -endpoints_only] {
-        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
-        if {$clock_pin ne ""} {
-          lappend clock_pins $clock_pin
+        set register [get_full_name [get_cells -of_objects $endpoint]]
+        set clock_pin [get_pins -quiet $register/CLK]
+        if {$clock_pin eq ""} {
+          continue
+        }
+        # A register beyond its partition's rows shares with it only the upper trunk.
+        lassign [[$block findInst $register] getLocation] x y
+        if {[info exists ::far_output_hold_uncertainty] && ($y < [$box yMin] || $y > [$box yMax])} {
+          dict set far [get_full_name $clock_pin] 1
+        } else {
+          dict set near [get_full_name $clock_pin] 1
         }
       }
     }
-    set_clock_uncertainty -hold $::partition_output_hold_uncertainty [lsort -unique $clock_pins]
+    foreach pin [dict keys $far] {
+      dict unset near $pin
+    }
+    if {[dict size $near] > 0} {
+      set_clock_uncertainty -hold $::partition_output_hold_uncertainty [get_pins [dict keys $near]]
+    }
+    if {[dict size $far] > 0} {
+      set_clock_uncertainty -hold $::far_output_hold_uncertainty [get_pins [dict keys $far]]
+    }
   }
 }

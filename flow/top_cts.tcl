@@ -378,11 +378,38 @@ foreach {pin root} $sram_clocks {
     estimate_parasitics -placement
     set lead [sram_lead $sram $registers($sram)]
   }
-  puts [format "%s clock buffer on %s, %.1f ps ahead of its write registers at FF" \
-    [$sram getName] [[$input getNet] getName] $lead]
   if {$lead < $sram_clock_lead} {
     error "[$sram getName] is clocked only [format %.1f $lead] ps ahead of its write registers"
   }
+
+  # A lead well over the wanted one costs hold buffers on the 256 read data pins, so
+  # delay cells go in front of the SRAM's buffer while the lead stays above it.
+  set delays 0
+  while {$lead > $sram_clock_lead + $sram_lead_spare} {
+    lassign [$sram_buffer($sram) getLocation] x y
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins [get_pins [$sram_buffer($sram) getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - $row_height}]] \
+      -buffer_name sram_clock_delay_ -net_name sram_clock_delay_
+    set delay [[[$sram_buffer($sram) findITerm A] getNet] getFirstOutput]
+    estimate_parasitics -placement
+    set shorter [sram_lead $sram $registers($sram)]
+    if {$shorter < $sram_clock_lead} {
+      set delay_inst [$delay getInst]
+      set upstream [[$delay_inst findITerm A] getNet]
+      set downstream [[$delay_inst findITerm Y] getNet]
+      set load [$sram_buffer($sram) findITerm A]
+      $load disconnect
+      $load connect $upstream
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $downstream
+      estimate_parasitics -placement
+      break
+    }
+    set lead $shorter
+    incr delays
+  }
+  puts [format "%s clock buffer on %s behind %d delay cells, %.1f ps ahead of its write registers at FF" \
+    [$sram getName] [[$input getNet] getName] $delays $lead]
 }
 
 # The trunk, its delay cells and the gate drivers keep their sizes and places through

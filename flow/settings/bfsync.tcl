@@ -45,8 +45,11 @@ set place_density 0.55
 set untimed_inputs {scan_en}
 
 # Registers that capture partition outputs carry a larger hold uncertainty, because
-# the views' clock-to-output arcs are late paths.
+# the views' clock-to-output arcs are late paths. Those beyond the rows of their
+# partition share with it only the trunk above the H's ends, and flat hold at FF came
+# out 9.6 ps short of its 5 ps floor at 33 ps on the outer partitions' paths there.
 set partition_output_hold_uncertainty 33.0 ;# ps, the constraints' 8 ps and 25 ps for the views
+set far_output_hold_uncertainty 48.0 ;# ps, 8 ps and 40 ps
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -54,6 +57,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set rx_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
+set sram_lead_spare 8.0 ;# ps over sram_clock_lead that calls for a delay cell
+set sram_delay_cell BUFx4_ASAP7_75t_R
 set scan_ends_near_mean 1
 set trunk_buffer_cell BUFx16f_ASAP7_75t_L
 set trunk_spacing 60.0 ;# um of wire at most between two trunk cells
@@ -71,7 +76,7 @@ set gate_cluster_size 6 ;# clock gates at most on one driver
 # The top's registers are centred this far ahead of a partition's latest register,
 # about the partition's own spread of 40 ps, so that the top's latest registers and the
 # partitions' earliest bound the late-to-early spread about equally.
-set top_register_lead 35.0 ;# ps at SS
+set top_register_lead 45.0 ;# ps at SS
 set clock_balance_script flow/top_clock_balance.tcl
 set balance_tolerance 5.0 ;# ps that a branch may come after its target
 set clock_wire_layer M5
