@@ -654,22 +654,36 @@ at most 350 ps of insertion from the partition pin and 80 ps of skew.
 
 Each delay-line macro has a buffer of its own below its pin channel, because
 its clock pin sits 42 um above the nearest row and carries 25 fF, and the macro
-is clocked ahead of the registers that write it. The macro needs 50 ps of hold
-on every input at every corner, and its shortest write path is a register's
-clock-to-output into the pin. At FF, with the 8 ps hold uncertainty and about
-38 ps for the fastest SDFHx1 clock-to-output under the 5% early derate, such a
-path holds only if the SRAM clock leads the register clock by at least
-50 + 8 - 38 = 20 ps. The clock-tree stage therefore hangs each SRAM buffer on
-the ungated tree net that clocks the SRAM at least 20 ps ahead of its earliest
-write register at FF on placement estimates. The routed wire of the SRAM clock
-is faster than its estimate, so the routed lead comes out larger. The read
+is clocked a little ahead of the registers that write it. The macro needs 50 ps
+of hold on every input at every corner. Its write registers drive the pins from
+their QN through at least an inverter, about 65 ps at FF, so a lead of a few
+picoseconds holds where a bare clock-to-output would need 20 ps. The clock-tree
+stage hangs each SRAM buffer on the latest ungated branch net within 30 um of it
+at which the macro's inputs meet hold at FF with the flow's 8 ps margin on
+placement estimates, and the hold repair delays the few inputs that still miss.
+No SRAM buffer hangs on the port or root net: there the buffers stretched both
+nets along the SRAM row and made every register about 50 ps later. The read
 paths gain the time that the lead takes from the write paths.
+
+The partition's tree is built with BUFx4 to BUFx24 and a BUFx24 root, which is
+then moved beside its port, so that the port's driver sees a few microns of
+wire. The builder aims at 45 ps at the register pins only. The nets between tree
+cells are held to 34 ps at SS on placement estimates: a buffer that misses is
+sized up, a BUFx24 that misses hands its farthest loads to a copy of itself on
+the same input net, and a clock gate with two leaves is drawn together with
+them. Up to four capture gates of the delay line's gate pairs join the net of
+their feeding gate.
+
 Clock nets use double spacing. ASAP7 has
 no double width (the next legal width is five times the least on M2 to M6),
-so only the SRAM clock nets get that wider rule.
+so only the SRAM clock nets get that wider rule. The router's extraction sees
+the wider wire. The sign-off's extraction takes every wire at the one width of
+its rules, so there the 42 um climb keeps about 810 ohm, and the SRAM clock pins
+read 57 to 63 ps at SS and 50 to 56 ps at FF, over the tree's 45 ps. No buffer
+can change that while the nearest row lies 42 um below the pin.
 
 Each window-buffer SRAM is clocked ahead of the pending-write registers that
-write it by the same rule. At FF the SDFHx1 write register takes about 40 ps from
+write it by a fixed lead. At FF the SDFHx1 write register takes about 40 ps from
 clock to output with the 0.95 early derate, so the SRAM must lead by at least
 50 + 8 - 40 = 18 ps, and the flow asks for 20 ps. Its BUFx12 hangs on the
 ungated net that feeds its write registers' clock gate, or on the net above where

@@ -30,19 +30,24 @@ set sram_strap_pitch 2.7
 set place_density 0.62
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_slew 45
+set clock_edge_slew 34 ;# ps at SS on placement estimates, between tree cells
 set clock_max_skew 40
 set sram_clock_widths {M4 0.12 M5 0.12 M6 0.16}
 set sram_clock_spacings {M4 0.048 M5 0.048 M6 0.064}
-set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
-set join_gate_pairs 1 ;# 0 leaves every clock gate where the tree put it
+set sram_clock_buffer BUFx24_ASAP7_75t_R
+set sram_tap_reach 30.0 ;# um from an SRAM buffer to the tree net that feeds it
+set join_gate_pairs 4 ;# capture gates that one tree net takes, 0 leaves each where the tree put it
 set setup_margin 10
 set hold_margin 8
 
 # ROUTING
 set clock_min_layer M4
+# Most setup buffers here split nets of 16 to 32 loads, and taken out from 100 ps of
+# slack on, they came back with more cells than went.
+set setup_recovery_slack 200 ;# ps at SS on global routes
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
