@@ -129,6 +129,24 @@ foreach upper [lrange $lanes 0 end-1] lower [lrange $lanes 1 end] {
   lappend bounds [expr {([$upper_box yMin] + [$lower_box yMax]) / 2.0 / [trunk_dbu]}]
 }
 
+proc region_of {iterm} {
+  global bounds east_column_end
+  lassign [pin_point $iterm] x y
+  set lane 0
+  foreach bound $bounds {
+    if {$y < $bound} {
+      incr lane
+    }
+  }
+  set side [expr {$x * [trunk_dbu] > $east_column_end ? "east" : "channel"}]
+  return lane${lane}_$side
+}
+
+proc region_lane_of {region} {
+  regexp {^lane(\d+)_} $region -> lane
+  return $lane
+}
+
 set region_sinks {}
 set region_gates {}
 set region_lane {}
@@ -142,16 +160,8 @@ foreach iterm [$core_net getITerms] {
     lappend partition_pins $iterm
     continue
   }
-  lassign [pin_point $iterm] x y
-  set lane 0
-  foreach bound $bounds {
-    if {$y < $bound} {
-      incr lane
-    }
-  }
-  set side [expr {$x * [trunk_dbu] > $east_column_end ? "east" : "channel"}]
-  set region lane${lane}_$side
-  dict set region_lane $region $lane
+  set region [region_of $iterm]
+  dict set region_lane $region [region_lane_of $region]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     dict lappend region_gates $region $iterm
   } else {

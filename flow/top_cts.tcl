@@ -71,6 +71,86 @@ foreach sram $srams {
 # the gated nets and ring_clk.
 source flow/top_clock_trunk.tcl
 
+proc centre_of {iterms} {
+  set points [lmap iterm $iterms {pin_point $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+}
+
+# Pins in groups no taller than gate_copy_span
+proc gate_copy_groups {iterms} {
+  global gate_copy_span
+  set groups {}
+  set group {}
+  set low ""
+  foreach entry [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_point $iterm] 1]}]] {
+    lassign $entry iterm y
+    if {$low ne "" && $y - $low > $gate_copy_span} {
+      lappend groups $group
+      set group {}
+      set low ""
+    }
+    if {$low eq ""} {
+      set low $y
+    }
+    lappend group $iterm
+  }
+  lappend groups $group
+  return $groups
+}
+
+# GATE COPIES
+# A gate whose registers lie far from it gets a copy beside each far group, on the
+# same enable and test enable and its own lane's trunk end, since the one tree behind a gate whose few far
+# registers lay 250 um away came out over 100 ps later than its region's other gates.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  lassign [$gate getLocation] gate_x gate_y
+  set far {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) > $gate_copy_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  foreach group [gate_copy_groups $far] {
+    set copy [odb::dbInst_create $block [$gate getMaster] gate_copy_$copies]
+    lassign [centre_of $group] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    # The copy takes its clock from the trunk end of the lane where it stands.
+    set lane [region_lane_of [region_of [$copy findITerm CLK]]]
+    [$copy findITerm CLK] connect [[[lindex $ends [expr {2 * $lane}]] findITerm Y] getNet]
+    set net [odb::dbNet_create $block gate_copy_${copies}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
+  }
+}
+global_connect
+puts "$copies gate copies for far registers"
+
 # LEAF TREES
 # The gated nets come first, so that each region's tree is balanced against the trees
 # behind its gates.
@@ -94,6 +174,21 @@ lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none -distance_between_buffers $trunk_spacing
 
+# The gates, copies included, by region again
+set region_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match trunk_end* [[$driver getInst] getName]]} {
+    set region [region_of $clock]
+    dict lappend region_gates $region $clock
+    dict set region_lane $region [region_lane_of $region]
+  }
+}
+
 # REGION DELAY LINES
 # The top's registers are centred on the partitions' registers, which come the
 # partition's own insertion after its pin: the slow view's max_clock_tree_path, less
@@ -105,14 +200,6 @@ clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list
 # target, each through a branch buffer beside the tap that drives the wire out to them.
 # Arrivals are taken at SS as the mean of early and late, over a sample of registers.
 source flow/top_clock_balance.tcl
-
-proc centre_of {iterms} {
-  set points [lmap iterm $iterms {pin_point $iterm}]
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
-}
 
 proc gate_clusters {gates} {
   global gate_cluster_span gate_cluster_size
@@ -371,7 +458,7 @@ foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
   set input [$sram_buffer($sram) findITerm A]
   set lead [sram_lead $sram $registers($sram)]
-  if {$lead < $sram_clock_lead} {
+  for {set step 0} {$lead < $sram_clock_lead && $step < 4} {incr step} {
     set parent [[[[$input getNet] getFirstOutput] getInst] findITerm A]
     $input disconnect
     $input connect [$parent getNet]

@@ -73,10 +73,12 @@ set branch_delay 30.0 ;# ps at SS, first guess
 set gate_driver_cell BUFx12f_ASAP7_75t_L
 set gate_cluster_span 30.0 ;# um, widest group of clock gates on one driver
 set gate_cluster_size 6 ;# clock gates at most on one driver
+set gate_copy_reach 60.0 ;# um from a clock gate to a register that gets a copy of the gate
+set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
 # The top's registers are centred this far ahead of a partition's latest register,
 # about the partition's own spread of 40 ps, so that the top's latest registers and the
 # partitions' earliest bound the late-to-early spread about equally.
-set top_register_lead 45.0 ;# ps at SS
+set top_register_lead 25.0 ;# ps at SS
 set clock_balance_script flow/top_clock_balance.tcl
 set balance_tolerance 5.0 ;# ps that a branch may come after its target
 set clock_wire_layer M5
