@@ -652,6 +652,16 @@ and 80 ps within a partition, against an expected insertion of 400 to 450 ps.
 Each rx_clkL goes from its port through one top buffer to its partition, with
 at most 350 ps of insertion from the partition pin and 80 ps of skew.
 
+Every clock pin of both levels, in both modes and at every corner, keeps its edge
+within 45 ps on the sign-off's parasitics. That is the slew that the trees are
+built for at SS, and it keeps the register clock pins at the edges for which the
+boundary budgets and the SRAM leads were worked out. The constraints of both levels
+state it (``set_max_transition 45 -clock_path``), so that a chip team timing the
+delivered SDC judges clock edges against it. OpenSTA, and with it the sign-off's
+electrical check, reads that limit but judges slew only against Liberty's and the
+data-path limits, so the project's own check (``make check-clock-slew``) judges it
+at every pin of every tree.
+
 Each delay-line macro has a buffer of its own below its pin channel, because
 its clock pin sits 42 um above the nearest row and carries 25 fF, and the macro
 is clocked a little ahead of the registers that write it. The macro needs 50 ps
@@ -686,43 +696,95 @@ Each window-buffer SRAM is clocked ahead of the pending-write registers that
 write it by a fixed lead. At FF the SDFHx1 write register takes about 40 ps from
 clock to output with the 0.95 early derate, so the SRAM must lead by at least
 50 + 8 - 40 = 18 ps, and the flow asks for 20 ps. Its BUFx12 hangs on the
-ungated net that feeds its write registers' clock gate, or on the net above where
-that leads by less.
+ungated net that feeds its write registers' clock gate, or on a net above where
+that leads by less. A lead of more than 28 ps gets BUFx4 delay cells in front of
+the SRAM's buffer, since every picosecond of lead is taken from hold on the 256
+read data paths.
 
-The tree builder balances the top's registers against each partition's latest
-register, as its timing view gives it, while most of the partition's registers
-come 40 to 55 ps earlier. Once the tree stands, each partition's core_clk pin is
-driven by a BUFx16f beside it, behind one BUFx4. The BUFx4 adds about 25 ps at SS,
-which moves the partition's registers to the middle of the top's, and the BUFx16f
-drives the 16.5 fF of the partition's port wire with an edge of about 20 ps. The
-four pins hang on the builder's own balanced branches. Feeding them instead from
-nearby nets of the top's tree chosen by arrival left them 30 to 40 ps apart, and an
-H-tree of their own was too slow by about 110 ps (run record "Release 1.1: the
-top's clock tree without crosstalk cures").
+The top's core_clk distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built for 45 ps of slew at SS (the builder's aim at the register pins),
-with BUFx4 to BUFx12 and a BUFx12 root, and its nets take M4 to M7 with double
-spacing. The longest nets of its upper levels run 150 to 250 um on M6 and M7.
+The trunk is an H of repeated wire. From a buffer at the port (228.4, 211.2) it
+runs West at the port's height into the logic channel between the two macro
+columns (x = 154.1, half-way between their facing edges), down the channel to a
+centre at the mean height of the four partition pins (186.5), and from there North
+and South to two branch points (293.9 and 79.0) and on to four ends at the heights
+of the pins (347.7, 240.2, 132.7 and 25.3). Each end drives a BUFx16f at its
+partition's pin, which the legalizer puts in the row gap below the facing macro,
+about 20 um from the pin. Every path from the port to a pin is about 303 um long,
+which is also the Manhattan distance from the port to the farthest pin, so the H
+costs no wire over the farthest pin's own route, and all four pins see the same
+cells and lengths. The script finds the port, the partitions and their pins, the
+macro columns and the channel by query (``flow/top_clock_trunk.tcl``).
+
+Repeater spacing. The trunk's cells are LVT BUFx16f, its wire runs on M6 and M7
+(about 12 ohm/um and 0.15 to 0.18 fF/um), and no piece is longer than 60 um. A
+BUFx16f that drives a piece of length L into the next one's 2.3 fF sees C = 0.176 L
++ 2.3 fF, and its output edge at SS is about 7.3 + 0.8 C ps by its tables. The wire
+adds an Elmore delay of 0.0119 L (0.088 L + 2.3) ps, whose edge is 2.2 times that,
+and the two edges add as a root sum of squares. At 60 um this gives 17.6 ps at the
+driver and 21 ps at the far end; at 100 um 37 ps; at 120 um 49 ps, over the limit.
+60 um leaves room for the two pieces that each branch point drives, for detours and
+vias, and for the extraction. The routed trunk reads 17.6 to 30.6 ps at its cell
+inputs on the sign-off's parasitics.
+
+Trunk delay and insertion. A stage takes about 27 ps of cell and 4 to 6 ps of wire
+at SS, and the path from the port to a pin has seven cells (the port buffer, one
+repeater on the root run, the centre, one repeater on each half of the H, the end
+and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 217 to 223 ps measured at the
+four pins. The insertion is that, plus the partition's own insertion from its pin,
+227 ps at the latest register, about 450 ps nominal, within the 565 ps aim and the
+595 ps limit; with the 5% late derate the own check reads it at about 463 ps.
+
+The top's own registers. The top's sinks on core_clk fall into eight regions: the
+band of each partition, split half-way between partitions, in the macro columns and
+logic channel or in the East strip. Each region's root, a BUFx16f at the middle of
+its sinks, and each clock gate get a tree of their own from the tree builder, with
+60 um at most between its cells. A gate drives a BUFx12 beside it, because the
+kit's usable gate, ICGx1, gave the first buffer of its tree up to 77 ps of edge over
+15 to 35 um of wire. A gate whose registers lie more than 60 um from it gets a copy
+beside each group of them, on the same enable and test enable and its own lane's
+trunk end (19 copies). The builder balances nothing across these trees, and a gate's
+registers come 80 to 250 ps after its clock pin, so the gates cannot share their
+region's tree. Each region therefore has a delay line of BUFx12 cells beside its
+lane's end; the root and each group of up to six gates within 30 um, behind a driver
+of their own, hang on the tap of that line, or on one of the two trunk nets into the
+end, that brings their registers no later than their target. The target is the
+partition pin's arrival and the partition's insertion from its slow view, at the
+pin's edge, less 25 ps. Taps are chosen on placement estimates at the clock tree
+stage and chosen again on the extracted wires after detailed routing, before hold
+repair (``flow/top_clock_balance.tcl``); line cells past the last tap in use are
+taken out.
+
+The 25 ps lead of the top's registers trades the late-to-early spread against hold
+at FF. The partition's tree, mostly cells, is 2.4 times faster at FF than at SS,
+while the trunk and the top's long branches, partly wire, are 1.6 to 1.7 times
+faster, so the top's registers fall later against the partition's at FF. With a
+45 ps lead on the release 1.1 partition the spread was 97.7 ps and flat hold at FF
++5.3 ps; with the new partition, whose registers come 70 ps sooner, the same lead
+gave 137.8 ps of spread and 25 ps gave 103.4 ps.
 
 Hold at the partition boundary is closed as follows. The registers that capture
 partition outputs are repaired with 25 ps more hold uncertainty than the
 constraints' 8 ps, because a timing view's clock-to-output arc is the late path,
-which the flat block reads up to 25 ps earlier at FF. The rx inputs' budgets count
-from the mean clock arrival at the partitions' rx registers. Timed through the
-views, where the rx clocks have no registers, they count from the clock at the port
-instead, so their hold asks for about the partitions' rx insertion in delay (100 to
-190 ps), which the top's stages add. Timed flat, from the registers, these paths
-need none.
+which the flat block reads up to 25 ps earlier at FF. Those beyond the rows of the
+partition whose outputs they capture share with it only the trunk above the H's
+ends and get 40 ps more: with 25 ps, flat hold at FF came out 1.7 to 9.6 ps short
+of its 5 ps floor on the outer partitions' paths into the scheduler. The rx
+inputs' budgets count from the mean clock arrival at the partitions' rx registers.
+Timed through the views, where the rx clocks have no registers, they count from the
+clock at the port instead, so their hold asks for about the partitions' rx
+insertion in delay (100 to 190 ps), which the top's stages add. Timed flat, from the
+registers, these paths need none.
 
-The routed partition (run record "Sign-off of both levels") shows
-core_clk arrivals of 235 to 319 ps and rx_clk arrivals of 169 to 211 ps at SS,
-with 40.5 ps of core_clk skew. The routed top of release 1.1, timed flat, measures
-423 to 550 ps from the port at SS, with 62.3 ps of skew across the block and 109.2
-ps from the latest late to the earliest early arrival with the shared path removed
-(run record "Release 1.1: the top's clock tree without crosstalk cures"). Skew is
-judged on the midpoint of early and late arrival at each flop, where the
-derates cancel. Each window-buffer macro has a buffer of its own beside its
-clock pin, and each rx_clkL buffer adds about 35 ps before its partition pin.
+Measured on the sign-off's parasitics (run record "Release 1.2: clock trees built
+for their wires"), the routed partition shows core_clk arrivals of 168 to 243 ps
+from its pin and rx_clk arrivals of 158 to 205 ps at SS, with 37.4 ps of core_clk
+skew. The routed top, timed flat, measures 347 to 463 ps from the port at SS, with
+51.4 ps of skew across the block and 103.4 ps from the latest late to the earliest
+early arrival with the shared path removed. Skew is judged on the midpoint of early
+and late arrival at each flop, where the derates cancel. Each rx_clkL buffer adds
+about 35 ps before its partition pin.
 
 Resets
 ======
