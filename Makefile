@@ -140,8 +140,11 @@ runs/%_placement.png: $(BUILD)/%/8_place_detail.odb flow/picture.tcl
 runs/%_routed.png: $(BUILD)/%/final.odb flow/picture.tcl
 	@$(call run_picture,$*,final,$@)
 
+runs/%_clock.png: $(BUILD)/%/final.odb flow/picture.tcl
+	@$(call run_picture,$*,final,$@,PICTURE_VIEW=clock)
+
 .PHONY: run-pictures
-run-pictures: $(foreach level,bfsync_lane bfsync,runs/$(level)_placement.png runs/$(level)_routed.png)
+run-pictures: $(foreach level,bfsync_lane bfsync,runs/$(level)_placement.png runs/$(level)_routed.png runs/$(level)_clock.png)
 
 $(eval $(call level_rules,bfsync_lane))
 $(eval $(call route_rules,bfsync_lane))
