@@ -10,8 +10,8 @@ lanes. Its four lane partitions (``bfsync_lane``, instances ``u_lane0`` to
 delivered for timing the block flat and for reading the partition's own
 constraints.
 
-The figures below come from the layouts of the release commit, built from the
-RTL of commit fbe138c, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
+The figures below come from the layouts of release 1.2 (commit 9f40625), built
+from the RTL of commit fbe138c, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
 in Beardfish-SYNC interface, and the derivations behind the budgets are in the
 Beardfish-SYNC specification.
 
@@ -166,15 +166,15 @@ Insertion
 ---------
 
 The table gives the clock tree delay from each clock pin to the registers, as
-the delivered timing views of release 1.0.1 state it (min and max clock tree path,
-rising edge, 10 ps transition at the pin), from its hand-off run; it was not read
-again from the views of release 1.1. Timed flat at SS by the own checks, on the
-router's extraction, the routed top of release 1.1 measures 550.1 ps from the
-core_clk pin to its latest flop against the 595 ps limit, with 62.3 ps of skew
-(run record "Release 1.1: the top's clock tree without crosstalk cures"). Each
-partition's core_clk pin is driven by a BUFx16f_ASAP7_75t_R beside it, behind one
-BUFx4_ASAP7_75t_R, after the top's clock tree, which moves the partition's registers
-to the middle of the top's.
+the delivered timing views of release 1.2 state it (min and max clock tree path,
+rising edge, 10 ps transition at the pin). Timed flat at SS by the own checks on the
+sign-off's parasitics, the routed top measures 462.8 ps from the core_clk pin to its
+latest flop against the 595 ps limit, with 51.4 ps of skew (run record "Release
+1.2: clock trees built for their wires"). At the top, core_clk runs on a repeated H
+trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the top's own registers
+are centred 25 ps ahead of each partition's latest register as the partition's view
+gives it. A partition's least core_clk figure is its SRAM clocks, which lead its
+registers.
 
 .. list-table:: Insertion in ps, least / greatest
    :header-rows: 1
@@ -184,34 +184,37 @@ to the middle of the top's.
      - TT
      - FF
    * - top core_clk
-     - 325.1 / 583.8
-     - 235.2 / 424.2
-     - 184.2 / 331.4
+     - 291.8 / 438.8
+     - 219.6 / 333.0
+     - 178.6 / 273.2
    * - top rx_clk0 to rx_clk3
-     - 196.0 / 217.9
-     - 139.4 / 154.9
-     - 106.3 / 118.2
+     - 190.4 / 218.0
+     - 138.0 / 158.9
+     - 107.7 / 126.0
    * - top ring_clk
-     - 115.8 / 127.6
-     - 81.9 / 91.3
-     - 61.9 / 70.4
+     - 65.4 / 201.6
+     - 47.5 / 142.6
+     - 36.8 / 108.3
    * - partition core_clk
-     - 81.8 / 259.3
-     - 67.9 / 190.1
-     - 59.0 / 149.9
+     - 137.1 / 216.3
+     - 107.2 / 159.8
+     - 89.3 / 127.4
    * - partition rx_clk
-     - 162.4 / 183.9
-     - 115.9 / 131.1
-     - 88.7 / 100.3
+     - 160.7 / 187.4
+     - 117.0 / 137.3
+     - 91.8 / 109.6
+
+The ring_clk tree is 136 ps wide at SS (4 ps in release 1.1): its two clock gates
+get trees of their own, which the tree builder does not balance against the ungated
+registers. ring_clk runs at 100 MHz, and its hold is repaired in the flow.
 
 The four rx clocks of the top differ by less than 0.1 ps.
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, which the hand-off SDC names through a reference pin. At the top these
 are its own registers, since the partitions are macros there. The table gives
-that mean, with derates, from the hand-off run of release 1.0.1, except the top's
-core_clk row, which is the sign-off's own measure on release 1.1 (the hand-off's lay
-within 0.2 ps of it in release 1.0.1). The top has no registers on the rx clocks,
+that mean, with derates, as the sign-off's clocks check of release 1.2 measures it
+over the registers at ports. The top has no registers on the rx clocks,
 so the lane inputs count from the clock at the block's pin.
 
 .. list-table:: Mean clock arrival at the registers in ps
@@ -222,27 +225,27 @@ so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 481.4
-     - 338.4
-     - 258.0
+     - 392.6
+     - 290.8
+     - 233.6
    * - top ring_clk
-     - 129.7
-     - 90.8
-     - 68.5
+     - 161.9
+     - 113.3
+     - 85.4
    * - partition core_clk
-     - 275.0
-     - 189.0
-     - 141.6
+     - 203.9
+     - 148.3
+     - 116.8
    * - partition rx_clk
-     - 189.4
-     - 132.2
-     - 99.7
+     - 181.8
+     - 130.9
+     - 102.0
 
 What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (481.4 ps
+  way counts from the mean core_clk arrival at the top's registers (392.6 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -450,15 +453,15 @@ because their drops add.
      - run
    * - lane partition
      - 0.5%
-     - 0.20% (1.4 mV)
-     - "Lane partition: whole sign-off"
+     - 0.32% (2.3 mV)
+     - "Release 1.2: clock trees built for their wires"
    * - top
      - 2.0%
-     - 1.92% (13.4 mV)
-     - "Release 1.1: the top's clock tree without crosstalk cures"
+     - 1.97% (13.8 mV)
+     - "Release 1.2: clock trees built for their wires"
    * - block
      - 2.5%
-     - 2.12%
+     - 2.29%
      -
 
 The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
@@ -531,8 +534,9 @@ of it on wires under sparse crossings of the layer above (run record "Release
   cell; the top's stages and its sign-off apply 0.95 and 1.05.
 * A view has one clock-to-output arc per output, taken from the late path. Read
   flat, the partition's outputs come up to 25 ps earlier at FF than its FF view says,
-  so keep that much hold margin at registers that capture them (the top's own
-  stages do).
+  so keep that much hold margin at registers that capture them. The top's own
+  stages keep 25 ps, and 40 ps at registers beyond the rows of the partition whose
+  outputs they capture.
 * OpenRCX prices the partition's five wide-rule SRAM clock nets (120 to 160 nm on
   M4 to M6) at the default width, so their resistance is pessimistic. The sign-off
   and the delivered views share this view.
@@ -606,7 +610,7 @@ session fails on any of the following:
 
 All twelve sessions pass on the final layouts (``build/handoff/read_views.txt``
 of the hand-off run at the release commit), for example the top in mode func at
-FF with 173.5 ps of setup and 14.4 ps of hold slack.
+FF with 167.5 ps of setup and 12.9 ps of hold slack.
 
 Gray buses
 ----------
@@ -624,13 +628,13 @@ the partition alone to 0.1 ps.
      - read pointer bit spread
      - worst rx-to-core crossing
    * - SS
-     - 11.0 ps
-     - 7.0 ps
-     - 496.7 ps
+     - 6.5 ps
+     - 6.1 ps
+     - 564.1 ps
    * - FF
-     - 4.2 ps
-     - 3.1 ps
-     - 257.1 ps
+     - 2.5 ps
+     - 2.4 ps
+     - 280.7 ps
 
 The limits are 150 ps of spread and 941 ps of crossing. The worst crossing ends at
 ``u_eb.data_index[11]`` in every lane and corner.

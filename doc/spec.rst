@@ -655,12 +655,13 @@ at most 350 ps of insertion from the partition pin and 80 ps of skew.
 Every clock pin of both levels, in both modes and at every corner, keeps its edge
 within 45 ps on the sign-off's parasitics. That is the slew that the trees are
 built for at SS, and it keeps the register clock pins at the edges for which the
-boundary budgets and the SRAM leads were worked out. The constraints of both levels
-state it (``set_max_transition 45 -clock_path``), so that a chip team timing the
-delivered SDC judges clock edges against it. OpenSTA, and with it the sign-off's
-electrical check, reads that limit but judges slew only against Liberty's and the
-data-path limits, so the project's own check (``make check-clock-slew``) judges it
-at every pin of every tree.
+boundary budgets and the SRAM leads were worked out. The project's own check
+(``make check-clock-slew``) judges it at every pin of every tree. The constraints
+are to state it as ``set_max_transition 45 -clock_path [all_clocks]`` once the
+layouts meet it, so that a chip team timing the delivered SDC judges clock edges
+against it. They do not yet: the partitions' SRAM clock pins miss it, and OpenSTA,
+and with it the sign-off's electrical check, reads such a limit but judges slew
+only against Liberty's and the data-path limits.
 
 Each delay-line macro has a buffer of its own below its pin channel, because
 its clock pin sits 42 um above the nearest row and carries 25 fF, and the macro
@@ -725,14 +726,15 @@ adds an Elmore delay of 0.0119 L (0.088 L + 2.3) ps, whose edge is 2.2 times tha
 and the two edges add as a root sum of squares. At 60 um this gives 17.6 ps at the
 driver and 21 ps at the far end; at 100 um 37 ps; at 120 um 49 ps, over the limit.
 60 um leaves room for the two pieces that each branch point drives, for detours and
-vias, and for the extraction. The routed trunk reads 17.6 to 30.6 ps at its cell
-inputs on the sign-off's parasitics.
+vias, for the branches that hang on the trunk nets into the H's ends, and for the
+extraction. The routed trunk reads 18 to 39 ps at its cell inputs on the sign-off's
+parasitics, the most at an end, whose input net also carries such branches.
 
 Trunk delay and insertion. A stage takes about 27 ps of cell and 4 to 6 ps of wire
 at SS, and the path from the port to a pin has seven cells (the port buffer, one
 repeater on the root run, the centre, one repeater on each half of the H, the end
-and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 217 to 223 ps measured at the
-four pins. The insertion is that, plus the partition's own insertion from its pin,
+and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 210 to 223 ps measured at the
+four pins, where the edge is 15 to 17 ps. The insertion is that, plus the partition's own insertion from its pin,
 227 ps at the latest register, about 450 ps nominal, within the 565 ps aim and the
 595 ps limit; with the 5% late derate the own check reads it at about 463 ps.
 

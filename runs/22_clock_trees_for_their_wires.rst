@@ -85,36 +85,87 @@ regions behind delay lines at the ends; the specification's clocking section
 derives its spacing, delay and insertion. Each step below was judged at the clock
 tree stage and at global route before it was routed.
 
-==========================  ===========  ==========  ==========  =========  ==================================================
-run                         insertion    skew        spread      top pins   what it showed
-                                                                 over 45
-==========================  ===========  ==========  ==========  =========  ==================================================
-H, RVT BUFx16f, pin         (pins at     (514,                              eight cells of 35 to 43 ps each to the pins; the
-buffers, regions direct     319, est.)   est.)                              builder balances no tree against another when
-                                                                            given its nets, and a gate's tree comes 100 to
-                                                                            222 ps after the gate
-LVT trunk, no pin buffer    (pins at                                        the pin's 17 fF through 43 um read 82 ps: the
-                            229, est.)                                      pin buffer went back
-delay lines, first routed   553.1        107.9       167.9      95          pins at 219 ps (283 to 298 in 1.1); branches 435
-                                                                            to 498 ps against a target near 441
-balance after routing       532.0        90.1        146.9      95          ICGx1 into a tree's first buffer up to 77 ps,
-                                                                            the builder's gated trees with 100 to 190 um
-                                                                            nets, line taps of five loads on BUFx4
-gate buffers, 60 um leaf    547.1        118.0       159.3      0           slew met; lines too short for early branches
-trees, BUFx12 lines
-trunk taps, lines trimmed   521.4        79.2        134.2      0
-35 ps lead                  497.3        61.5        110.3      0           flat hold FF -1.7 ps, 4,304 hold buffers: SRAM
-                                                                            leads of 29 to 49 ps cost 864 on read data
-SRAM delay cells, 45 ps     490.9        52.8        98.0       0           flat hold FF -9.6 ps on the outer partitions'
-lead                                                                        paths into the scheduler
-far-output hold margin      491.5        52.6        97.7       0           flat hold +5.3 ps, 3,328 hold buffers, top
-                                                                            32,751 cells
-new partition               559.7        169.3       220.5      0           registers of gates whose few far registers lay
-                                                                            250 um away came 100 ps late
-gate copies                 478.2        91.1        137.8      0           the partition's latest against the top's
-                                                                            earliest
-25 ps lead                  462.8        51.4        103.4      0           flat setup +26.6, flat hold FF +10.4 / +6.8 ps
-==========================  ===========  ==========  ==========  =========  ==================================================
+.. list-table:: The top's runs, OpenRCX at SS unless marked as estimates
+   :header-rows: 1
+
+   * - run
+     - insertion, ps
+     - skew, ps
+     - spread, ps
+     - top pins over 45 ps
+     - what it showed
+   * - H, RVT BUFx16f, pin buffers, regions fed directly
+     - pins at 319 (estimate)
+     - 514 (estimate)
+     -
+     -
+     - eight cells of 35 to 43 ps to the pins; the builder balances no tree against another when given its nets, and a gate's tree comes 100 to 222 ps after the gate
+   * - LVT trunk, no pin buffer
+     - pins at 229 (estimate)
+     -
+     -
+     -
+     - the pin's 17 fF through 43 um read 82 ps, so the pin buffer went back
+   * - delay lines, first routed
+     - 553.1
+     - 107.9
+     - 167.9
+     - 95
+     - pins at 219 ps (283 to 298 in 1.1); branches at 435 to 498 ps against a target near 441
+   * - balance again after routing
+     - 532.0
+     - 90.1
+     - 146.9
+     - 95
+     - ICGx1 into a tree's first buffer up to 77 ps, the builder's gated trees with 100 to 190 um nets, line taps of five loads on BUFx4
+   * - a buffer beside each gate, 60 um leaf trees, BUFx12 lines
+     - 547.1
+     - 118.0
+     - 159.3
+     - 0
+     - slew met; lines too short for the early branches
+   * - taps on the trunk into the end, lines trimmed
+     - 521.4
+     - 79.2
+     - 134.2
+     - 0
+     -
+   * - 35 ps lead
+     - 497.3
+     - 61.5
+     - 110.3
+     - 0
+     - flat hold FF -1.7 ps and 4,304 hold buffers: SRAM leads of 29 to 49 ps cost 864 of them on read data
+   * - SRAM delay cells, 45 ps lead
+     - 490.9
+     - 52.8
+     - 98.0
+     - 0
+     - flat hold FF -9.6 ps on the outer partitions' paths into the scheduler
+   * - 48 ps hold margin beyond a partition's rows
+     - 491.5
+     - 52.6
+     - 97.7
+     - 0
+     - flat hold +5.3 ps, 3,328 hold buffers, the top 32,751 cells
+   * - the new partition
+     - 559.7
+     - 169.3
+     - 220.5
+     - 0
+     - registers of gates whose few far registers lay 250 um away came 100 ps late
+   * - gate copies beside far registers
+     - 478.2
+     - 91.1
+     - 137.8
+     - 0
+     - the partitions' latest registers against the top's earliest
+   * - 25 ps lead (release)
+     - 462.8
+     - 51.4
+     - 103.4
+     - 0
+     - flat setup +26.6 ps, flat hold FF +10.4 (func) and +6.8 ps (shift)
 
 The hold margin at the partition outputs was read three ways: 48 ps for every
 capture gave +4.9 ps of flat hold for 650 more hold buffers (block 108,133 cells);
@@ -185,3 +236,50 @@ The GDS merge wrote the time and the last kit library's name into the GDS, and t
 extraction the date into each SPEF. Without them, two builds of both levels from the
 same commit in separate folders gave identical synthesis netlists, DEFs, netlists,
 GDS, LEF, Liberty, SPEF and SDC files.
+
+Release build
+-------------
+
+A clean checkout of commit 9f40625, whose build folder started empty, ran ``make
+signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in one command (49 minutes)::
+
+  SIGNOFF PASS bfsync_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  OPEN  goals        2 of 3 items passed, 0 s
+  SIGNOFF OPEN bfsync (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+  15 passed, 1 open, 0 failed
+
+The open goal is ``power_mw`` at 192.46 mW (at most 190.8), and the open own check
+the partitions' SRAM clock pins, both in ``signoff/pending``. A second clean checkout
+of the same commit in another empty folder built both levels to GDS and views (``make
+lane-gds lane-views top-gds`` and the top's views); the two builds agree byte for byte
+in all 22 files compared: each level's synthesis netlist, final DEF, netlist and GDS,
+LEF, Liberty and SPEF at SS, TT and FF (the GDS ``e0a8e307...`` for the partition and
+``7502843b...`` for the top). The working build of these runs agreed with them too.
+
+``signoff run --release`` on the same build, each into a folder of its own::
+
+  SIGNOFF PASS bfsync_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  FAIL  goals        2 of 3 items passed, 0 s
+  SIGNOFF FAIL bfsync (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+A release run takes no pending row, so the power goal fails it.
+
+``make THREADS=4 handoff`` on the same build: all twelve reading sessions pass, and
+the top's views read 34.4 ps of setup at SS and 12.9 ps of hold at FF in func,
+against the sign-off's 35.4 and 12.9 ps.
+
+Not checked
+-----------
+
+* ring_clk's registers spread over 128.8 ps at SS (4.0 ps in release 1.1): its two
+  clock gates get trees of their own, which the builder does not balance against the
+  ungated ring registers. ring_clk runs at 100 MHz with 300 ps of setup uncertainty,
+  no limit of the specification applies, and its hold is repaired in the flow, but it
+  was not balanced.
+* The top's targets rest on each partition's slow view; at FF the partition's tree,
+  mostly cells, gains more than the top's branches, which carry more wire, so the
+  balance holds at SS and is read at FF only through flat hold.
+* The delay lines and gate drivers were sized for slew, not for power; no design with
+  fewer always-running clock cells was found in time.
+* Each partition's SRAM clock pins were not given a wider or higher climb; the
+  partition's routing stops at M6, and its floorplan was left as it was.

@@ -29,6 +29,9 @@ Release 1.0.1: shift constraints and one extraction         fbe138c    both     
 Release 1.1: the top's clock tree without crosstalk cures   fbe138c    bfsync_lane    sign-off      +63.1    0        +13.2    0           0         3,151 um2
 Release 1.1: the top's clock tree without crosstalk cures   fbe138c    bfsync         sign-off      +64.5    0        +11.4    0           0         3,526 um2
 Release 1.1: the top's clock tree without crosstalk cures   fbe138c    both           own checks    +61.1    0        +10.5
+Release 1.2: clock trees built for their wires
+Release 1.2: clock trees built for their wires
+Release 1.2: clock trees built for their wires
 ==========================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
 
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
@@ -39,7 +42,7 @@ than a layout, and have no row. The row of release 1.0.1 gives the worst func sl
 that ``make handoff`` read back from the delivered views of both levels. The flat
 rows of the hold-class records and of the final sign-off read the release path to
 each partition's eb_rd_en pin at SS and FF in both modes. The larger pictures of
-each level, placed and routed, are beside the records
-(``bfsync_lane_placement.png``, ``bfsync_lane_routed.png``,
-``bfsync_placement.png``, ``bfsync_routed.png``), from the layouts of the final
-sign-off.
+each level, placed and routed, and of the top's clock trees alone, are beside the
+records (``bfsync_lane_placement.png``, ``bfsync_lane_routed.png``,
+``bfsync_placement.png``, ``bfsync_routed.png``, ``bfsync_clock.png``), from the
+layouts of release 1.2.
