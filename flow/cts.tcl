@@ -30,10 +30,12 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
 
-# ROOTS AT THE PORTS
+# PORT BUFFERS
 # The builder places each root among its loads, so the port's own driver, which is
-# weak in the constraints, would drive the wire to it. Each root is moved beside its
-# port instead, where that wire is a few microns, and drives the trunk itself.
+# weak in the constraints, would drive the wire to it. Moved beside its port, the root
+# drove every first-level net from the core's edge, and those nets reached 70 ps at
+# SS once the far loads were shared. Each root therefore stays where the builder put
+# it, and a buffer of the root's size beside the port drives the wire to it.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set clock_roots {}
@@ -50,23 +52,51 @@ foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found x y
   set width [[$root getMaster] getWidth]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-  $root setLocation $x [expr {max($y - [[$root getMaster] getHeight] / 2, [$core yMin])}]
-  puts "[$root getName] moved beside port [$bterm getName]"
+  set y [expr {max($y - [[$root getMaster] getHeight] / 2, [$core yMin])}]
+  insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_port_ -net_name clock_port_
+  puts "[$bterm getName] drives [$root getName] through a buffer beside the port"
   lappend clock_roots $root
 }
 detailed_placement
 
+# Worst slew at a net's loads, and its loads
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 # SRAM CLOCKS
-# The SRAM needs 50 ps of hold at every corner. Its clock pin lies at the top of the
-# macro, over 40 um from the nearest row, so it gets a buffer of its own below its pin
-# channel, and the buffer and its climb take about 40 ps at FF. The write paths run
-# from a register's QN through at least an inverter into the pin, so the SRAM needs
-# far less lead than a bare clock-to-output would ask for. Hung on the port and root
-# nets, these buffers stretched both along the SRAM row and made every register about
-# 50 ps later. Each buffer therefore hangs on the latest ungated tree net near it at
-# which the SRAM's inputs still meet hold at FF by hold_margin, without delay cells,
-# on placement estimates. Nets that drive registers are left out, because their edges
-# are close to the limit already, and so are the root nets.
+# The SRAM needs 50 ps of hold at every corner. The mirrored macro has its clock pin
+# just above the top row, and a buffer of its own right below it drives the pin's
+# 25 fF. The write paths run from a register's QN through at least an inverter into
+# the pin, so the SRAM needs far less lead than a bare clock-to-output would ask for.
+# Hung on the port and root nets, these buffers stretched both along the SRAM row and
+# made every register about 50 ps later. Each buffer therefore hangs on the latest
+# ungated tree net near it at which the SRAM's inputs still meet hold at FF by
+# hold_margin, without delay cells, on placement estimates, and whose edge stays
+# within clock_edge_slew with the buffer on it. Nets that drive registers are left
+# out, because their edges are close to the limit already, and so are the root nets.
 proc ungated_branch {net root} {
   while {$net ne $root} {
     set driver [$net getFirstOutput]
@@ -142,7 +172,6 @@ set taps [lsort -real -decreasing -index 1 $taps]
 # first at which the SRAM meets hold, or else the one where it misses by least; the
 # repairs then delay the few inputs that still miss. A tap farther away would stretch
 # a net that clocks many registers.
-set sram_clock_nets {}
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -161,7 +190,6 @@ foreach {pin root} $sram_clocks {
     -location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name sram_clock -net_name sram_clock
   set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
-  lappend sram_clock_nets [[$pin getNet] getName]
 
   set best ""
   foreach tap $near {
@@ -171,12 +199,19 @@ foreach {pin root} $sram_clocks {
     }
     estimate_parasitics -placement
     set slack [sram_hold_slack $sram]
+    set edge [worst_sink_slew $tap]
+    if {$edge > $clock_edge_slew} {
+      continue
+    }
     if {$best eq "" || $slack > [lindex $best 1]} {
       set best [list $tap $slack]
     }
     if {$slack >= $hold_margin} {
       break
     }
+  }
+  if {$best eq ""} {
+    error "no tree net near the clock buffer of [$sram getName] keeps its edge within $clock_edge_slew ps"
   }
   lassign $best tap slack
   if {[$input getNet] ne $tap} {
@@ -295,36 +330,13 @@ estimate_parasitics -placement
 
 # CLOCK EDGES
 # The builder aims at clock_max_slew at the register pins alone. Between tree cells,
-# the root net that now starts at the port, the nets of the larger branches and those
-# of clock gates with two leaves came out up to 52 ps at SS on the sign-off's
-# extraction. These nets are held to clock_edge_slew at SS on placement estimates,
-# which read up to 5 ps under the extracted wires there; the leaves keep the builder's
-# aim, which they met once extracted. A clock gate that misses is drawn together with
-# its leaves. A buffer that misses is sized up, and at the largest size hands its
-# farthest loads to one copy of itself beside it, on the same input net.
-proc worst_sink_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-proc load_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
+# the nets of the larger branches and those of clock gates with two leaves came out up
+# to 52 ps at SS on the sign-off's extraction, and leaves up to 48 ps. These nets are
+# held to clock_edge_slew, and the leaves to clock_leaf_slew, at SS on placement
+# estimates, which read up to 5 ps under the extracted wires there. A clock gate that
+# misses is drawn together with its leaves. A buffer that misses is sized up, and at
+# the largest size hands its farthest loads to one copy of itself, on the same input
+# net, placed half way to them.
 
 # Clock gates with more than one leaf stand in the middle of their leaves, which move
 # half way toward them.
@@ -358,9 +370,10 @@ puts "clock gates drawn to their leaves: $drawn_gates"
 detailed_placement
 estimate_parasitics -placement
 
-# Nets between tree buffers
+# Each tree net with the edge that it is held to: clock_edge_slew between tree cells,
+# clock_leaf_slew at the registers.
 proc tree_nets {} {
-  global block
+  global block clock_edge_slew clock_leaf_slew
   set nets {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -373,14 +386,18 @@ proc tree_nets {} {
         set inner 0
       }
     }
-    if {$inner} {
-      lappend nets $net
+    # A leaf right behind a clock gate keeps the builder's size, since a larger
+    # buffer or a copy there slows the gate's own weak output.
+    set input_driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    if {!$inner && $input_driver ne "NULL" && [string match ICG* [[[$input_driver getInst] getMaster] getName]]} {
+      continue
     }
+    lappend nets [list $net [expr {$inner ? $clock_edge_slew : $clock_leaf_slew}]]
   }
   return $nets
 }
 
-proc split_net {driver net} {
+proc split_net {driver net limit} {
   global block dbu row_height
   lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
   set loads {}
@@ -391,7 +408,7 @@ proc split_net {driver net} {
   set loads [lsort -real -decreasing -index 1 $loads]
   set copy ""
   set moved 0
-  while {[worst_sink_slew $net] > $::clock_edge_slew && $moved < [llength $loads] - 1} {
+  while {[worst_sink_slew $net] > $limit && $moved < [llength $loads] - 1} {
     set iterm [lindex $loads $moved 0]
     if {$copy eq ""} {
       lassign [$driver getLocation] x y
@@ -409,15 +426,50 @@ proc split_net {driver net} {
     incr moved
     estimate_parasitics -placement
   }
-  puts "[$driver getName]: $moved of [llength $loads] loads moved to [$copy getName]"
+  # The copy stands half way from the driver to its loads, so that it repeats the
+  # wire as well as sharing the loads.
+  set sum_x 0
+  set sum_y 0
+  set copy_loads [load_pins [[$copy findITerm Y] getNet]]
+  foreach iterm $copy_loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {($driver_x + $sum_x / [llength $copy_loads]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $copy_loads]) / 2}]
+  $copy setLocation $x $y
+  puts "[$driver getName]: $moved of [llength $loads] loads moved to [$copy getName] at [format {%.1f %.1f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
   return $copy
 }
 
 array set split {}
+# A clock gate whose own net to several tree buffers misses clock_edge_slew drives a
+# buffer beside it instead, which the sizing below treats as a tree buffer. The kit's
+# only usable gate, ICGx1, cannot be sized up.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [load_pins $net]] < 2 || [worst_sink_slew $net] <= $clock_edge_slew} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell [lindex $clock_buffers 1] -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row_height}]] \
+    -buffer_name clkbuf_gate_ -net_name clknet_gate_
+  incr gate_buffers
+}
+puts "buffers beside clock gates: $gate_buffers"
+estimate_parasitics -placement
+
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
-  foreach net [tree_nets] {
-    if {[worst_sink_slew $net] <= $clock_edge_slew} {
+  foreach entry [tree_nets] {
+    lassign $entry net limit
+    if {[worst_sink_slew $net] <= $limit} {
       continue
     }
     set driver [[$net getFirstOutput] getInst]
@@ -425,9 +477,8 @@ for {set round 0} {$round < 6} {incr round} {
     if {$step >= 0 && $step < [llength $clock_buffers] - 1} {
       replace_cell $driver [lindex $clock_buffers [expr {$step + 1}]]
     } elseif {![info exists split([$driver getName])] && [llength [load_pins $net]] > 1} {
-      set copy [split_net $driver $net]
+      split_net $driver $net $limit
       set split([$driver getName]) 1
-      set split([$copy getName]) 1
     } else {
       continue
     }
@@ -440,12 +491,13 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 set missed {}
-foreach net [tree_nets] {
-  if {[worst_sink_slew $net] > $clock_edge_slew} {
+foreach entry [tree_nets] {
+  lassign $entry net limit
+  if {[worst_sink_slew $net] > $limit} {
     lappend missed "[$net getName] [format %.1f [worst_sink_slew $net]]"
   }
 }
-puts "tree nets over $clock_edge_slew ps on estimates: [llength $missed] $missed"
+puts "tree nets over their edge on estimates: [llength $missed] $missed"
 
 # SCAN ORDER
 set scan_restitch 1
@@ -458,16 +510,6 @@ source flow/scan_stitch.tcl
 # router keeps.
 create_ndr -name clock_spacing -spacing *2
 assign_ndr -ndr clock_spacing -all_clocks
-
-# The SRAM clock nets climb the whole macro height from their buffers, so they get
-# the kit's next legal widths, which halve their slew at the pin in the router's
-# extraction. The sign-off's extraction takes every wire at the one width of its
-# rules, so there the climb keeps the least width's resistance and the pin reads 57 to
-# 63 ps at SS.
-create_ndr -name sram_clock_wide -width $sram_clock_widths -spacing $sram_clock_spacings
-foreach net $sram_clock_nets {
-  assign_ndr -ndr sram_clock_wide -net $net
-}
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays are set against the mean clock arrival at the registers, which the SDC

@@ -94,7 +94,7 @@ if {$sram_count > 0} {
   foreach inst $ordered {
     set x [expr {$core_lx + $channel + $column * ($sram_width + $channel)}]
     set y [expr {floor(($core_uy - $sram_height) / $macro_pitch_y) * $macro_pitch_y}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $sram_orientation
     $inst setPlacementStatus FIRM
     incr column
   }

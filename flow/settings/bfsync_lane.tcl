@@ -7,6 +7,9 @@ set utilization 0.54
 set frozen_die {105.786 97.200} ;# um, fixed at the RTL freeze
 set sram_master fakeram_256x64
 set sram_halo 1.0
+# Mirrored about x, so that the clock, enables and address, which the macro has at
+# the top of its pin edge, face the rows below the SRAMs.
+set sram_orientation MX
 set least_channel 4.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -35,10 +38,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_edge_slew 34 ;# ps at SS on placement estimates, between tree cells
+set clock_leaf_slew 40 ;# ps at SS on placement estimates, at the registers
 set clock_max_skew 40
-set sram_clock_widths {M4 0.12 M5 0.12 M6 0.16}
-set sram_clock_spacings {M4 0.048 M5 0.048 M6 0.064}
-set sram_clock_buffer BUFx24_ASAP7_75t_R
+set sram_clock_buffer BUFx16f_ASAP7_75t_R
 set sram_tap_reach 30.0 ;# um from an SRAM buffer to the tree net that feeds it
 set join_gate_pairs 4 ;# capture gates that one tree net takes, 0 leaves each where the tree put it
 set setup_margin 10
