@@ -33,6 +33,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
 
+# CLOCK EDGES
+# Every clock tree is built for 45 ps edges at SS, as the specification's clocking
+# section states. The limit applies once the trees stand, since an ideal clock has no
+# edge, and the tree builder would take it as a tighter aim of its own (a level more).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_transition 45 -clock_path [all_clocks]
+}
+
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
