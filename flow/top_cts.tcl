@@ -127,7 +127,22 @@ foreach gate $gates {
   if {[llength $far] == 0} {
     continue
   }
-  foreach group [gate_copy_groups $far] {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  # A gate whose registers all lie far away moves to its first group itself, since a
+  # gate left with no registers would have no tree to balance.
+  set groups [gate_copy_groups $far]
+  if {[llength $far] == $loads} {
+    lassign [centre_of [lindex $groups 0]] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set groups [lrange $groups 1 end]
+    puts "[$gate getName] moved to its registers"
+  }
+  foreach group $groups {
     set copy [odb::dbInst_create $block [$gate getMaster] gate_copy_$copies]
     lassign [centre_of $group] x y
     $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -184,8 +199,16 @@ foreach inst [$block getInsts] {
   set driver [[$clock getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match trunk_end* [[$driver getInst] getName]]} {
     set region [region_of $clock]
+    set lane [region_lane_of $region]
+    # A gate takes its clock from the trunk end of the lane whose region it stands in,
+    # which its line starts from.
+    set end_net [[[lindex $ends [expr {2 * $lane}]] findITerm Y] getNet]
+    if {[$clock getNet] ne $end_net} {
+      $clock disconnect
+      $clock connect $end_net
+    }
     dict lappend region_gates $region $clock
-    dict set region_lane $region [region_lane_of $region]
+    dict set region_lane $region $lane
   }
 }
 

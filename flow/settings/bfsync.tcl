@@ -80,7 +80,10 @@ set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
 # partitions' earliest bound the late-to-early spread about equally.
 set top_register_lead 25.0 ;# ps at SS
 set clock_balance_script flow/top_clock_balance.tcl
-set balance_tolerance 5.0 ;# ps that a branch may come after its target
+# A branch may come this far after its target: its registers stay ahead of the
+# partitions' latest, which they lead by top_register_lead, and fewer branches sit a
+# whole line step (25 to 40 ps) early, where 5 ps gave 114 ps of spread.
+set balance_tolerance 15.0 ;# ps
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
