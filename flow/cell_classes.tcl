@@ -12,12 +12,13 @@ set rules {
   logic       {combinational}      CORE          {^(?!SDF|DFF|DHL|DLL|ICG|TIE)} {^_[0-9]+_$}
   flops       {scan flops}         CORE          {^SDF}                     {.}
   flops       {plain flops}        CORE          {^(DFF|DHL|DLL)}           {.}
-  clock_tree  {tree buffers}       CORE          {^(BUF|INV|CKINV)}         {^clkbuf_}
+  clock_tree  {tree buffers}       CORE          {^(BUF|INV|CKINV)}         {^(clkbuf_|clock_port_)}
   clock_tree  {SRAM clock buffers} CORE          {^BUF}                     {^sram_clock}
   clock_tree  {rx clock buffers}   CORE          {^BUF}                     {^rx_clock_buffer}
   clock_tree  {core clock trunk}   CORE          {^BUF}                     {^(trunk_|partition_clock|partition_wire)}
   clock_tree  {delay lines}        CORE          {^BUF}                     {^line_}
   clock_tree  {branch drivers}     CORE          {^BUF}                     {^(branch_|region_root_|gate_output_)}
+  clock_tree  {region spines}      CORE          {^BUF}                     {^spine_}
   clock_tree  {clock gates}        CORE          {^ICG}                     {.}
   hold        {hold buffers}       CORE          {^(BUF|HB)}                {^hold[0-9]+$}
   repair      {setup buffers}      CORE          {^(BUF|INV|CKINV)}         {^rebuffer[0-9]+$}

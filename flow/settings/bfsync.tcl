@@ -79,11 +79,26 @@ set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
 # about the partition's own spread of 40 ps, so that the top's latest registers and the
 # partitions' earliest bound the late-to-early spread about equally.
 set top_register_lead 25.0 ;# ps at SS
-set clock_balance_script flow/top_clock_balance.tcl
-# A branch may come this far after its target: its registers stay ahead of the
-# partitions' latest, which they lead by top_register_lead, and fewer branches sit a
-# whole line step (25 to 40 ps) early, where 5 ps gave 114 ps of spread.
-set balance_tolerance 15.0 ;# ps
+# Region clocks: lines (a delay line per region at its trunk end and a private wire to
+# every branch) or spine (one repeated wire per region with delay chains at its taps)
+set clock_distribution spine
+set spine_buffer_cell BUFx12f_ASAP7_75t_L ;# until the taps stand
+set spine_buffer_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set spine_spacing 50.0 ;# um, under trunk_spacing to leave slew for the taps' stubs
+set spine_reach 15.0 ;# um, branches within this of the trunk end need no arm or piece across
+set spine_delay_cell BUFx2_ASAP7_75t_R
+set spine_delay_delay 24.0 ;# ps at SS, first guess
+set spine_delay_pitch 1.0 ;# um between the cells of a chain
+set spine_driver_cell BUFx8_ASAP7_75t_R ;# until the SRAM clock buffers stand
+set spine_driver_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set spine_driver_slew 34.0 ;# ps at SS on estimated wires, which came out up to 8 ps lower than the routed ones
+set clock_balance_script [expr {$clock_distribution eq "spine" ? "flow/top_clock_spine_balance.tcl" : "flow/top_clock_balance.tcl"}]
+# A branch may come this far after its target. On the lines, 15 ps keeps its
+# registers ahead of the partitions' latest, which they lead by top_register_lead, and
+# leaves fewer branches a whole line step (25 to 40 ps) early, where 5 ps gave 114 ps
+# of spread. A spine's chains step by one BUFx2, and 15 ps there made the top's own
+# registers the latest (112.5 ps of spread, against 104.1 with 5).
+set balance_tolerance [expr {$clock_distribution eq "spine" ? 5.0 : 15.0}] ;# ps
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
