@@ -17,7 +17,7 @@ set rules {
   clock_tree  {rx clock buffers}   CORE          {^BUF}                     {^rx_clock_buffer}
   clock_tree  {core clock trunk}   CORE          {^BUF}                     {^(trunk_|partition_clock|partition_wire)}
   clock_tree  {delay lines}        CORE          {^BUF}                     {^line_}
-  clock_tree  {branch drivers}     CORE          {^BUF}                     {^(branch_|region_root_|gate_output_)}
+  clock_tree  {branch drivers}     CORE          {^BUF}                     {^(branch_|region_root_|gate_output_|root_delay_|root_wire_|gate_buffer_|gate_feed_|gate_wire_)}
   clock_tree  {region spines}      CORE          {^BUF}                     {^spine_}
   clock_tree  {clock gates}        CORE          {^ICG}                     {.}
   hold        {hold buffers}       CORE          {^(BUF|HB)}                {^hold[0-9]+$}

@@ -10,29 +10,6 @@
 # Arrivals are taken at SS as the mean of early and late, over a sample of registers.
 source flow/top_clock_balance.tcl
 
-proc gate_clusters {gates} {
-  global gate_cluster_span gate_cluster_size
-  set clusters {}
-  set cluster {}
-  set low ""
-  foreach entry [lsort -real -index 1 [lmap gate $gates {list $gate [lindex [pin_point $gate] 1]}]] {
-    lassign $entry pin y
-    if {$low ne "" && ($y - $low > $gate_cluster_span || [llength $cluster] >= $gate_cluster_size)} {
-      lappend clusters $cluster
-      set cluster {}
-      set low ""
-    }
-    if {$low eq ""} {
-      set low $y
-    }
-    lappend cluster $pin
-  }
-  if {[llength $cluster] > 0} {
-    lappend clusters $cluster
-  }
-  return $clusters
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lane_view [lsearch -inline $::env(MACRO_LIBS) *${partition_master}_SS.lib]

@@ -13,30 +13,7 @@ set targets [lane_targets]
 
 # BRANCHES
 # Gates are grouped by the arrival that they want, in steps of one delay cell, and
-# then by place, at most gate_cluster_size within gate_cluster_span.
-proc place_clusters {pins} {
-  global gate_cluster_span gate_cluster_size
-  set clusters {}
-  set cluster {}
-  set low ""
-  foreach entry [lsort -real -index 1 [lmap pin $pins {list $pin [lindex [pin_point $pin] 1]}]] {
-    lassign $entry pin y
-    if {$low ne "" && ($y - $low > $gate_cluster_span || [llength $cluster] >= $gate_cluster_size)} {
-      lappend clusters $cluster
-      set cluster {}
-      set low ""
-    }
-    if {$low eq ""} {
-      set low $y
-    }
-    lappend cluster $pin
-  }
-  if {[llength $cluster] > 0} {
-    lappend clusters $cluster
-  }
-  return $clusters
-}
-
+# then by place.
 set region_branches {}
 set index 0
 dict for {region lane} $region_lane {
@@ -54,7 +31,7 @@ dict for {region lane} $region_lane {
     dict lappend by_step [expr {int(floor($wanted / $spine_delay_delay))}] $gate
   }
   dict for {step gates} $by_step {
-    foreach cluster [place_clusters $gates] {
+    foreach cluster [gate_clusters $gates] {
       set centre [centre_of $cluster]
       insert_buffer -buffer_cell $spine_driver_cell -load_pins [get_pins [lmap gate $cluster {iterm_name $gate}]] \
         -location $centre -buffer_name spine_driver_${region}_${index}_ -net_name spine_driver_${region}_${index}_

@@ -101,6 +101,30 @@ proc gate_copy_groups {iterms} {
   return $groups
 }
 
+# Clock gates in groups of at most gate_cluster_size, no taller than gate_cluster_span
+proc gate_clusters {gates} {
+  global gate_cluster_span gate_cluster_size
+  set clusters {}
+  set cluster {}
+  set low ""
+  foreach entry [lsort -real -index 1 [lmap gate $gates {list $gate [lindex [pin_point $gate] 1]}]] {
+    lassign $entry pin y
+    if {$low ne "" && ($y - $low > $gate_cluster_span || [llength $cluster] >= $gate_cluster_size)} {
+      lappend clusters $cluster
+      set cluster {}
+      set low ""
+    }
+    if {$low eq ""} {
+      set low $y
+    }
+    lappend cluster $pin
+  }
+  if {[llength $cluster] > 0} {
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
 # GATE COPIES
 # A gate whose registers lie far from it gets a copy beside each far group, on the
 # same enable and test enable and its own lane's trunk end, since the one tree behind a gate whose few far
@@ -166,6 +190,25 @@ foreach gate $gates {
 global_connect
 puts "$copies gate copies for far registers"
 
+# GATES ON THE REGION TREES
+# With one tree per region the gates, copies included, join their region's root net
+# as sinks of the builder's tree, and are balanced against the ungated registers once
+# the tree stands.
+if {$clock_distribution eq "region_trees"} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set region [region_of $clock]
+    if {![dict exists $region_roots $region]} {
+      error "clock gate [$inst getName] lies in $region, which has no ungated registers and so no root"
+    }
+    $clock disconnect
+    $clock connect [[[dict get $region_roots $region] findITerm Y] getNet]
+  }
+}
+
 # LEAF TREES
 # The gated nets come first, so that each region's tree is balanced against the trees
 # behind its gates.
@@ -214,8 +257,9 @@ foreach inst [$block getInsts] {
 
 # REGION CLOCKS
 # The top's regions hang on their lane's trunk end through delay lines and private
-# branch wires (lines) or through one shared spine per region with short delay chains
-# at its taps (spine).
+# branch wires (lines), through one shared spine per region with short delay chains
+# at its taps (spine), or through one tree per region with its gates in local groups
+# on a delay chain above the builder's tree (region_trees).
 source flow/top_clock_$clock_distribution.tcl
 
 # SRAM CLOCK BUFFERS
@@ -372,6 +416,23 @@ foreach {pin root} $sram_clocks {
     [$sram getName] [[$input getNet] getName] $delays $lead]
 }
 
+# A group or feed buffer of the region trees that also drives SRAM clock buffers gets the
+# trunk's cell, because their wires to the macro corners load it past the slew limit.
+if {$clock_distribution eq "region_trees"} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^gate_(buffer|feed)_} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[string match sram_clock* [[$iterm getInst] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $trunk_buffer_cell]
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
 if {$clock_distribution eq "spine"} {
   size_spine_cells spine_lane* $spine_buffer_cells
   size_spine_cells spine_driver_* $spine_driver_cells
@@ -382,7 +443,7 @@ if {$clock_distribution eq "spine"} {
 set trunk_cells {}
 set trunk_nets {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_|spine_)} [$inst getName]]} {
+  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_|spine_|gate_feed_|gate_wire_|gate_buffer_|root_delay_|root_wire_)} [$inst getName]]} {
     lappend trunk_cells [$inst getName]
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }

@@ -80,7 +80,9 @@ set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
 # partitions' earliest bound the late-to-early spread about equally.
 set top_register_lead 25.0 ;# ps at SS
 # Region clocks: lines (a delay line per region at its trunk end and a private wire to
-# every branch) or spine (one repeated wire per region with delay chains at its taps)
+# every branch), spine (one repeated wire per region with delay chains at its taps) or
+# region_trees (one tree per region, its gates in local groups on a delay chain above
+# the builder's tree)
 set clock_distribution spine
 set spine_buffer_cell BUFx12f_ASAP7_75t_L ;# until the taps stand
 set spine_buffer_cells {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -92,13 +94,23 @@ set spine_delay_pitch 1.0 ;# um between the cells of a chain
 set spine_driver_cell BUFx8_ASAP7_75t_R ;# until the SRAM clock buffers stand
 set spine_driver_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set spine_driver_slew 34.0 ;# ps at SS on estimated wires, which came out up to 8 ps lower than the routed ones
-set clock_balance_script [expr {$clock_distribution eq "spine" ? "flow/top_clock_spine_balance.tcl" : "flow/top_clock_balance.tcl"}]
+set root_delay_cells 4 ;# delay cells at most between a root and its builder's tree
+set root_delay_cell_delay 38.0 ;# ps at SS, first guess for a chain cell with its gate groups
+set gate_buffer_cell BUFx12f_ASAP7_75t_L
+set gate_buffer_delay 30.0 ;# ps at SS, first guess for a group's buffer on the chain
+set chain_slew_aim 30.0 ;# ps at SS on placement estimates
+set chain_net_groups 4 ;# gate groups at most on one net of a chain
+set branch_buffer_delay 45.0 ;# ps at SS, first guess for a fed group's buffer and wire
+set balance_gain 10.0 ;# ps nearer to its target that a move of a region tree's gate must bring
+set clock_balance_script [dict get {lines flow/top_clock_balance.tcl spine flow/top_clock_spine_balance.tcl \
+  region_trees flow/top_clock_tree_balance.tcl} $clock_distribution]
 # A branch may come this far after its target. On the lines, 15 ps keeps its
 # registers ahead of the partitions' latest, which they lead by top_register_lead, and
 # leaves fewer branches a whole line step (25 to 40 ps) early, where 5 ps gave 114 ps
 # of spread. A spine's chains step by one BUFx2, and 15 ps there made the top's own
-# registers the latest (112.5 ps of spread, against 104.1 with 5).
-set balance_tolerance [expr {$clock_distribution eq "spine" ? 5.0 : 15.0}] ;# ps
+# registers the latest (112.5 ps of spread, against 108.9 with 5); the region trees
+# were balanced with 5.
+set balance_tolerance [expr {$clock_distribution eq "lines" ? 15.0 : 5.0}] ;# ps
 set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
