@@ -12,7 +12,7 @@ TARGETS = {
         "macro": "fakeram_256x64",
         "macros": 5,
         "macro_side": "north",
-        "orientations": {"R0"},
+        "orientations": {"MX"},
         "sides": [("rx_", "west"), ("scan_", "south"), ("", "east")],
         "mid_pins": ["eb_rd_en"],
         "chains": {"rx_clk": 2, "core_clk": 6},
