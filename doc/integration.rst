@@ -10,7 +10,7 @@ lanes. Its four lane partitions (``bfsync_lane``, instances ``u_lane0`` to
 delivered for timing the block flat and for reading the partition's own
 constraints.
 
-The figures below come from the layouts of release 1.2 (commit 9f40625), built
+The figures below come from the layouts of release 1.2 (commit 6c55e70), built
 from the RTL of commit fbe138c, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
 in Beardfish-SYNC interface, and the derivations behind the budgets are in the
 Beardfish-SYNC specification.
@@ -168,12 +168,12 @@ Insertion
 The table gives the clock tree delay from each clock pin to the registers, as
 the delivered timing views of release 1.2 state it (min and max clock tree path,
 rising edge, 10 ps transition at the pin). Timed flat at SS by the own checks on the
-sign-off's parasitics, the routed top measures 462.8 ps from the core_clk pin to its
-latest flop against the 595 ps limit, with 51.4 ps of skew (run record "Release
-1.2: clock trees built for their wires"). At the top, core_clk runs on a repeated H
-trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the top's own registers
-are centred 25 ps ahead of each partition's latest register as the partition's view
-gives it. A partition's least core_clk figure is its SRAM clocks, which lead its
+sign-off's parasitics, the routed top measures 488.8 ps from the core_clk pin to its
+latest flop against the 595 ps limit, with 57.9 ps of skew (run record "Release
+1.2: SRAM clock pins, the slew limit and other distributions"). At the top, core_clk
+runs on a repeated H trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the
+top's own registers, on one spine per region, are centred 25 ps ahead of each
+partition's latest register as the partition's view gives it. A partition's least core_clk figure is its SRAM clocks, which lead its
 registers.
 
 .. list-table:: Insertion in ps, least / greatest
@@ -184,27 +184,27 @@ registers.
      - TT
      - FF
    * - top core_clk
-     - 291.8 / 438.8
-     - 219.6 / 333.0
-     - 178.6 / 273.2
+     - 285.0 / 457.9
+     - 216.7 / 343.4
+     - 177.9 / 279.3
    * - top rx_clk0 to rx_clk3
-     - 190.4 / 218.0
-     - 138.0 / 158.9
-     - 107.7 / 126.0
+     - 174.7 / 225.4
+     - 127.3 / 162.6
+     - 99.7 / 127.8
    * - top ring_clk
-     - 65.4 / 201.6
-     - 47.5 / 142.6
-     - 36.8 / 108.3
+     - 64.6 / 198.9
+     - 47.0 / 140.3
+     - 36.4 / 106.2
    * - partition core_clk
-     - 137.1 / 216.3
-     - 107.2 / 159.8
-     - 89.3 / 127.4
+     - 158.2 / 247.9
+     - 118.7 / 181.8
+     - 95.6 / 144.1
    * - partition rx_clk
-     - 160.7 / 187.4
-     - 117.0 / 137.3
-     - 91.8 / 109.6
+     - 144.9 / 194.8
+     - 106.1 / 140.9
+     - 83.7 / 111.3
 
-The ring_clk tree is 136 ps wide at SS (4 ps in release 1.1): its two clock gates
+The ring_clk tree is 134 ps wide at SS (4 ps in release 1.1): its two clock gates
 get trees of their own, which the tree builder does not balance against the ungated
 registers. ring_clk runs at 100 MHz, and its hold is repaired in the flow.
 
@@ -225,27 +225,27 @@ so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 392.6
-     - 290.8
-     - 233.6
+     - 423.7
+     - 311.0
+     - 247.4
    * - top ring_clk
-     - 161.9
-     - 113.3
-     - 85.4
+     - 159.4
+     - 111.5
+     - 83.9
    * - partition core_clk
-     - 203.9
-     - 148.3
-     - 116.8
+     - 224.2
+     - 163.1
+     - 128.1
    * - partition rx_clk
-     - 181.8
-     - 130.9
-     - 102.0
+     - 185.1
+     - 133.1
+     - 103.6
 
 What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (392.6 ps
+  way counts from the mean core_clk arrival at the top's registers (423.7 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -453,15 +453,15 @@ because their drops add.
      - run
    * - lane partition
      - 0.5%
-     - 0.32% (2.3 mV)
-     - "Release 1.2: clock trees built for their wires"
+     - 0.26% (1.9 mV)
+     - "Release 1.2: SRAM clock pins, the slew limit and other distributions"
    * - top
      - 2.0%
-     - 1.97% (13.8 mV)
-     - "Release 1.2: clock trees built for their wires"
+     - 1.94% (13.6 mV)
+     - "Release 1.2: SRAM clock pins, the slew limit and other distributions"
    * - block
      - 2.5%
-     - 2.29%
+     - 2.20%
      -
 
 The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
@@ -537,12 +537,9 @@ of it on wires under sparse crossings of the layer above (run record "Release
   so keep that much hold margin at registers that capture them. The top's own
   stages keep 25 ps, and 40 ps at registers beyond the rows of the partition whose
   outputs they capture.
-* OpenRCX prices the partition's five wide-rule SRAM clock nets (120 to 160 nm on
-  M4 to M6) at the default width, so their resistance is pessimistic. The sign-off
-  and the delivered views share this view.
 
 Read back from the delivered views, worst setup at SS and hold at FF agree with the
-sign-off runs to 0.6 ps at both levels in both modes.
+sign-off runs to 0.1 ps at both levels in both modes.
 
 How the SDC is made
 -------------------
@@ -563,13 +560,18 @@ is written afresh on each final database.
   The file states its units (ps and fF), and sources nothing.
 * Clocks without registers at that level (the rx clocks at the top) have no
   reference pin, and their delays count from the clock at the block's pin.
+* Every clock carries the 45 ps clock-path slew limit
+  (``set_max_transition -clock_path 45``) to which both levels' trees are built at
+  SS. OpenSTA reads it but judges slew at clock pins only against Liberty's limits,
+  so a chip team that wants the clock edges judged must do so with a check of its
+  own, as the project's own slew check does.
 
 Apart from the units line, the reference pins and the scan enable in mode
 ``shift`` (below), each file holds the same commands and values as the constraints
 that the sign-off run read in that mode and corner. The sign-off run chooses its
 registers in a session of its own and may choose others. The top's func setup at
-SS read back from the views lies 0.6 ps above the sign-off's, which we put down to
-that choice.
+SS read back from the views lies 0.1 ps under the sign-off's (60.5 against 60.6 ps),
+which we put down to that choice.
 
 Scan enable in shift
 --------------------
@@ -583,7 +585,7 @@ delivered shift SDC therefore holds the case value elsewhere:
 * ``set_case_analysis 1`` on the SE pins of the scan flops, found through the
   scan_en tree's buffers and inverters (4,980 in the partition, and at the top its
   5,599 and the four partitions' scan_en pins), and none on the port
-* the clock gates' SE pins left free (77 in the partition, 93 at the top)
+* the clock gates' SE pins left free (77 in the partition, 107 at the top)
 * ``set_disable_timing -from CLK -to SE`` on those gates
 
 This is how the hardware shifts. Every scan flop selects SI, and each gate, with SE
@@ -610,7 +612,7 @@ session fails on any of the following:
 
 All twelve sessions pass on the final layouts (``build/handoff/read_views.txt``
 of the hand-off run at the release commit), for example the top in mode func at
-FF with 167.5 ps of setup and 12.9 ps of hold slack.
+FF with 182.0 ps of setup and 9.3 ps of hold slack.
 
 Gray buses
 ----------
@@ -628,13 +630,13 @@ the partition alone to 0.1 ps.
      - read pointer bit spread
      - worst rx-to-core crossing
    * - SS
-     - 6.5 ps
-     - 6.1 ps
-     - 564.1 ps
+     - 8.5 ps
+     - 9.8 ps
+     - 522.7 ps
    * - FF
-     - 2.5 ps
-     - 2.4 ps
-     - 280.7 ps
+     - 3.6 ps
+     - 4.7 ps
+     - 260.7 ps
 
 The limits are 150 ps of spread and 941 ps of crossing. The worst crossing ends at
 ``u_eb.data_index[11]`` in every lane and corner.

@@ -655,43 +655,44 @@ at most 350 ps of insertion from the partition pin and 80 ps of skew.
 Every clock pin of both levels, in both modes and at every corner, keeps its edge
 within 45 ps on the sign-off's parasitics. That is the slew that the trees are
 built for at SS, and it keeps the register clock pins at the edges for which the
-boundary budgets and the SRAM leads were worked out. The project's own check
-(``make check-clock-slew``) judges it at every pin of every tree. The constraints
-are to state it as ``set_max_transition 45 -clock_path [all_clocks]`` once the
-layouts meet it, so that a chip team timing the delivered SDC judges clock edges
-against it. They do not yet: the partitions' SRAM clock pins miss it, and OpenSTA,
-and with it the sign-off's electrical check, reads such a limit but judges slew
-only against Liberty's and the data-path limits.
+boundary budgets and the SRAM leads were worked out. Both levels' constraints state
+it as ``set_max_transition 45 -clock_path [all_clocks]`` once the trees stand, so
+that every stage after the clock tree, the sign-off and a chip team timing the
+delivered SDC read it. Before the tree a clock has no edge, and the tree builder
+would take the limit as a tighter aim of its own. OpenSTA, and with it the
+sign-off's electrical check, reads such a limit but judges slew only against
+Liberty's and the data-path limits, so the project's own check (``make
+check-clock-slew``) judges it at every pin of every tree.
 
-Each delay-line macro has a buffer of its own below its pin channel, because
-its clock pin sits 42 um above the nearest row and carries 25 fF, and the macro
-is clocked a little ahead of the registers that write it. The macro needs 50 ps
+Each delay-line macro has a BUFx16f of its own in the top row, right below its
+clock pin, which carries 25 fF, and the macro is clocked a little ahead of the
+registers that write it. The macro needs 50 ps
 of hold on every input at every corner. Its write registers drive the pins from
 their QN through at least an inverter, about 65 ps at FF, so a lead of a few
 picoseconds holds where a bare clock-to-output would need 20 ps. The clock-tree
 stage hangs each SRAM buffer on the latest ungated branch net within 30 um of it
 at which the macro's inputs meet hold at FF with the flow's 8 ps margin on
-placement estimates, and the hold repair delays the few inputs that still miss.
+placement estimates and whose edge stays within 34 ps with the buffer on it, and
+the hold repair delays the few inputs that still miss.
 No SRAM buffer hangs on the port or root net: there the buffers stretched both
 nets along the SRAM row and made every register about 50 ps later. The read
 paths gain the time that the lead takes from the write paths.
 
-The partition's tree is built with BUFx4 to BUFx24 and a BUFx24 root, which is
-then moved beside its port, so that the port's driver sees a few microns of
-wire. The builder aims at 45 ps at the register pins only. The nets between tree
-cells are held to 34 ps at SS on placement estimates: a buffer that misses is
-sized up, a BUFx24 that misses hands its farthest loads to a copy of itself on
-the same input net, and a clock gate with two leaves is drawn together with
-them. Up to four capture gates of the delay line's gate pairs join the net of
-their feeding gate.
+The partition's tree is built with BUFx4 to BUFx24 and a BUFx24 root, which stays
+where the builder placed it, among its loads, behind a BUFx24 beside its port, so
+that the port's driver sees a few microns of wire. The builder aims at 45 ps at the
+register pins only. The nets between tree cells are held to 34 ps, and the leaves
+to 40 ps, at SS on placement estimates: a buffer that misses is sized up, a BUFx24
+that misses hands its farthest loads to a copy of itself on the same input net,
+placed half way to them, a clock gate with two leaves is drawn together with them,
+and a gate whose net to several leaves still misses drives a buffer beside it. A
+leaf right behind a gate keeps its size, since the gate, ICGx1, cannot be sized up.
+Up to four capture gates of the delay line's gate pairs join the net of their
+feeding gate.
 
-Clock nets use double spacing. ASAP7 has
-no double width (the next legal width is five times the least on M2 to M6),
-so only the SRAM clock nets get that wider rule. The router's extraction sees
-the wider wire. The sign-off's extraction takes every wire at the one width of
-its rules, so there the 42 um climb keeps about 810 ohm, and the SRAM clock pins
-read 57 to 63 ps at SS and 50 to 56 ps at FF, over the tree's 45 ps. No buffer
-can change that while the nearest row lies 42 um below the pin.
+Clock nets use double spacing. ASAP7 has no double width (the next legal width
+is five times the least on M2 to M6), and the sign-off's extraction takes every
+wire at the one width of its rules, so no clock net is widened.
 
 Each window-buffer SRAM is clocked ahead of the pending-write registers that
 write it by a fixed lead. At FF the SDFHx1 write register takes about 40 ps from
@@ -733,10 +734,11 @@ parasitics, the most at an end, whose input net also carries such branches.
 Trunk delay and insertion. A stage takes about 27 ps of cell and 4 to 6 ps of wire
 at SS, and the path from the port to a pin has seven cells (the port buffer, one
 repeater on the root run, the centre, one repeater on each half of the H, the end
-and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 210 to 223 ps measured at the
+and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 221 to 224 ps measured at the
 four pins, where the edge is 15 to 17 ps. The insertion is that, plus the partition's own insertion from its pin,
-227 ps at the latest register, about 450 ps nominal, within the 565 ps aim and the
-595 ps limit; with the 5% late derate the own check reads it at about 463 ps.
+about 250 ps at the latest register (its port buffer takes about 25 ps of it), about
+470 ps nominal, within the 565 ps aim and the 595 ps limit; with the 5% late derate
+the own check reads it at about 489 ps.
 
 The top's own registers. The top's sinks on core_clk fall into eight regions: the
 band of each partition, split half-way between partitions, in the macro columns and
@@ -746,17 +748,28 @@ its sinks, and each clock gate get a tree of their own from the tree builder, wi
 kit's usable gate, ICGx1, gave the first buffer of its tree up to 77 ps of edge over
 15 to 35 um of wire. A gate whose registers lie more than 60 um from it gets a copy
 beside each group of them, on the same enable and test enable and its own lane's
-trunk end (19 copies). The builder balances nothing across these trees, and a gate's
-registers come 80 to 250 ps after its clock pin, so the gates cannot share their
-region's tree. Each region therefore has a delay line of BUFx12 cells beside its
-lane's end; the root and each group of up to six gates within 30 um, behind a driver
-of their own, hang on the tap of that line, or on one of the two trunk nets into the
-end, that brings their registers no later than their target. The target is the
-partition pin's arrival and the partition's insertion from its slow view, at the
-pin's edge, less 25 ps. Taps are chosen on placement estimates at the clock tree
-stage and chosen again on the extracted wires after detailed routing, before hold
-repair (``flow/top_clock_balance.tcl``); line cells past the last tap in use are
-taken out.
+trunk end, and a gate whose registers all lie that far moves to its first group. The
+builder balances nothing across these trees, and a gate's registers come 80 to 250
+ps after its clock pin, so the gates cannot share their region's tree.
+
+Each region therefore has a spine: one repeated wire from its lane's trunk end,
+across at the end's height to the middle of its branches and along them North and
+South, with at most 50 um of wire between its cells, 10 um under the trunk's spacing
+to leave room for the taps. The root and each group of up to six gates within 30 um,
+grouped by the arrival that they want and behind a driver of their own, tap the
+spine at its nearest point through a chain of BUFx2 delay cells beside the tap, 0 to
+8 of them. A BUFx2 takes about 24 ps at SS, so a chain brings its registers within
+one cell of their target, and the chain's length is chosen to bring them no later
+than 5 ps after it. The target is the partition pin's arrival and the partition's
+insertion from its slow view, at the pin's edge, less 25 ps. A region whose branches
+still come late on taps without a chain takes its spine from the trunk net into its
+end, one trunk cell earlier. Chains are chosen on placement estimates at the clock
+tree stage and again on the extracted wires after detailed routing, before hold
+repair (``flow/top_clock_spine_balance.tcl``). The drivers and spine cells are sized
+by the slew at their loads, 34 ps on estimates. The long wires are shared, and only
+the chains are private, which is what keeps this structure's power down; two other
+designs, delay lines with a private wire to every branch and gates inside the region
+trees, remain selectable in the top's settings.
 
 The 25 ps lead of the top's registers trades the late-to-early spread against hold
 at FF. The partition's tree, mostly cells, is 2.4 times faster at FF than at SS,
@@ -779,12 +792,12 @@ clock at the port instead, so their hold asks for about the partitions' rx
 insertion in delay (100 to 190 ps), which the top's stages add. Timed flat, from the
 registers, these paths need none.
 
-Measured on the sign-off's parasitics (run record "Release 1.2: clock trees built
-for their wires"), the routed partition shows core_clk arrivals of 168 to 243 ps
-from its pin and rx_clk arrivals of 158 to 205 ps at SS, with 37.4 ps of core_clk
-skew. The routed top, timed flat, measures 347 to 463 ps from the port at SS, with
-51.4 ps of skew across the block and 103.4 ps from the latest late to the earliest
-early arrival with the shared path removed. Skew is judged on the midpoint of early
+Measured on the sign-off's parasitics (run record "Release 1.2: SRAM clock pins,
+the slew limit and other distributions"), the routed partition shows core_clk
+arrivals of 183 to 269 ps from its pin and rx_clk arrivals of 143 to 213 ps at SS,
+with 45.6 ps of core_clk skew. The routed top, timed flat, measures 368 to 489 ps
+from the port at SS, with 57.9 ps of skew across the block and 108.9 ps from the
+latest late to the earliest early arrival with the shared path removed. Skew is judged on the midpoint of early
 and late arrival at each flop, where the derates cancel. Each rx_clkL buffer adds
 about 35 ps before its partition pin.
 
@@ -884,7 +897,9 @@ Lane partition
 --------------
 
 The five delay-line macros stand in a row along the North edge, each with a
-pin channel on its West side, where the pins are. The rx ports and rx_clk are
+pin channel on its West side, where the pins are. They are mirrored about x, so
+that the clock, enables and address, which the macro has at the top of its pin
+edge, sit just above the rows, and the read data at the top. The rx ports and rx_clk are
 on the West edge with the rx logic and elastic buffer behind them. The core
 logic fills the rest toward the East edge, which holds core_clk and the
 ``eb_``, ``smp_``, ``sym_`` and ``cfg_`` pins, with eb_rd_en at mid-height.

@@ -8,31 +8,34 @@ before any repair. Overflow is global-route overflow on real capacity. DRC count
 router violations and, for sign-off rows, the deck's judged markers. The RTL column
 names the commit of the RTL; the record named first says what the run decided.
 
-==========================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
-record                                                      RTL        level          stage         WNS      TNS      hold     overflow    DRC       cell area
-==========================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
-First synthesis and the carrier count                       43ae27a    bfsync_lane    synthesis     -27.2    -1012                                   5,927 um2
-Lane partition through placement                            2824d45    bfsync_lane    placement     +74.2    0        +20.3                          15,884 cells
-Top through placement                                       3468935    bfsync         placement     +65.0    0        +18.2                          16,686 cells
-Lane partition to GDS                                       0e1ed01    bfsync_lane    sign-off      +77.5    0        +9.3     0           0         3,259 um2
-Top to GDS                                                  0e1ed01    bfsync         final         +82.1    0        +9.0     0           0         5,359 um2
-Lane partition: whole sign-off                              f938c9f    bfsync_lane    sign-off      +78.3    0        +10.1    0           0         3,246 um2
-Top: whole sign-off, first run                              f938c9f    bfsync         sign-off      +60.2    0        +12.1    0           29,311    5,060 um2
-Top: whole sign-off                                         f938c9f    bfsync         sign-off      +61.1    0        +5.8     0           0         5,110 um2
-Own checks on the routed levels                             f938c9f    both           own checks    +56.2    0        +0.3
-Lane partition: hold buffers by class                       f938c9f    bfsync_lane    sign-off      +73.9    0        +12.9    0           0         17,880 cells
-Top: hold and repair buffers by class                       f938c9f    bfsync         sign-off      +56.3    0        +14.0                          39,709 cells
-Sign-off of both levels                                     fbe138c    bfsync_lane    sign-off      +63.1    0        +13.2    0           0         3,151 um2
-Sign-off of both levels                                     fbe138c    bfsync         sign-off      +48.3    0        +14.4    0           0         4,150 um2
-Sign-off of both levels                                     fbe138c    both           own checks    +31.1    0        +13.4
-Release 1.0.1: shift constraints and one extraction         fbe138c    both           hand-off      +48.9    0        +13.2
-Release 1.1: the top's clock tree without crosstalk cures   fbe138c    bfsync_lane    sign-off      +63.1    0        +13.2    0           0         3,151 um2
-Release 1.1: the top's clock tree without crosstalk cures   fbe138c    bfsync         sign-off      +64.5    0        +11.4    0           0         3,526 um2
-Release 1.1: the top's clock tree without crosstalk cures   fbe138c    both           own checks    +61.1    0        +10.5
-Release 1.2: clock trees built for their wires
-Release 1.2: clock trees built for their wires
-Release 1.2: clock trees built for their wires
-==========================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
+====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
+record                                                                RTL        level          stage         WNS      TNS      hold     overflow    DRC       cell area
+====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
+First synthesis and the carrier count                                 43ae27a    bfsync_lane    synthesis     -27.2    -1012                                   5,927 um2
+Lane partition through placement                                      2824d45    bfsync_lane    placement     +74.2    0        +20.3                          15,884 cells
+Top through placement                                                 3468935    bfsync         placement     +65.0    0        +18.2                          16,686 cells
+Lane partition to GDS                                                 0e1ed01    bfsync_lane    sign-off      +77.5    0        +9.3     0           0         3,259 um2
+Top to GDS                                                            0e1ed01    bfsync         final         +82.1    0        +9.0     0           0         5,359 um2
+Lane partition: whole sign-off                                        f938c9f    bfsync_lane    sign-off      +78.3    0        +10.1    0           0         3,246 um2
+Top: whole sign-off, first run                                        f938c9f    bfsync         sign-off      +60.2    0        +12.1    0           29,311    5,060 um2
+Top: whole sign-off                                                   f938c9f    bfsync         sign-off      +61.1    0        +5.8     0           0         5,110 um2
+Own checks on the routed levels                                       f938c9f    both           own checks    +56.2    0        +0.3
+Lane partition: hold buffers by class                                 f938c9f    bfsync_lane    sign-off      +73.9    0        +12.9    0           0         17,880 cells
+Top: hold and repair buffers by class                                 f938c9f    bfsync         sign-off      +56.3    0        +14.0                          39,709 cells
+Sign-off of both levels                                               fbe138c    bfsync_lane    sign-off      +63.1    0        +13.2    0           0         3,151 um2
+Sign-off of both levels                                               fbe138c    bfsync         sign-off      +48.3    0        +14.4    0           0         4,150 um2
+Sign-off of both levels                                               fbe138c    both           own checks    +31.1    0        +13.4
+Release 1.0.1: shift constraints and one extraction                   fbe138c    both           hand-off      +48.9    0        +13.2
+Release 1.1: the top's clock tree without crosstalk cures             fbe138c    bfsync_lane    sign-off      +63.1    0        +13.2    0           0         3,151 um2
+Release 1.1: the top's clock tree without crosstalk cures             fbe138c    bfsync         sign-off      +64.5    0        +11.4    0           0         3,526 um2
+Release 1.1: the top's clock tree without crosstalk cures             fbe138c    both           own checks    +61.1    0        +10.5
+Release 1.2: clock trees built for their wires                        fbe138c    bfsync_lane    sign-off      +53.7    0        +10.4    0           0         3,131 um2
+Release 1.2: clock trees built for their wires                        fbe138c    bfsync         sign-off      +35.4    0        +12.9    0           0         3,736 um2
+Release 1.2: clock trees built for their wires                        fbe138c    both           own checks    +26.6    0        +10.4
+Release 1.2: SRAM clock pins, the slew limit and other distributions  fbe138c    bfsync_lane    sign-off      +38.2    0        +12.8    0           0         3,105 um2
+Release 1.2: SRAM clock pins, the slew limit and other distributions  fbe138c    bfsync         sign-off      +60.6    0        +9.4     0           0         3,753 um2
+Release 1.2: SRAM clock pins, the slew limit and other distributions  fbe138c    both           own checks    +58.3    0        +11.9
+====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
 
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
 front ends' readings of the delay line, the mutant scores, the lane partition's own
