@@ -776,8 +776,9 @@ at FF. The partition's tree, mostly cells, is 2.4 times faster at FF than at SS,
 while the trunk and the top's long branches, partly wire, are 1.6 to 1.7 times
 faster, so the top's registers fall later against the partition's at FF. With a
 45 ps lead on the release 1.1 partition the spread was 97.7 ps and flat hold at FF
-+5.3 ps; with the new partition, whose registers come 70 ps sooner, the same lead
-gave 137.8 ps of spread and 25 ps gave 103.4 ps.
++5.3 ps; with release 1.2's first partition, whose registers came 70 ps sooner, the
+same lead gave 137.8 ps of spread on the delay lines and 25 ps gave 103.4 ps. On the
+spines and the release's partition 25 ps gives 108.9 ps.
 
 Hold at the partition boundary is closed as follows. The registers that capture
 partition outputs are repaired with 25 ps more hold uncertainty than the
