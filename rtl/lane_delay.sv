@@ -328,8 +328,18 @@ module lane_delay
       end
     end
 
+    // The SRAM draws its clock energy at every edge, so it is clocked only for an access.
+    logic                          ram_clk;
+
+    bfsync_clock_gate u_ram_gate (
+      .clk     (core_clk),
+      .enable  (ram_ce || core_rst),
+      .scan_en (scan_en),
+      .gclk    (ram_clk)
+    );
+
     bfsync_sram_256x64 u_ram (
-      .clk   (core_clk),
+      .clk   (ram_clk),
       .ce    (ram_ce),
       .we    (ram_we),
       .addr  (ram_addr),

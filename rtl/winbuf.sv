@@ -175,9 +175,19 @@ module winbuf
     end
   end
 
+  // The SRAMs draw their clock energy at every edge, so each is clocked only for an access.
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    logic sram_clk;
+
+    bfsync_clock_gate u_sram_gate (
+      .clk     (core_clk),
+      .enable  (macro_ce[macro] || core_rst),
+      .scan_en (scan_en),
+      .gclk    (sram_clk)
+    );
+
     bfsync_sram_256x256 u_sram (
-      .clk   (core_clk),
+      .clk   (sram_clk),
       .ce    (macro_ce[macro]),
       .we    (write_go[macro]),
       .addr  (macro_addr[macro]),
