@@ -14,17 +14,46 @@ set_routing_layers -signal $signal_min_layer-$max_layer -clock $clock_min_layer-
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked far from the
-# registers that they talk to, so their clock pins leave the net until the register
-# tree stands.
+# registers that they talk to, so each SRAM's clock gate leaves the net until the
+# register tree stands. The gate's clock input is what later hangs on the tree.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend sram_clocks $pin [$pin getNet]
-  $pin disconnect
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  lappend sram_clocks $pin [$gate_clock getNet]
+  set sram_gate($inst) [$driver getInst]
+  $gate_clock disconnect
 }
+
+# GATE BUFFERS
+# A gate whose bank takes more than one leaf cannot drive their inputs within the
+# edge, and a buffer put beside it after the tree made those banks 30 ps later than
+# the rest. Such a gate therefore drives a buffer beside it from the start, and the
+# builder balances the tree below and the buffer with it.
+set dbu [$block getDefUnits]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in [array get sram_gate]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[$net getITermCount] - 1 <= $gate_buffer_loads} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $gate_buffer_cell -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row_height}]] \
+    -buffer_name clkbuf_gate_ -net_name clknet_gate_
+  incr gate_buffers
+}
+puts "buffers beside clock gates before the tree: $gate_buffers"
 
 # TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -88,51 +117,17 @@ proc load_pins {net} {
 
 # SRAM CLOCKS
 # The SRAM needs 50 ps of hold at every corner. The mirrored macro has its clock pin
-# just above the top row, and a buffer of its own right below it drives the pin's
-# 25 fF. The write paths run from a register's QN through at least an inverter into
-# the pin, so the SRAM needs far less lead than a bare clock-to-output would ask for.
-# Hung on the port and root nets, these buffers stretched both along the SRAM row and
-# made every register about 50 ps later. Each buffer therefore hangs on the latest
-# ungated tree net near it at which the SRAM's inputs still meet hold at FF by
-# hold_margin, without delay cells, on placement estimates, and whose edge stays
-# within clock_edge_slew with the buffer on it. Nets that drive registers are left
-# out, because their edges are close to the limit already, and so are the root nets.
-proc ungated_branch {net root} {
-  while {$net ne $root} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 1
-}
-
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc net_distance {net x y} {
-  set best ""
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
-}
-
+# just above the top row, and a buffer of its own right below it, behind the SRAM's
+# clock gate, drives the pin's 25 fF. The write paths run from a register's QN
+# through at least an inverter into the pin, so the SRAM needs far less lead than a
+# bare clock-to-output would ask for. In release 1.2 each buffer hung on a leaf net
+# near it, but the gate costs about 20 ps at FF, which those nets can no longer give:
+# hung there, the SRAMs missed hold by up to 15 ps, and hung on the nets above, they
+# split those nets and made every register 30 ps later. The gates therefore hang on
+# sram_lines lines of their own from the root net, each a buffer half way from the
+# root to the middle of its gates, whose one pin each barely slows the root's edge.
+# One line along the whole row had a 42 ps edge, and lines beside the gates took the
+# root's edge to 40 ps.
 proc sram_hold_slack {sram} {
   set worst ""
   foreach iterm [$sram getITerms] {
@@ -147,80 +142,62 @@ proc sram_hold_slack {sram} {
   return $worst
 }
 
-proc fast_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_min_rise]
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set clock_root [lindex $sram_clocks 1]
-set taps {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  if {![ungated_branch $net $clock_root] || [drives_registers $net] || [$driver getInst] in $clock_roots} {
-    continue
-  }
-  lappend taps [list $net [fast_arrival [[$driver getInst] getName]/Y]]
-}
-set taps [lsort -real -decreasing -index 1 $taps]
-
-# Each buffer tries the taps within sram_tap_reach of it, latest first, and keeps the
-# first at which the SRAM meets hold, or else the one where it misses by least; the
-# repairs then delay the few inputs that still miss. A tap farther away would stretch
-# a net that clocks many registers.
+set gate_row {}
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set buffer_y [expr {[lindex [$sram getLocation] 1] - 2 * $row_height * $dbu}]
-  set near {}
-  foreach tap $taps {
-    if {[net_distance [lindex $tap 0] $pin_x $buffer_y] <= $sram_tap_reach * $dbu} {
-      lappend near [lindex $tap 0]
-    }
-  }
-  if {[llength $near] == 0} {
-    error "no tree net within $sram_tap_reach um of the clock buffer of [$sram getName]"
-  }
-  $pin connect [lindex $near 0]
+  set buffer_y [expr {round([lindex [$sram getLocation] 1] - 2 * $row_height * $dbu)}]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] \
     -location [list [expr {$pin_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name sram_clock -net_name sram_clock
-  set input [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
-
-  set best ""
-  foreach tap $near {
-    if {[$input getNet] ne $tap} {
-      $input disconnect
-      $input connect $tap
-    }
-    estimate_parasitics -placement
-    set slack [sram_hold_slack $sram]
-    set edge [worst_sink_slew $tap]
-    if {$edge > $clock_edge_slew} {
-      continue
-    }
-    if {$best eq "" || $slack > [lindex $best 1]} {
-      set best [list $tap $slack]
-    }
-    if {$slack >= $hold_margin} {
-      break
-    }
-  }
-  if {$best eq ""} {
-    error "no tree net near the clock buffer of [$sram getName] keeps its edge within $clock_edge_slew ps"
-  }
-  lassign $best tap slack
-  if {[$input getNet] ne $tap} {
-    $input disconnect
-    $input connect $tap
-  }
-  puts [format "%s clock buffer on %s, hold slack %.1f ps at FF" [$sram getName] [$tap getName] $slack]
+  # The gate stands a row below its buffer.
+  set gate_y [expr {round($buffer_y - $row_height * $dbu)}]
+  $sram_gate($sram) setLocation $pin_x $gate_y
+  lappend gate_row [list $sram $pin_x $gate_y]
 }
-estimate_parasitics -placement
+# The root behind the port buffer on the net that the gates came from
+set root_net ""
+foreach root $clock_roots {
+  set port_buffer [[[$root findITerm A] getNet] getFirstOutput]
+  if {$port_buffer ne "NULL" && [[[$port_buffer getInst] findITerm A] getNet] eq [lindex $sram_clocks 1]} {
+    set root_net [[$root findITerm Y] getNet]
+  }
+}
+if {$root_net eq ""} {
+  error "no root of the SRAMs' clock found behind its port buffer"
+}
+set gate_row [lsort -integer -index 1 $gate_row]
+lassign [[[$root_net getFirstOutput] getInst] getLocation] root_x root_y
+set per_line [expr {int(ceil([llength $gate_row] / double($sram_lines)))}]
+for {set line_index 0} {$line_index < $sram_lines} {incr line_index} {
+  set members [lrange $gate_row [expr {$line_index * $per_line}] [expr {($line_index + 1) * $per_line - 1}]]
+  set xs [lmap member $members {lindex $member 1}]
+  set line_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set line_y [expr {round(([lindex $members 0 2] + $root_y) / 2.0)}]
+  set line [odb::dbInst_create $block [[ord::get_db] findMaster $sram_line_buffer] sram_clock_line_$line_index]
+  set line_net [odb::dbNet_create $block sram_clock_line_$line_index]
+  $line_net setSigType CLOCK
+  [$line findITerm A] connect $root_net
+  [$line findITerm Y] connect $line_net
+  $line setLocation $line_x $line_y
+  $line setPlacementStatus PLACED
+  foreach member $members {
+    [$sram_gate([lindex $member 0]) findITerm CLK] connect $line_net
+  }
+  estimate_parasitics -placement
+  puts [format "SRAM clock line %d at %.1f %.1f: %d gates, edge %.1f ps" $line_index [expr {$line_x / double($dbu)}] \
+    [expr {$line_y / double($dbu)}] [llength $members] [worst_sink_slew $line_net]]
+  if {[worst_sink_slew $line_net] > $clock_edge_slew} {
+    error "SRAM clock line $line_index misses its edge of $clock_edge_slew ps"
+  }
+}
+foreach {pin root} $sram_clocks {
+  puts [format "%s clock gate on its line, hold slack %.1f ps at FF" [[$pin getInst] getName] [sram_hold_slack [$pin getInst]]]
+}
+puts [format "root net edge %.1f ps" [worst_sink_slew $root_net]]
 
 # CLOCK GATE PAIRS
 # A bank loaded straight from the bank of another clock gate (the delay line's upper

@@ -40,11 +40,14 @@ set clock_max_slew 45
 set clock_edge_slew 34 ;# ps at SS on placement estimates, between tree cells
 set clock_leaf_slew 40 ;# ps at SS on placement estimates, at the registers
 set clock_max_skew 40
-set sram_clock_buffer BUFx16f_ASAP7_75t_R
-set sram_tap_reach 30.0 ;# um from an SRAM buffer to the tree net that feeds it
+set sram_clock_buffer BUFx12_ASAP7_75t_R
+set sram_line_buffer BUFx24_ASAP7_75t_R
+set sram_lines 2
+set gate_buffer_loads 32 ;# registers over which a clock gate drives a buffer beside it
+set gate_buffer_cell BUFx8_ASAP7_75t_R
 set join_gate_pairs 4 ;# capture gates that one tree net takes, 0 leaves each where the tree put it
 set setup_margin 10
-set hold_margin 8
+set hold_margin 5
 
 # ROUTING
 set clock_min_layer M4
