@@ -185,9 +185,9 @@ $(eval $(call top_stage_rules,8_place_detail,7_place_repair.odb,top_place_detail
 # The routing stages and the final one serve both levels. The timing views of the
 # other corners lie beside the slow one.
 TOP_CORNER_LIBS = $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/bfsync_lane_$(corner).lib)
-$(eval $(call top_stage_rules,9_cts,8_place_detail.odb,top_cts,flow/figures.tcl flow/top_clock_figures.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/top_clock_lines.tcl flow/top_clock_spine.tcl flow/top_clock_spine_balance.tcl flow/top_clock_region_trees.tcl flow/top_clock_tree_balance.tcl flow/scan_stitch.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,9_cts,8_place_detail.odb,top_cts,flow/figures.tcl flow/top_clock_figures.tcl flow/top_clock_trunk.tcl flow/top_clock_balance.tcl flow/top_clock_lines.tcl flow/top_clock_spine.tcl flow/top_clock_spine_balance.tcl flow/top_clock_region_trees.tcl flow/top_clock_tree_balance.tcl flow/top_ring_balance.tcl flow/scan_stitch.tcl $(TOP_CORNER_LIBS)))
 $(eval $(call top_stage_rules,10_route_global,9_cts.odb,route_global,flow/figures.tcl $(TOP_CORNER_LIBS)))
-$(eval $(call top_stage_rules,11_route_detail,10_route_global.odb,route_detail,flow/figures.tcl flow/top_clock_balance.tcl flow/top_clock_spine_balance.tcl flow/top_clock_tree_balance.tcl $(TOP_CORNER_LIBS)))
+$(eval $(call top_stage_rules,11_route_detail,10_route_global.odb,route_detail,flow/figures.tcl flow/top_clock_balance.tcl flow/top_clock_spine_balance.tcl flow/top_clock_tree_balance.tcl flow/top_ring_balance.tcl $(TOP_CORNER_LIBS)))
 $(eval $(call top_stage_rules,12_eco,11_route_detail.odb,eco,flow/figures.tcl $(TOP_CORNER_LIBS)))
 $(eval $(call top_stage_rules,final,12_eco.odb,final,flow/figures.tcl $(TOP_CORNER_LIBS)))
 

@@ -34,6 +34,14 @@ if {[info exists clock_balance_script]} {
     }
   }
 }
+if {[info exists ring_balance_script]} {
+  source $ring_balance_script
+  foreach net [trim_ring_balance] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

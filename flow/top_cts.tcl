@@ -58,11 +58,20 @@ foreach partition $partitions {
 # The tree builder would give the SRAMs a macro tree of their own, clocked far from the
 # registers that they talk to, so their clock pins leave the net until the register
 # tree stands.
+# Each SRAM's clock gate is what leaves, and later hangs on the tree.
 set sram_clocks {}
+set sram_gates {}
 foreach sram $srams {
   set pin [$sram findITerm clk]
-  lappend sram_clocks $pin [$pin getNet]
-  $pin disconnect
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock pin of [$sram getName] is not driven by a clock gate"
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  lappend sram_clocks $pin [$gate_clock getNet]
+  set sram_gate($sram) [$driver getInst]
+  lappend sram_gates [$driver getInst]
+  $gate_clock disconnect
 }
 
 # TRUNK
@@ -131,7 +140,7 @@ proc gate_clusters {gates} {
 # registers lay 250 um away came out over 100 ps later than its region's other gates.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend gates $inst
   }
 }
@@ -196,7 +205,7 @@ puts "$copies gate copies for far registers"
 # the tree stands.
 if {$clock_distribution eq "region_trees"} {
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} {
       continue
     }
     set clock [$inst findITerm CLK]
@@ -216,7 +225,7 @@ if {$clock_distribution eq "region_trees"} {
 # 77 ps of slew over 15 to 35 um of wire, so each gate drives a buffer beside it.
 set leaf_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lassign [$inst getLocation] x y
     set net [[$inst findITerm GCLK] getNet]
     insert_buffer -buffer_cell $gate_output_buffer -net [$net getName] \
@@ -232,10 +241,14 @@ lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none -distance_between_buffers $trunk_spacing
 
+# RING CLOCK BALANCE
+source $ring_balance_script
+build_ring_balance
+
 # The gates, copies included, by region again
 set region_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -261,6 +274,134 @@ foreach inst [$block getInsts] {
 # at its taps (spine), or through one tree per region with its gates in local groups
 # on a delay chain above the builder's tree (region_trees).
 source flow/top_clock_$clock_distribution.tcl
+
+
+# TRANSFER DELAYS
+# A bank that loads another gate's bank whole in one cycle (the window buffer's
+# gather words into the pending word) is clocked from a branch of its own, and under
+# the derates the pending banks needed about 2,400 hold buffers for 1,024 bits. Each
+# source gate whose whole bank loads such a bank therefore drives its tree through
+# delay cells until its bank's mean arrival at FF is transfer_margin after the
+# capture bank's, which the derates take on the branches that the two do not share.
+# The source banks load nothing else, and their own inputs only gain hold by it.
+proc ff_arrival {pin_name side} {
+  with_output_to_variable text {report_arrival -scene FF -digits 2 [get_pins $pin_name]}
+  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no fast-corner clock arrival at $pin_name"
+  }
+  return [expr {$side eq "early" ? $early : $late}]
+}
+
+proc bank_mean {gate side} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0 && [llength $pins] < 40} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [ff_arrival $pin $side]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc bank_gate {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+proc source_register {register} {
+  set net [[$register findITerm D] getNet]
+  for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm CLK] ne "NULL"} {
+      return $cell
+    }
+    if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+array set source_size {}
+array set feeds {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [bank_gate $inst]
+  if {$gate ne ""} {
+    incr source_size([$gate getName])
+  }
+  set source [source_register $inst]
+  if {$gate eq "" || $source eq "" || $gate in $sram_gates} {
+    continue
+  }
+  set source_gate [bank_gate $source]
+  if {$source_gate ne "" && $source_gate ne $gate} {
+    incr feeds([list [$source_gate getName] [$gate getName]])
+  }
+}
+set delay_cells 0
+foreach key [lsort [array names feeds]] {
+  lassign $key source_name capture_name
+  if {$feeds($key) < $source_size($source_name) * $transfer_share || $source_size($capture_name) < $transfer_bank_size} {
+    continue
+  }
+  set source_gate [$block findInst $source_name]
+  set capture_gate [$block findInst $capture_name]
+  set wanted [expr {[bank_mean $capture_gate early] + $transfer_margin}]
+  set early [bank_mean $source_gate early]
+  set count 0
+  while {$early < $wanted && $count < $transfer_cells} {
+    set net [[$source_gate findITerm GCLK] getNet]
+    lassign [$source_gate getLocation] x y
+    insert_buffer -buffer_cell $spine_delay_cell -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row_height}]] \
+      -buffer_name gate_delay_ -net_name gate_delay_
+    estimate_parasitics -placement
+    set early [bank_mean $source_gate early]
+    incr count
+  }
+  incr delay_cells $count
+  puts [format "%s: %d delay cells, its bank %.1f ps against %.1f for %s at FF" $source_name $count $early \
+    $wanted $capture_name]
+}
+puts "transfer delay cells: $delay_cells"
 
 # SRAM CLOCK BUFFERS
 # Each SRAM is clocked at least sram_clock_lead ahead of the registers that write it, at
@@ -341,6 +482,46 @@ proc gate_input_net {register} {
   return ""
 }
 
+# The gate hangs on a net straight, or, on the output of one of the distribution's
+# delay cells, whose weak drive gave the gate's clock pin up to 150 ps of slew,
+# through a feed buffer half way to the gate.
+proc hang_sram_gate {sram net} {
+  global sram_gate sram_feed sram_tap_skip sram_feed_buffer dbu row_height
+  set clock [$sram_gate($sram) findITerm CLK]
+  if {[info exists sram_feed($sram)]} {
+    set feed_net [[$sram_feed($sram) findITerm Y] getNet]
+    [$sram_feed($sram) findITerm A] disconnect
+    $clock disconnect
+    odb::dbInst_destroy $sram_feed($sram)
+    odb::dbNet_destroy $feed_net
+    unset sram_feed($sram)
+  }
+  if {[$clock getNet] ne "NULL"} {
+    $clock disconnect
+  }
+  $clock connect $net
+  set driver [[$net getFirstOutput] getInst]
+  if {[regexp $sram_tap_skip [$driver getName]]} {
+    lassign [$driver getLocation] x y
+    lassign [$sram_gate($sram) getLocation] gate_x gate_y
+    set x [expr {($x + $gate_x) / 2}]
+    set y [expr {($y + $gate_y) / 2}]
+    insert_buffer -buffer_cell $sram_feed_buffer -load_pins [get_pins [$sram_gate($sram) getName]/CLK] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_feed -net_name sram_clock_feed
+    set sram_feed($sram) [[[$clock getNet] getFirstOutput] getInst]
+  }
+}
+
+# The net that the gate hangs on, through its feed or straight
+proc sram_tap {sram} {
+  global sram_gate sram_feed
+  if {[info exists sram_feed($sram)]} {
+    return [[$sram_feed($sram) findITerm A] getNet]
+  }
+  return [[$sram_gate($sram) findITerm CLK] getNet]
+}
+
 proc sram_lead {sram registers} {
   set write [tcl::mathfunc::min {*}[lmap name $registers {fast_arrival $name/CLK}]]
   return [expr {$write - [fast_arrival [$sram getName]/clk]}]
@@ -363,22 +544,25 @@ foreach {pin root} $sram_clocks {
   set side [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   set buffer_x [expr {$pin_x + $side * round(($sram_halo + 1.0) * $dbu)}]
   set buffer_y [expr {$pin_y - round(2 * $row_height * $dbu)}]
-  $pin connect $tap
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$sram getName]/clk] \
     -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
     -buffer_name sram_clock -net_name sram_clock
   set sram_buffer($sram) [[[$pin getNet] getFirstOutput] getInst]
+  # The gate stands a row below its buffer.
+  $sram_gate($sram) setLocation $buffer_x [expr {$buffer_y - round($row_height * $dbu)}]
+  hang_sram_gate $sram $tap
 }
 
 estimate_parasitics -placement
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
-  set input [$sram_buffer($sram) findITerm A]
   set lead [sram_lead $sram $registers($sram)]
   for {set step 0} {$lead < $sram_clock_lead && $step < 4} {incr step} {
-    set parent [[[[$input getNet] getFirstOutput] getInst] findITerm A]
-    $input disconnect
-    $input connect [$parent getNet]
+    set parent [[[[sram_tap $sram] getFirstOutput] getInst] findITerm A]
+    if {[[$parent getNet] isDoNotTouch]} {
+      break
+    }
+    hang_sram_gate $sram [$parent getNet]
     estimate_parasitics -placement
     set lead [sram_lead $sram $registers($sram)]
   }
@@ -387,7 +571,8 @@ foreach {pin root} $sram_clocks {
   }
 
   # A lead well over the wanted one costs hold buffers on the 256 read data pins, so
-  # delay cells go in front of the SRAM's buffer while the lead stays above it.
+  # delay cells go in front of the SRAM's buffer, behind its gate, while the lead stays
+  # above it.
   set delays 0
   while {$lead > $sram_clock_lead + $sram_lead_spare} {
     lassign [$sram_buffer($sram) getLocation] x y
@@ -412,11 +597,12 @@ foreach {pin root} $sram_clocks {
     set lead $shorter
     incr delays
   }
-  puts [format "%s clock buffer on %s behind %d delay cells, %.1f ps ahead of its write registers at FF" \
-    [$sram getName] [[$input getNet] getName] $delays $lead]
+  puts [format "%s clock gate on %s%s behind %d delay cells, %.1f ps ahead of its write registers at FF" \
+    [$sram getName] [[sram_tap $sram] getName] [expr {[info exists sram_feed($sram)] ? " through a feed" : ""}] \
+    $delays $lead]
 }
 
-# A group or feed buffer of the region trees that also drives SRAM clock buffers gets the
+# A group or feed buffer of the region trees that also drives SRAM clock gates gets the
 # trunk's cell, because their wires to the macro corners load it past the slew limit.
 if {$clock_distribution eq "region_trees"} {
   foreach inst [$block getInsts] {
@@ -424,7 +610,7 @@ if {$clock_distribution eq "region_trees"} {
       continue
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[string match sram_clock* [[$iterm getInst] getName]]} {
+      if {[$iterm getInst] in $sram_gates} {
         $inst swapMaster [[ord::get_db] findMaster $trunk_buffer_cell]
         break
       }
@@ -438,12 +624,21 @@ if {$clock_distribution eq "spine"} {
   size_spine_cells spine_driver_* $spine_driver_cells
 }
 
+# Once the drivers are sized, every SRAM gate's clock pin keeps its edge.
+estimate_parasitics -placement
+foreach gate $sram_gates {
+  set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+  if {$slew > $sram_tap_slew} {
+    error "[$gate getName] sees [format %.1f $slew] ps at its clock pin"
+  }
+}
+
 # The trunk, its delay cells and the gate drivers keep their sizes and places through
 # every repair.
 set trunk_cells {}
 set trunk_nets {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_|spine_|gate_feed_|gate_wire_|gate_buffer_|root_delay_|root_wire_)} [$inst getName]]} {
+  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_|spine_|gate_feed_|gate_wire_|gate_buffer_|root_delay_|root_wire_|ring_delay_|gate_delay_)} [$inst getName]]} {
     lappend trunk_cells [$inst getName]
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }

@@ -59,6 +59,13 @@ set sram_clock_buffer BUFx12_ASAP7_75t_R
 set sram_clock_lead 20.0 ;# ps ahead of the write registers at FF
 set sram_lead_spare 8.0 ;# ps over sram_clock_lead that calls for a delay cell
 set sram_delay_cell BUFx4_ASAP7_75t_R
+set sram_tap_skip {^(spine_delay_|root_delay_|line_)} ;# delay cells that drive an SRAM gate only through a feed
+set sram_feed_buffer BUFx12_ASAP7_75t_R
+set sram_tap_slew 40 ;# ps at SS on placement estimates, at an SRAM gate's clock pin
+set ring_balance_script flow/top_ring_balance.tcl
+set ring_delay_cell BUFx2_ASAP7_75t_R
+set ring_delay_cells 10 ;# at most, in front of the ring node's ungated leaves
+set ring_trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R}
 set scan_ends_near_mean 1
 set trunk_buffer_cell BUFx16f_ASAP7_75t_L
 set trunk_spacing 60.0 ;# um of wire at most between two trunk cells
@@ -73,6 +80,10 @@ set branch_delay 30.0 ;# ps at SS, first guess
 set gate_driver_cell BUFx12f_ASAP7_75t_L
 set gate_cluster_span 30.0 ;# um, widest group of clock gates on one driver
 set gate_cluster_size 6 ;# clock gates at most on one driver
+set transfer_bank_size 128 ;# registers from which a capture bank calls for transfer delays
+set transfer_share 1.0 ;# share of a source bank that must load the capture bank
+set transfer_margin 15.0 ;# ps at FF, source bank after capture bank
+set transfer_cells 4 ;# delay cells at most behind a source gate
 set gate_copy_reach 60.0 ;# um from a clock gate to a register that gets a copy of the gate
 set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
 # The top's registers are centred this far ahead of a partition's latest register,
@@ -115,7 +126,7 @@ set clock_wire_layer M5
 set clock_max_slew 45
 set clock_max_skew 60
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
 
 # ROUTING
 set clock_min_layer M4
