@@ -12,17 +12,18 @@ set rules {
   logic       {combinational}      CORE          {^(?!SDF|DFF|DHL|DLL|ICG|TIE)} {^_[0-9]+_$}
   flops       {scan flops}         CORE          {^SDF}                     {.}
   flops       {plain flops}        CORE          {^(DFF|DHL|DLL)}           {.}
-  clock_tree  {tree buffers}       CORE          {^(BUF|INV|CKINV)}         {^(clkbuf_|clock_port_)}
+  clock_tree  {tree buffers}       CORE          {^(BUF|INV|CKINV)}         {^(clkbuf_|clock_port_|clone_[0-9]+_clkbuf_)}
   clock_tree  {SRAM clock buffers} CORE          {^BUF}                     {^sram_clock}
   clock_tree  {rx clock buffers}   CORE          {^BUF}                     {^rx_clock_buffer}
   clock_tree  {core clock trunk}   CORE          {^BUF}                     {^(trunk_|partition_clock|partition_wire)}
   clock_tree  {delay lines}        CORE          {^BUF}                     {^line_}
   clock_tree  {branch drivers}     CORE          {^BUF}                     {^(branch_|region_root_|gate_output_|root_delay_|root_wire_|gate_buffer_|gate_feed_|gate_wire_)}
   clock_tree  {region spines}      CORE          {^BUF}                     {^spine_}
+  clock_tree  {clock delay cells}  CORE          {^BUF}                     {^(ring_delay_|gate_delay_)}
   clock_tree  {clock gates}        CORE          {^ICG}                     {.}
   hold        {hold buffers}       CORE          {^(BUF|HB)}                {^hold[0-9]+$}
   repair      {setup buffers}      CORE          {^(BUF|INV|CKINV)}         {^rebuffer[0-9]+$}
-  repair      {slew and load}      CORE          {^(BUF|INV)}               {^(load_slew|split|wire|max_length)[0-9]+$}
+  repair      {slew and load}      CORE          {^(BUF|INV)}               {^(load_slew|split|wire|max_length|max_cap)[0-9]+$}
   repair      {gate copies}        CORE          {^(?!SDF|DFF|ICG)}         {^clone[0-9]+$}
   repair      {rebuilt logic}      CORE          {^(?!SDF|DFF|ICG|BUF)}     {^remap[0-9]+$}
   repair      {port buffers}       CORE          {^BUF}                     {^(input|output)[0-9]+$}

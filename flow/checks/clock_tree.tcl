@@ -8,6 +8,7 @@ set core_block_skew 100.0
 set core_partition_skew 80.0
 set rx_insertion 350.0
 set rx_skew 80.0
+set ring_skew 10.0
 
 # Each register's clock arrival, early and late, in ps from the clock edge. Skew is
 # taken between the midpoints of the two, where the OCV derates cancel, and insertion
@@ -214,6 +215,8 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
     } else {
       judge "$clock skew" $skew $core_partition_skew
     }
+  } elseif {$clock eq "ring_clk"} {
+    judge "$clock skew" $skew $ring_skew
   } elseif {[string match rx_clk* $clock]} {
     if {[dict size $spans] == 0} {
       judge "$clock insertion" [tcl::mathfunc::max {*}$late] $rx_insertion
