@@ -178,7 +178,8 @@ for {set line_index 0} {$line_index < $sram_lines} {incr line_index} {
   set line_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set line_y [expr {round(([lindex $members 0 2] + $root_y) / 2.0)}]
   set line [odb::dbInst_create $block [[ord::get_db] findMaster $sram_line_buffer] sram_clock_line_$line_index]
-  set line_net [odb::dbNet_create $block sram_clock_line_$line_index]
+  # A net named as its driver reads back from the extraction without its wires.
+  set line_net [odb::dbNet_create $block sram_clock_line_${line_index}_net]
   $line_net setSigType CLOCK
   [$line findITerm A] connect $root_net
   [$line findITerm Y] connect $line_net
