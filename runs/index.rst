@@ -35,6 +35,13 @@ Release 1.2: clock trees built for their wires                        fbe138c   
 Release 1.2: SRAM clock pins, the slew limit and other distributions  fbe138c    bfsync_lane    sign-off      +38.2    0        +12.8    0           0         3,105 um2
 Release 1.2: SRAM clock pins, the slew limit and other distributions  fbe138c    bfsync         sign-off      +60.6    0        +9.4     0           0         3,753 um2
 Release 1.2: SRAM clock pins, the slew limit and other distributions  fbe138c    both           own checks    +58.3    0        +11.9
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync_lane    final         +46.0    0        +8.5     0           0         18,279 cells
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync_lane    final         +88.4    0        +8.5     0           0         17,892 cells
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync         final         +16.9    0        +10.1    0           0         24,809 cells
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync         final         +25.9    0        +6.4     0           0         33,293 cells
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync_lane    sign-off      +45.9    0        +11.8    0           0         3,137 um2
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync         sign-off      +37.8    0        +6.0     0           0         3,714 um2
+Release 1.3: where the power goes, and SRAM clocks                    7fef42f    both           own checks    +43.2    0        +11.8
 ====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
 
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
@@ -48,4 +55,4 @@ each partition's eb_rd_en pin at SS and FF in both modes. The larger pictures of
 each level, placed and routed, and of the top's clock trees alone, are beside the
 records (``bfsync_lane_placement.png``, ``bfsync_lane_routed.png``,
 ``bfsync_placement.png``, ``bfsync_routed.png``, ``bfsync_clock.png``), from the
-layouts of release 1.2.
+layouts of release 1.3.

@@ -5,30 +5,30 @@ bfsync,bench_lane_rate_pct,100
 bfsync,bench_windows_aborted,0
 bfsync,bench_windows_delivered_least,1
 bfsync,bench_windows_misplaced,0
-bfsync,cell_area_um2,3753.3
+bfsync,cell_area_um2,3713.76
 bfsync,core_area_um2,95079
 bfsync,die_area_um2,96480
 bfsync,excepted_endpoints,360
 bfsync,exceptions,14
-bfsync,hold_slack_ns,0.009351
+bfsync,hold_slack_ns,0.005972
 bfsync,max_delays_ns,0.941
 bfsync,period_ns,0.941
-bfsync,power_mw,192.233
-bfsync,setup_slack_ns,0.060612
-bfsync,synth_cells,16674
-bfsync,timed_endpoints,27636
-bfsync,wire_length_um,300382
+bfsync,power_mw,113.325
+bfsync,setup_slack_ns,0.037818
+bfsync,synth_cells,16676
+bfsync,timed_endpoints,27654
+bfsync,wire_length_um,299949
 bfsync_lane,bench_lane_rate_pct,100
-bfsync_lane,cell_area_um2,3105.47
+bfsync_lane,cell_area_um2,3136.97
 bfsync_lane,core_area_um2,5371.97
 bfsync_lane,die_area_um2,10282.4
 bfsync_lane,excepted_endpoints,276
 bfsync_lane,exceptions,14
-bfsync_lane,hold_slack_ns,0.012761
+bfsync_lane,hold_slack_ns,0.011751
 bfsync_lane,max_delays_ns,0.941
 bfsync_lane,period_ns,0.941
-bfsync_lane,power_mw,28.8752
-bfsync_lane,setup_slack_ns,0.038247
-bfsync_lane,synth_cells,16301
-bfsync_lane,timed_endpoints,21060
-bfsync_lane,wire_length_um,123004
+bfsync_lane,power_mw,14.6345
+bfsync_lane,setup_slack_ns,0.045898
+bfsync_lane,synth_cells,16258
+bfsync_lane,timed_endpoints,21070
+bfsync_lane,wire_length_um,128736
