@@ -221,6 +221,67 @@ Second review
      - ``+test=config``, ``+test=realign``, and all runs from the
        random start states of the gate-level simulation
 
+Review of the SRAM clock gates
+==============================
+
+Release 1.3 gives every SRAM a clock gate of its own, which changes the plan's
+clocks. A reader with only the requirements and the specification worked the change
+through reset entry and exit, the first access after reset, writes, read data in and
+after the cycle of a read, scan shift and capture, the enable against the gate's
+latch, equivalence and mutants, and built a trial layout of it. The logic held in
+every case. The layout findings below were fixed before the release, and run record
+"Release 1.3: where the power goes, and SRAM clocks" follows each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At the top a short lead moves an SRAM gate up onto the output of a spine
+       delay cell, a BUFx2, whose wire to the gate gives its clock pin 127 ps of
+       edge at SS; the slew check fails at every corner, and the loaded chain makes
+       the block's skew 97.9 ps.
+     - serious
+     - such a tap feeds the gate through a BUFx12 half way to it, and the flow stops
+       when an SRAM gate's clock pin is over 40 ps on estimates
+     - ``make check-clock-slew``, ``make check-clock-top``
+   * - G2
+     - The gate's setup on the window buffer's combinational enable becomes the
+       block's worst path, +41.3 ps at SS, behind a 113 ps clock edge.
+     - minor
+     - follows from G1, whose fix restores the edge
+     - sign-off slack
+   * - G3
+     - In the partition the gate's 14 to 20 ps at FF leaves no leaf net beside an
+       SRAM that meets its 50 ps hold, and hold repair puts buffers on the SRAM
+       inputs.
+     - minor
+     - the gates hang on two lines of their own from the root net
+     - 9_cts log, sign-off slack, cell count
+   * - G4
+     - The net from a gate to its SRAM buffer is under no edge control: up to 50 ps
+       on estimates where the gate stood 6 um from the buffer.
+     - minor
+     - the gate stands one row below its buffer, and the buffer is a BUFx12, whose
+       input edges the gate's output less
+     - ``make check-clock-slew``
+   * - G5
+     - The region-tree distribution's upsizing looks for SRAM clock buffers among
+       its loads, which now sit behind the gates.
+     - minor
+     - it looks for the SRAM gates
+     - not run: that distribution is not the release's
+   * - G6
+     - The specification's clock trees and power table do not state the gates.
+     - minor
+     - both sections state them, the power table with measured shares as estimates
+     - this review
+
 Other runs
 ==========
 

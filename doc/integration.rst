@@ -10,8 +10,8 @@ lanes. Its four lane partitions (``bfsync_lane``, instances ``u_lane0`` to
 delivered for timing the block flat and for reading the partition's own
 constraints.
 
-The figures below come from the layouts of release 1.2 (commit 6c55e70), built
-from the RTL of commit fbe138c, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
+The figures below come from the layouts of release 1.3 (commit 0b99ee6), built
+from the RTL of commit 7fef42f, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
 in Beardfish-SYNC interface, and the derivations behind the budgets are in the
 Beardfish-SYNC specification.
 
@@ -166,15 +166,16 @@ Insertion
 ---------
 
 The table gives the clock tree delay from each clock pin to the registers, as
-the delivered timing views of release 1.2 state it (min and max clock tree path,
+the delivered timing views of release 1.3 state it (min and max clock tree path,
 rising edge, 10 ps transition at the pin). Timed flat at SS by the own checks on the
-sign-off's parasitics, the routed top measures 488.8 ps from the core_clk pin to its
-latest flop against the 595 ps limit, with 57.9 ps of skew (run record "Release
-1.2: SRAM clock pins, the slew limit and other distributions"). At the top, core_clk
+sign-off's parasitics, the routed top measures 505.3 ps from the core_clk pin to its
+latest flop against the 595 ps limit, with 79.6 ps of skew (run record "Release
+1.3: where the power goes, and SRAM clocks"). At the top, core_clk
 runs on a repeated H trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the
 top's own registers, on one spine per region, are centred 25 ps ahead of each
-partition's latest register as the partition's view gives it. A partition's least core_clk figure is its SRAM clocks, which lead its
-registers.
+partition's latest register as the partition's view gives it; the window buffer's
+gather registers come about 50 ps later, behind delay cells. Every SRAM of the block
+is clocked through a clock gate of its own, only in the cycles with an access.
 
 .. list-table:: Insertion in ps, least / greatest
    :header-rows: 1
@@ -184,36 +185,36 @@ registers.
      - TT
      - FF
    * - top core_clk
-     - 285.0 / 457.9
-     - 216.7 / 343.4
-     - 177.9 / 279.3
+     - 301.0 / 470.8
+     - 224.5 / 341.5
+     - 180.9 / 273.0
    * - top rx_clk0 to rx_clk3
-     - 174.7 / 225.4
-     - 127.3 / 162.6
-     - 99.7 / 127.8
+     - 205.4 / 237.9
+     - 147.8 / 171.4
+     - 114.6 / 133.4
    * - top ring_clk
-     - 64.6 / 198.9
-     - 47.0 / 140.3
-     - 36.4 / 106.2
+     - 147.8 / 164.8
+     - 104.1 / 114.8
+     - 78.9 / 86.3
    * - partition core_clk
-     - 158.2 / 247.9
-     - 118.7 / 181.8
-     - 95.6 / 144.1
+     - 175.0 / 240.0
+     - 127.8 / 175.9
+     - 100.5 / 139.1
    * - partition rx_clk
-     - 144.9 / 194.8
-     - 106.1 / 140.9
-     - 83.7 / 111.3
+     - 174.7 / 206.4
+     - 126.3 / 149.2
+     - 98.3 / 116.7
 
-The ring_clk tree is 134 ps wide at SS (4 ps in release 1.1): its two clock gates
-get trees of their own, which the tree builder does not balance against the ungated
-registers. ring_clk runs at 100 MHz, and its hold is repaired in the flow.
+ring_clk's two clock gates take its clock from the root of its tree, and a delay
+chain in front of the ungated registers balances them: 7.8 ps of skew at SS (127.2
+ps in release 1.2). ring_clk runs at 100 MHz, and its hold is repaired in the flow.
 
 The four rx clocks of the top differ by less than 0.1 ps.
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, which the hand-off SDC names through a reference pin. At the top these
 are its own registers, since the partitions are macros there. The table gives
-that mean, with derates, as the sign-off's clocks check of release 1.2 measures it
+that mean, with derates, as the sign-off's clocks check of release 1.3 measures it
 over the registers at ports. The top has no registers on the rx clocks,
 so the lane inputs count from the clock at the block's pin.
 
@@ -225,27 +226,27 @@ so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 423.7
-     - 311.0
-     - 247.4
+     - 422.3
+     - 309.7
+     - 245.9
    * - top ring_clk
-     - 159.4
-     - 111.5
-     - 83.9
+     - 166.0
+     - 115.4
+     - 86.4
    * - partition core_clk
-     - 224.2
-     - 163.1
-     - 128.1
+     - 216.7
+     - 157.9
+     - 124.3
    * - partition rx_clk
-     - 185.1
-     - 133.1
-     - 103.6
+     - 203.9
+     - 146.2
+     - 113.4
 
 What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (423.7 ps
+  way counts from the mean core_clk arrival at the top's registers (422.3 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -453,19 +454,22 @@ because their drops add.
      - run
    * - lane partition
      - 0.5%
-     - 0.26% (1.9 mV)
-     - "Release 1.2: SRAM clock pins, the slew limit and other distributions"
+     - 0.26% (1.8 mV)
+     - "Release 1.3: where the power goes, and SRAM clocks"
    * - top
      - 2.0%
-     - 1.94% (13.6 mV)
-     - "Release 1.2: SRAM clock pins, the slew limit and other distributions"
+     - 1.05% (7.4 mV)
+     - "Release 1.3: where the power goes, and SRAM clocks"
    * - block
      - 2.5%
-     - 2.20%
+     - 1.31%
      -
 
 The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
-and the logic power of each level's workload run. It is an estimate.
+and the logic and SRAM-model power of each level's workload run, 113.3 mW for the
+block. The SRAMs' model is typical only, so the drop is an estimate. Each SRAM is
+clocked only in the cycles with an access, so a workload that accesses them more
+often draws more: at every cycle the model's clock energy would add about 80 mW.
 
 Hand-off views
 ==============

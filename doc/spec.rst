@@ -664,19 +664,26 @@ sign-off's electrical check, reads such a limit but judges slew only against
 Liberty's and the data-path limits, so the project's own check (``make
 check-clock-slew``) judges it at every pin of every tree.
 
-Each delay-line macro has a BUFx16f of its own in the top row, right below its
-clock pin, which carries 25 fF, and the macro is clocked a little ahead of the
-registers that write it. The macro needs 50 ps
-of hold on every input at every corner. Its write registers drive the pins from
-their QN through at least an inverter, about 65 ps at FF, so a lead of a few
-picoseconds holds where a bare clock-to-output would need 20 ps. The clock-tree
-stage hangs each SRAM buffer on the latest ungated branch net within 30 um of it
-at which the macro's inputs meet hold at FF with the flow's 8 ps margin on
-placement estimates and whose edge stays within 34 ps with the buffer on it, and
-the hold repair delays the few inputs that still miss.
-No SRAM buffer hangs on the port or root net: there the buffers stretched both
-nets along the SRAM row and made every register about 50 ps later. The read
-paths gain the time that the lead takes from the write paths.
+Every SRAM of both levels takes its clock through a clock gate of its own (the
+clock-gate wrapper, ICGx1, test enable on scan_en), enabled by its macro enable or
+the core reset: the registered ram_ce in the delay line, the combinational macro_ce
+in the window buffer. The SRAM sees an edge exactly in the cycles with an access,
+which is all that its function needs, and the macros' model charges its clock energy
+on every edge (see Power). The gate stands one row below the SRAM's clock buffer,
+a BUFx12 that drives the pin's 25 fF, and adds about 20 ps at FF to the SRAM's clock.
+
+Each delay-line macro is clocked a little ahead of the registers that write it.
+The macro needs 50 ps of hold on every input at every corner. Its write registers
+drive the pins from their QN through at least an inverter, about 65 ps at FF, so a
+lead of a few picoseconds holds where a bare clock-to-output would need 20 ps. The
+five gates hang on two lines of their own from the root net, three and two gates, each
+line a BUFx24 half way from the root to the middle of its gates. The leaf nets beside
+the SRAMs, where the buffers hung in release 1.2, are too late once the gate's delay
+is added (hold missed by up to 15 ps), the nets above them split under the gates'
+load and made every register 30 ps later, and one line along the whole row had a
+42 ps edge. The read paths gain the time that the lead takes from the write paths,
+and the macro's 218 ps from clock to read data leaves the read captures' hold
+unaffected.
 
 The partition's tree is built with BUFx4 to BUFx24 and a BUFx24 root, which stays
 where the builder placed it, among its loads, behind a BUFx24 beside its port, so
@@ -686,7 +693,10 @@ to 40 ps, at SS on placement estimates: a buffer that misses is sized up, a BUFx
 that misses hands its farthest loads to a copy of itself on the same input net,
 placed half way to them, a clock gate with two leaves is drawn together with them,
 and a gate whose net to several leaves still misses drives a buffer beside it. A
-leaf right behind a gate keeps its size, since the gate, ICGx1, cannot be sized up.
+gate of more than 32 registers drives a BUFx8 beside it from before the tree is
+built, so that the builder balances its bank with that buffer in place: added after
+the tree, such buffers made the delay line's fetch banks 30 ps later than the rest.
+A leaf right behind a gate keeps its size, since the gate, ICGx1, cannot be sized up.
 Up to four capture gates of the delay line's gate pairs join the net of their
 feeding gate.
 
@@ -700,8 +710,27 @@ clock to output with the 0.95 early derate, so the SRAM must lead by at least
 50 + 8 - 40 = 18 ps, and the flow asks for 20 ps. Its BUFx12 hangs on the
 ungated net that feeds its write registers' clock gate, or on a net above where
 that leads by less. A lead of more than 28 ps gets BUFx4 delay cells in front of
-the SRAM's buffer, since every picosecond of lead is taken from hold on the 256
-read data paths.
+the SRAM's buffer, behind its gate, since every picosecond of lead is taken from
+hold on the 256 read data paths. Where that net is the output of a spine delay cell
+(see below), whose BUFx2 gave the gate's clock pin up to 150 ps of edge, the gate
+takes its clock through a BUFx12 half way to it, and no SRAM gate may see more than
+40 ps at its clock pin on placement estimates once the spine drivers are sized.
+
+The window buffer's gather words load the pending word of their lane whole in one
+cycle, and the two are clocked from different branches, so the derates on the
+branches that they do not share asked for about 2,400 hold buffers on the 1,024
+pending bits. Each gather gate therefore drives its bank through BUFx2 delay cells,
+up to four, until the bank's mean arrival at FF is 15 ps after the pending bank's.
+The gather words load nothing else, and their own inputs only gain hold by it. The
+chain balance below leaves these registers out of its means, and they are the
+latest registers of the top.
+
+ring_clk's two gates take the clock from the root buffer's net, and a chain of delay
+cells in front of the ungated leaves brings the ungated registers to the gated ones,
+its last cell sized from BUFx2 to BUFx5 for the best match, at the clock tree stage
+and again on the extracted wires after detailed routing
+(``flow/top_ring_balance.tcl``). Its skew is held to 10 ps at SS; the tree builder
+left the two sides 127 ps apart.
 
 The top's core_clk distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -778,7 +807,8 @@ faster, so the top's registers fall later against the partition's at FF. With a
 45 ps lead on the release 1.1 partition the spread was 97.7 ps and flat hold at FF
 +5.3 ps; with release 1.2's first partition, whose registers came 70 ps sooner, the
 same lead gave 137.8 ps of spread on the delay lines and 25 ps gave 103.4 ps. On the
-spines and the release's partition 25 ps gives 108.9 ps.
+spines and release 1.2's partition 25 ps gave 108.9 ps. In release 1.3 the gather
+banks behind their delay cells are the latest registers, and the spread is 134.9 ps.
 
 Hold at the partition boundary is closed as follows. The registers that capture
 partition outputs are repaired with 25 ps more hold uncertainty than the
@@ -793,12 +823,13 @@ clock at the port instead, so their hold asks for about the partitions' rx
 insertion in delay (100 to 190 ps), which the top's stages add. Timed flat, from the
 registers, these paths need none.
 
-Measured on the sign-off's parasitics (run record "Release 1.2: SRAM clock pins,
-the slew limit and other distributions"), the routed partition shows core_clk
-arrivals of 183 to 269 ps from its pin and rx_clk arrivals of 143 to 213 ps at SS,
-with 45.6 ps of core_clk skew. The routed top, timed flat, measures 368 to 489 ps
-from the port at SS, with 57.9 ps of skew across the block and 108.9 ps from the
-latest late to the earliest early arrival with the shared path removed. Skew is judged on the midpoint of early
+Measured on the sign-off's parasitics (run record "Release 1.3: where the power
+goes, and SRAM clocks"), the routed partition shows core_clk arrivals of 176 to 265
+ps from its pin and rx_clk arrivals of 176 to 229 ps at SS, with 49.3 ps of core_clk
+skew. The routed top, timed flat, measures 359 to 505 ps from the port at SS, with
+79.6 ps of skew across the block and 134.9 ps from the latest late to the earliest
+early arrival with the shared path removed, the latest being the delayed gather
+banks. Skew is judged on the midpoint of early
 and late arrival at each flop, where the derates cancel. Each rx_clkL buffer adds
 about 35 ps before its partition pin.
 
@@ -988,21 +1019,58 @@ cross the window-buffer macros above their M1 to M4 obstruction.
 Power
 =====
 
+Each SRAM's model charges 1.345 pJ on every clock edge whatever its enables, 2.86 mW
+at 1.0625 GHz for a macro clocked every cycle, and its power is only what that
+typical-only model and the fixed 6 and 2 mW a macro state, so every figure below
+that includes the SRAMs is an estimate. The plan's 60 mW of logic had those clock
+energies in it unseen. Measured by the sign-off on the workload (TT, the workload
+run's activity), release 1.2 spent 80 mW of its 192 mW on SRAM clock edges, while
+the delay-line macros were accessed in 1.2% of cycles and the window-buffer macros in
+4.4%. Release 1.3 clocks each SRAM only for an access, through a clock gate of its
+own (see Clock trees).
+
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power
-   * - window-buffer macros
+     - plan
+     - release 1.2, measured
+     - release 1.3, measured
+   * - window-buffer macros, fixed
      - 8 x 6 mW = 48 mW
-   * - delay-line macros
+     - 48.0 mW
+     - 48.0 mW
+   * - delay-line macros, fixed
      - 20 x 2 mW = 40 mW
-   * - logic (estimate)
+     - 40.0 mW
+     - 40.0 mW
+   * - SRAMs' own model (clock edges, leakage)
+     - \-
+     - 83.7 mW (estimate)
+     - 5.4 mW (estimate)
+   * - clock networks
+     - \-
+     - 7.7 mW
+     - 7.1 mW
+   * - registers and combinational logic
+     - \-
+     - 12.8 mW
+     - 12.8 mW
+   * - logic, all but the fixed macro power
      - about 60 mW
+     - 104.2 mW (estimate)
+     - 25.3 mW (estimate)
    * - block
      - about 148 mW
+     - 192.2 mW (estimate)
+     - 113.3 mW (estimate)
    * - one partition
      - 10 mW of macros and about 13 mW of logic
+     - 10 mW fixed, 15.0 mW SRAM model, 3.9 mW logic and clock
+     - 10 mW fixed, 0.8 mW SRAM model, 3.8 mW logic and clock
+
+The run record "Release 1.3: where the power goes, and SRAM clocks" breaks each
+level down by unit (``flow/power_breakdown.py``).
 
 The static IR drop limit of 2.5% per rail is shared out between the levels,
 because their drops add. A partition gets 0.5% and the top 2.0%. The
