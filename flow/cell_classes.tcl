@@ -19,14 +19,14 @@ set rules {
   clock_tree  {delay lines}        CORE          {^BUF}                     {^line_}
   clock_tree  {branch drivers}     CORE          {^BUF}                     {^(branch_|region_root_|gate_output_|root_delay_|root_wire_|gate_buffer_|gate_feed_|gate_wire_)}
   clock_tree  {region spines}      CORE          {^BUF}                     {^spine_}
-  clock_tree  {clock delay cells}  CORE          {^BUF}                     {^(ring_delay_|gate_delay_)}
+  clock_tree  {clock delay cells}  CORE          {^BUF}                     {^ring_delay_}
   clock_tree  {clock gates}        CORE          {^ICG}                     {.}
   hold        {hold buffers}       CORE          {^(BUF|HB)}                {^hold[0-9]+$}
-  repair      {setup buffers}      CORE          {^(BUF|INV|CKINV)}         {^rebuffer[0-9]+$}
-  repair      {slew and load}      CORE          {^(BUF|INV)}               {^(load_slew|split|wire|max_length|max_cap)[0-9]+$}
+  repair      {setup buffers}      CORE          {^(BUF|HB|INV|CKINV)}      {^rebuffer[0-9]+$}
+  repair      {slew and load}      CORE          {^(BUF|HB|INV)}            {^(load_slew|split|wire|max_length|max_cap)[0-9]+$}
   repair      {gate copies}        CORE          {^(?!SDF|DFF|ICG)}         {^clone[0-9]+$}
   repair      {rebuilt logic}      CORE          {^(?!SDF|DFF|ICG|BUF)}     {^remap[0-9]+$}
-  repair      {port buffers}       CORE          {^BUF}                     {^(input|output)[0-9]+$}
+  repair      {port buffers}       CORE          {^(BUF|HB)}                {^(input|output)[0-9]+$}
   taps_ties   {taps and end caps}  CORE_WELLTAP  {.}                        {.}
   taps_ties   {tie low}            CORE_TIELOW   {.}                        {.}
   taps_ties   {tie high}           CORE_TIEHIGH  {.}                        {.}

@@ -504,7 +504,7 @@ report_figures 9_cts.built
 # mends whatever the clock tree's moves broke in it.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

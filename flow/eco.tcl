@@ -67,7 +67,7 @@ if {[llength $found] == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 
   set changed {}
   set locked {}

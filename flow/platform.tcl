@@ -42,5 +42,24 @@ set dont_use_cells {
   DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DFFASRHQNx1_* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
+# HOLD DELAY CELLS
+# The kit's HB delay cells are barred with the other fractional-drive cells, but a
+# level's settings may free them for hold repair alone (use_hold_delay_cells). HB4xp67
+# delays 35 to 42 ps at FF for the area of a BUFx4, against 14 to 21 ps for a BUFx2,
+# and the repair takes the smallest that mends a path.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+  global hold_delay_cells
+  set free [expr {[info exists ::use_hold_delay_cells] && $::use_hold_delay_cells}]
+  if {$free} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$free} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+  }
+}
+
 set site asap7sc7p5t
 set row_height 0.27

@@ -42,7 +42,7 @@ if {[info exists ring_balance_script]} {
     }
   }
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_options

@@ -62,17 +62,7 @@ proc output_net {iterm} {
 }
 
 # Register clock pins below a net, through buffers and gates
-# Registers behind a transfer delay (gate_delay_) are late on purpose, so a branch is
-# judged by its other registers where it has any.
 proc registers_below {net} {
-  set pins [registers_below_pass $net 1]
-  if {[llength $pins] == 0} {
-    set pins [registers_below_pass $net 0]
-  }
-  return $pins
-}
-
-proc registers_below_pass {net skip_delayed} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -80,11 +70,8 @@ proc registers_below_pass {net skip_delayed} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$skip_delayed && [string match gate_delay_* [$inst getName]]} {
-      continue
-    }
     if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
-      lappend pins {*}[registers_below_pass [output_net $iterm] $skip_delayed]
+      lappend pins {*}[registers_below [output_net $iterm]]
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend pins [iterm_name $iterm]
     }

@@ -275,134 +275,6 @@ foreach inst [$block getInsts] {
 # on a delay chain above the builder's tree (region_trees).
 source flow/top_clock_$clock_distribution.tcl
 
-
-# TRANSFER DELAYS
-# A bank that loads another gate's bank whole in one cycle (the window buffer's
-# gather words into the pending word) is clocked from a branch of its own, and under
-# the derates the pending banks needed about 2,400 hold buffers for 1,024 bits. Each
-# source gate whose whole bank loads such a bank therefore drives its tree through
-# delay cells until its bank's mean arrival at FF is transfer_margin after the
-# capture bank's, which the derates take on the branches that the two do not share.
-# The source banks load nothing else, and their own inputs only gain hold by it.
-proc ff_arrival {pin_name side} {
-  with_output_to_variable text {report_arrival -scene FF -digits 2 [get_pins $pin_name]}
-  if {![regexp {\^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "no fast-corner clock arrival at $pin_name"
-  }
-  return [expr {$side eq "early" ? $early : $late}]
-}
-
-proc bank_mean {gate side} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0 && [llength $pins] < 40} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins "[$inst getName]/CLK"
-      }
-    }
-  }
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [ff_arrival $pin $side]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc bank_gate {register} {
-  set net [[$register findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      return $cell
-    }
-    if {![string match BUF* [[$cell getMaster] getName]]} {
-      return ""
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return ""
-}
-
-proc source_register {register} {
-  set net [[$register findITerm D] getNet]
-  for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {[$cell findITerm CLK] ne "NULL"} {
-      return $cell
-    }
-    if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
-      return ""
-    }
-    set net [[$cell findITerm A] getNet]
-  }
-  return ""
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-array set source_size {}
-array set feeds {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate [bank_gate $inst]
-  if {$gate ne ""} {
-    incr source_size([$gate getName])
-  }
-  set source [source_register $inst]
-  if {$gate eq "" || $source eq "" || $gate in $sram_gates} {
-    continue
-  }
-  set source_gate [bank_gate $source]
-  if {$source_gate ne "" && $source_gate ne $gate} {
-    incr feeds([list [$source_gate getName] [$gate getName]])
-  }
-}
-set delay_cells 0
-foreach key [lsort [array names feeds]] {
-  lassign $key source_name capture_name
-  if {$feeds($key) < $source_size($source_name) * $transfer_share || $source_size($capture_name) < $transfer_bank_size} {
-    continue
-  }
-  set source_gate [$block findInst $source_name]
-  set capture_gate [$block findInst $capture_name]
-  set wanted [expr {[bank_mean $capture_gate early] + $transfer_margin}]
-  set early [bank_mean $source_gate early]
-  set count 0
-  while {$early < $wanted && $count < $transfer_cells} {
-    set net [[$source_gate findITerm GCLK] getNet]
-    lassign [$source_gate getLocation] x y
-    insert_buffer -buffer_cell $spine_delay_cell -net [$net getName] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $row_height}]] \
-      -buffer_name gate_delay_ -net_name gate_delay_
-    estimate_parasitics -placement
-    set early [bank_mean $source_gate early]
-    incr count
-  }
-  incr delay_cells $count
-  puts [format "%s: %d delay cells, its bank %.1f ps against %.1f for %s at FF" $source_name $count $early \
-    $wanted $capture_name]
-}
-puts "transfer delay cells: $delay_cells"
-
 # SRAM CLOCK BUFFERS
 # Each SRAM is clocked at least sram_clock_lead ahead of the registers that write it, at
 # the fast corner, so that its 50 ps hold is met by their clock-to-output without delay
@@ -638,7 +510,7 @@ foreach gate $sram_gates {
 set trunk_cells {}
 set trunk_nets {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_|spine_|gate_feed_|gate_wire_|gate_buffer_|root_delay_|root_wire_|ring_delay_|gate_delay_)} [$inst getName]]} {
+  if {[regexp {^(trunk_|partition_clock|partition_wire|line_|branch_|spine_|gate_feed_|gate_wire_|gate_buffer_|root_delay_|root_wire_|ring_delay_)} [$inst getName]]} {
     lappend trunk_cells [$inst getName]
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
@@ -672,7 +544,7 @@ report_partition_clocks 9_cts.built
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

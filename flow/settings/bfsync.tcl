@@ -80,10 +80,6 @@ set branch_delay 30.0 ;# ps at SS, first guess
 set gate_driver_cell BUFx12f_ASAP7_75t_L
 set gate_cluster_span 30.0 ;# um, widest group of clock gates on one driver
 set gate_cluster_size 6 ;# clock gates at most on one driver
-set transfer_bank_size 128 ;# registers from which a capture bank calls for transfer delays
-set transfer_share 1.0 ;# share of a source bank that must load the capture bank
-set transfer_margin 15.0 ;# ps at FF, source bank after capture bank
-set transfer_cells 4 ;# delay cells at most behind a source gate
 set gate_copy_reach 60.0 ;# um from a clock gate to a register that gets a copy of the gate
 set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
 # The top's registers are centred this far ahead of a partition's latest register,
@@ -127,6 +123,10 @@ set clock_max_slew 45
 set clock_max_skew 60
 set setup_margin 10
 set hold_margin 5
+# Hold repair may take the kit's delay cells: with buffers alone the pending-write words
+# of the window buffer needed about 2,400 of them, or delay cells on their gather
+# gates' trees that made those banks the block's latest registers.
+set use_hold_delay_cells 1
 
 # ROUTING
 set clock_min_layer M4

@@ -48,6 +48,10 @@ set gate_buffer_cell BUFx8_ASAP7_75t_R
 set join_gate_pairs 4 ;# capture gates that one tree net takes, 0 leaves each where the tree put it
 set setup_margin 10
 set hold_margin 5
+# Hold repair takes buffers alone here. With the kit's delay cells the partition's hold
+# buffers fell from 485 to 320, but its setup at SS from +50.5 to +35.3 ps, one clock pin
+# reached 45.3 ps, and the top built on its views had 102 ps of block skew.
+set use_hold_delay_cells 0
 
 # ROUTING
 set clock_min_layer M4
