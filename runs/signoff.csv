@@ -5,19 +5,19 @@ bfsync,bench_lane_rate_pct,100
 bfsync,bench_windows_aborted,0
 bfsync,bench_windows_delivered_least,1
 bfsync,bench_windows_misplaced,0
-bfsync,cell_area_um2,3713.76
+bfsync,cell_area_um2,3622.36
 bfsync,core_area_um2,95079
 bfsync,die_area_um2,96480
 bfsync,excepted_endpoints,360
 bfsync,exceptions,14
-bfsync,hold_slack_ns,0.005972
+bfsync,hold_slack_ns,0.010561
 bfsync,max_delays_ns,0.941
 bfsync,period_ns,0.941
-bfsync,power_mw,113.325
-bfsync,setup_slack_ns,0.037818
+bfsync,power_mw,113.241
+bfsync,setup_slack_ns,0.060396
 bfsync,synth_cells,16676
 bfsync,timed_endpoints,27654
-bfsync,wire_length_um,299949
+bfsync,wire_length_um,304126
 bfsync_lane,bench_lane_rate_pct,100
 bfsync_lane,cell_area_um2,3136.97
 bfsync_lane,core_area_um2,5371.97
