@@ -205,7 +205,9 @@ were 3,982 and the block 108,345 cells.
 
 The delayed gather banks are now the latest registers of the block, so the
 late-to-early spread is 134.9 ps against 108.9 ps in release 1.2. That target is
-missed, in exchange for the cell count.
+missed, in exchange for the cell count. The release build of release 1.3 repairs that hold with
+the kit's delay cells instead and has no gather delays (run record "Release 1.3:
+hold delay cells and the late-to-early spread").
 
 ring_clk
 --------

@@ -42,6 +42,13 @@ Release 1.3: where the power goes, and SRAM clocks                    7fef42f   
 Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync_lane    sign-off      +45.9    0        +11.8    0           0         3,137 um2
 Release 1.3: where the power goes, and SRAM clocks                    7fef42f    bfsync         sign-off      +37.8    0        +6.0     0           0         3,714 um2
 Release 1.3: where the power goes, and SRAM clocks                    7fef42f    both           own checks    +43.2    0        +11.8
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync         final         +65.4    0        +5.6     0           0         32,143 cells
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync         final         +61.7    0        +6.3     0           0         32,316 cells
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync_lane    final         +35.3    0        +11.8    0           0         18,505 cells
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync         final         +36.2    0        +8.0     0           0         32,579 cells
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync_lane    sign-off      +45.9    0        +11.8    0           0         3,137 um2
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync         sign-off      +60.4    0        +10.6    0           0         3,622 um2
+Release 1.3: hold delay cells and the late-to-early spread            7fef42f    both           own checks    +62.2    0        +11.8
 ====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
 
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
@@ -55,4 +62,5 @@ each partition's eb_rd_en pin at SS and FF in both modes. The larger pictures of
 each level, placed and routed, and of the top's clock trees alone, are beside the
 records (``bfsync_lane_placement.png``, ``bfsync_lane_routed.png``,
 ``bfsync_placement.png``, ``bfsync_routed.png``, ``bfsync_clock.png``), from the
-layouts of release 1.3.
+layouts of release 1.3 (commit 668acda). The four final rows of the record on hold
+delay cells are its designs A, B, C (partition) and C (top), in that order.
