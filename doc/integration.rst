@@ -10,8 +10,10 @@ lanes. Its four lane partitions (``bfsync_lane``, instances ``u_lane0`` to
 delivered for timing the block flat and for reading the partition's own
 constraints.
 
-The figures below come from the layouts of release 1.3 (commit 0b99ee6), built
-from the RTL of commit 7fef42f, and each measured figure names the run that gave it. Ports, register maps and transfer formats are
+The figures below come from the layouts of release 1.3 (commit 668acda), built
+from the RTL of commit 7fef42f, and each measured figure names the run that gave it.
+The partition's layout is that of the first build of release 1.3 (commit 0b99ee6),
+byte for byte. Ports, register maps and transfer formats are
 in Beardfish-SYNC interface, and the derivations behind the budgets are in the
 Beardfish-SYNC specification.
 
@@ -168,13 +170,13 @@ Insertion
 The table gives the clock tree delay from each clock pin to the registers, as
 the delivered timing views of release 1.3 state it (min and max clock tree path,
 rising edge, 10 ps transition at the pin). Timed flat at SS by the own checks on the
-sign-off's parasitics, the routed top measures 505.3 ps from the core_clk pin to its
-latest flop against the 595 ps limit, with 79.6 ps of skew (run record "Release
-1.3: where the power goes, and SRAM clocks"). At the top, core_clk
+sign-off's parasitics, the routed top measures 480.7 ps from the core_clk pin to its
+latest flop against the 595 ps limit, with 51.2 ps of skew and 105.0 ps from the
+latest late to the earliest early arrival (run record "Release 1.3: hold delay cells
+and the late-to-early spread"). At the top, core_clk
 runs on a repeated H trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the
 top's own registers, on one spine per region, are centred 25 ps ahead of each
-partition's latest register as the partition's view gives it; the window buffer's
-gather registers come about 50 ps later, behind delay cells. Every SRAM of the block
+partition's latest register as the partition's view gives it. Every SRAM of the block
 is clocked through a clock gate of its own, only in the cycles with an access.
 
 .. list-table:: Insertion in ps, least / greatest
@@ -185,17 +187,17 @@ is clocked through a clock gate of its own, only in the cycles with an access.
      - TT
      - FF
    * - top core_clk
-     - 301.0 / 470.8
-     - 224.5 / 341.5
-     - 180.9 / 273.0
+     - 304.2 / 450.7
+     - 226.2 / 339.6
+     - 181.7 / 276.3
    * - top rx_clk0 to rx_clk3
-     - 205.4 / 237.9
-     - 147.8 / 171.4
-     - 114.6 / 133.4
+     - 205.1 / 237.6
+     - 147.7 / 171.2
+     - 114.5 / 133.3
    * - top ring_clk
-     - 147.8 / 164.8
-     - 104.1 / 114.8
-     - 78.9 / 86.3
+     - 148.8 / 162.6
+     - 104.9 / 113.0
+     - 79.5 / 84.7
    * - partition core_clk
      - 175.0 / 240.0
      - 127.8 / 175.9
@@ -206,7 +208,7 @@ is clocked through a clock gate of its own, only in the cycles with an access.
      - 98.3 / 116.7
 
 ring_clk's two clock gates take its clock from the root of its tree, and a delay
-chain in front of the ungated registers balances them: 7.8 ps of skew at SS (127.2
+chain in front of the ungated registers balances them: 4.5 ps of skew at SS (127.2
 ps in release 1.2). ring_clk runs at 100 MHz, and its hold is repaired in the flow.
 
 The four rx clocks of the top differ by less than 0.1 ps.
@@ -226,13 +228,13 @@ so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 422.3
-     - 309.7
-     - 245.9
+     - 423.2
+     - 310.8
+     - 247.2
    * - top ring_clk
-     - 166.0
-     - 115.4
-     - 86.4
+     - 164.7
+     - 114.9
+     - 86.2
    * - partition core_clk
      - 216.7
      - 157.9
@@ -246,7 +248,7 @@ What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (422.3 ps
+  way counts from the mean core_clk arrival at the top's registers (423.2 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -458,15 +460,15 @@ because their drops add.
      - "Release 1.3: where the power goes, and SRAM clocks"
    * - top
      - 2.0%
-     - 1.05% (7.4 mV)
-     - "Release 1.3: where the power goes, and SRAM clocks"
+     - 0.99% (6.9 mV)
+     - "Release 1.3: hold delay cells and the late-to-early spread"
    * - block
      - 2.5%
-     - 1.31%
+     - 1.25%
      -
 
 The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
-and the logic and SRAM-model power of each level's workload run, 113.3 mW for the
+and the logic and SRAM-model power of each level's workload run, 113.2 mW for the
 block. The SRAMs' model is typical only, so the drop is an estimate. Each SRAM is
 clocked only in the cycles with an access, so a workload that accesses them more
 often draws more: at every cycle the model's clock energy would add about 80 mW.
@@ -542,8 +544,13 @@ of it on wires under sparse crossings of the layer above (run record "Release
   stages keep 25 ps, and 40 ps at registers beyond the rows of the partition whose
   outputs they capture.
 
-Read back from the delivered views, worst setup at SS and hold at FF agree with the
-sign-off runs to 0.1 ps at both levels in both modes.
+Read back from the delivered views, worst hold at FF agrees with the sign-off runs
+to 0.1 ps at both levels in both modes, and so does worst setup at SS but for the
+top in func: 62.0 ps from the views against the sign-off's 60.4 ps, on the path from
+fft_credit. That input's budget counts from a reference register near the mean
+arrival, and the two sessions name different ones: the delivered SDC at SS
+u_winbuf.g_pending[0].data_q[11], chosen at that corner, and the sign-off's
+u_sched.g_carrier[6].queued_last_q[8], chosen over all corners.
 
 How the SDC is made
 -------------------
@@ -616,7 +623,7 @@ session fails on any of the following:
 
 All twelve sessions pass on the final layouts (``build/handoff/read_views.txt``
 of the hand-off run at the release commit), for example the top in mode func at
-FF with 182.0 ps of setup and 9.3 ps of hold slack.
+FF with 185.0 ps of setup and 10.5 ps of hold slack.
 
 Gray buses
 ----------

@@ -8,8 +8,9 @@ block's workload power: every SRAM now takes its clock through a clock gate of i
 own and is clocked only in the cycles with an access, since the macros' model
 charges its clock energy on every edge and the SRAMs drew 80 mW of the block's
 192.2 mW while they were idle. Both levels' clock trees were reworked around the
-gates, the window buffer's gather banks are delayed behind their gates to spare
-the pending words' hold buffers, and ring_clk is balanced again.
+gates, ring_clk is balanced again, and the top's hold repair may take the kit's
+delay cells, which keeps the window buffer's gather banks on their own trees and the
+clock spread within the figure of release 1.2.
 
 Commit
 ======
@@ -20,7 +21,10 @@ Commit
    * - item
      - value
    * - layouts and figures
-     - 0b99ee6 (the pending list emptied at b79e427)
+     - 668acda
+   * - first build, superseded
+     - 0b99ee6 (the pending list emptied at b79e427): the late-to-early spread was
+       134.9 ps
    * - RTL
      - 7fef42f (the SRAM clock gates), on the RTL of release 1.2
 
@@ -48,9 +52,10 @@ What changed against 1.2
    * - the top's SRAM clock taps
      - the buffer on the write registers' gate's net or above
      - the gate there, through a BUFx12 feed where that net is a spine delay cell's
-   * - the window buffer's gather banks
-     - on their gates' trees
-     - behind up to four BUFx2 delay cells each, 15 ps after their pending word at FF
+   * - the top's hold repair
+     - buffers (BUFx2, BUFx4)
+     - buffers and the kit's delay cells (HB1xp67 to HB4xp67), which are barred for
+       every other step
    * - ring_clk
      - the builder's trees, gates on a leaf
      - gates on the root net, a delay chain before the ungated leaves, sized again
@@ -63,8 +68,12 @@ What changed against 1.2
      - ring_clk skew held to 10 ps
 
 The cause of each change, the designs that were tried and dropped, and the power
-reading that led to them are in the run record "Release 1.3: where the power goes,
-and SRAM clocks".
+reading that led to them are in the run records "Release 1.3: where the power goes,
+and SRAM clocks" and "Release 1.3: hold delay cells and the late-to-early spread".
+The first build delayed the gather banks behind BUFx2 delay cells to spare the
+pending words' hold buffers, which made them the block's latest registers; this
+build repairs that hold with delay cells instead and has no gather delays. The
+partition is the first build's, byte for byte, and so are its figures below.
 
 .. list-table:: The partition, release 1.2 against 1.3
    :header-rows: 1
@@ -117,43 +126,46 @@ and SRAM clocks".
      - 1.3
    * - workload power of the block (estimate)
      - 192.23 mW
-     - 113.33 mW
+     - 113.24 mW
    * - window-buffer SRAMs, Liberty / fixed
      - 23.94 / 48.00 mW
      - 2.09 / 48.00 mW
    * - the top's clock network / registers / combinational
      - 2.14 / 2.01 / 0.65 mW
-     - 1.99 / 2.01 / 0.70 mW
+     - 2.03 / 2.01 / 0.58 mW
+   * - deskew / window buffer / scheduler / ring node / registers / clock distribution
+     - 0.11 / 72.72 / 1.61 / 0.01 / 0.08 / 2.10 mW
+     - 0.11 / 50.87 / 1.60 / 0.01 / 0.08 / 1.99 mW
    * - placed cells (logic, flops, clock tree, hold, repair, taps and ties)
      - 33,642 (10,840, 5,599, 905, 4,261, 1,965, 10,072)
-     - 32,947 (10,820, 5,599, 985, 3,550, 1,921, 10,072)
+     - 32,316 (10,810, 5,599, 937, 3,002, 1,896, 10,072)
    * - placed cells, the block
      - 106,914
-     - 107,999
+     - 107,368
    * - setup WNS, func SS (sign-off)
      - +60.6 ps
-     - +37.8 ps
+     - +60.4 ps
    * - hold WNS, FF (sign-off)
      - +9.4 ps
-     - +6.0 ps
+     - +10.6 ps
    * - flat setup SS / flat hold FF, func and shift
      - +58.3 / +11.9 and +8.5 ps
-     - +43.2 / +11.8 and +11.8 ps
+     - +62.2 / +11.8 and +11.8 ps
    * - core_clk insertion / block skew
      - 488.8 / 57.9 ps
-     - 505.3 / 79.6 ps
+     - 480.7 / 51.2 ps
    * - latest late to earliest early, shared path removed
      - 108.9 ps
-     - 134.9 ps
+     - 105.0 ps
    * - ring_clk skew
      - 127.2 ps
-     - 7.8 ps
+     - 4.5 ps
    * - worst clock pin at SS, pins over 45 ps
      - 44.7 ps, 0
-     - 44.7 ps, 0 at every corner and mode
+     - 44.4 ps, 0 at every corner and mode
    * - static IR drop
      - 1.94%
-     - 1.05%
+     - 0.99%
    * - mutants, all / control
      - 27 / 16 of 30 / 20
      - 27 / 16 of 30 / 20
@@ -164,45 +176,52 @@ and SRAM clocks".
 Sign-off
 ========
 
-On a clean checkout of commit 0b99ee6 whose build started empty, and on commit
-b79e427 with the same build (run record "Release 1.3: where the power goes, and
-SRAM clocks", section Release build):
+On a clean checkout of commit 668acda whose build started empty (run record
+"Release 1.3: hold delay cells and the late-to-early spread", section Release
+build):
 
-* one ``make signoff`` with ``--record``: ``SIGNOFF PASS bfsync_lane: 28 passed``, and
-  ``SIGNOFF FAIL bfsync (not signed off): 28 passed; failed: goals``, whose one failed
-  item was the pending row of release 1.2, under which nothing failed any more: the
-  block's workload power was 113.32 mW against at most 190.8; ``make own-checks``
-  inside it: 16 passed, 0 open, 0 failed
-* on b79e427, which empties ``signoff/pending``: the top's whole run with
-  ``--record``: ``SIGNOFF PASS bfsync: 29 passed``; its ``--release`` run: ``SIGNOFF PASS bfsync: 30 passed``
-* ``signoff run --release`` of the partition: ``SIGNOFF PASS bfsync_lane: 29 passed``
+* one ``make signoff THREADS=4 SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS bfsync_lane: 28
+  passed`` and ``SIGNOFF PASS bfsync: 29 passed``; ``make own-checks`` inside it: 16
+  passed, 0 open, 0 failed
+* ``signoff run --release`` of the partition: ``SIGNOFF PASS bfsync_lane: 29 passed``;
+  of the top: ``SIGNOFF PASS bfsync: 30 passed``
 * ``make handoff``: all twelve reading sessions pass, and the delivered SDC carries the
-  45 ps clock-path limit for every clock; the top's views read 37.9 ps of setup at SS
-  and 6.0 ps of hold at FF in func, against the sign-off's 37.8 and 6.0 ps
+  45 ps clock-path limit for every clock; the top's views read 62.0 ps of setup at
+  SS and 10.5 ps of hold at FF in func, against the sign-off's 60.4 and 10.6 ps (the
+  fft_credit input's budget counts from another reference register in the delivered
+  SDC; Beardfish-SYNC integration notes, section Hand-off views)
 * the release build and a build of the same scripts in another folder gave the same
   synthesis netlists, DEFs, netlists, GDS and SPEF of both levels and the same
   partition views
 
-Both levels are signed off.
+Both levels are signed off. The first build of release 1.3 (commit 0b99ee6, its
+pending list emptied at b79e427) was signed off too, with the same verdicts, but
+missed the late-to-early spread (run record "Release 1.3: where the power goes, and
+SRAM clocks", section Release build).
 
 Open items
 ==========
 
-* The late-to-early spread of core_clk is 134.9 ps against 108.9 ps in release 1.2
-  and the 109.2 ps of release 1.1 that the release was to keep. The delayed gather
-  banks are the block's latest registers. With the delay cells aimed 0 ps after the
-  pending words instead of 15 ps, the spread was 109.6 ps, the top took 432 more hold
-  buffers and the block 108,345 cells, over its 108,000.
 * The partition's control mutants are 18 of 20 against 19 in release 1.2. The
-  mutant that keeps one delay-line SRAM's enable high (grant_any stuck at 1) now
-  also keeps its clock running; it changes no output, and the sign-off sets such a
-  mutant aside only where it changes a RAM's pins alone, which the gate in between
-  hides. The locked testbench has no check that sees it.
-* The block holds 107,999 placed cells, one under the 108,000 of the requirements'
-  estimate: the gates' lines and buffers and the partition's SRAM hold buffers
-  came on top of release 1.2's.
+  survivor keeps one delay-line SRAM's enable high (grant_any stuck at 1 in the
+  logic of ram_ce), so that SRAM is enabled, and now also clocked, in idle cycles,
+  and the reads that result reach no output. In release 1.2 the sign-off set this
+  mutant aside under its rule for a RAM's pins while idle; with the SRAM's clock
+  gate in between it no longer does, although its rule names a power-saving enable
+  whose extra loads nothing uses (tool). No bench may reach inside the design and no
+  port shows the mutant, so no test can catch it, and the design and the draw stay
+  as they are.
 * The top's clock distribution moves by tens of picoseconds with the partition's
   views; the release's pair was the only one taken to sign-off.
+* The benches' SRAM models return random data on an edge without a read, so that a
+  design that uses stale read data fails. With each SRAM clocked only for an
+  access there is no such edge between accesses, and the read data holds its last
+  value until the next one: a use of stale read data between accesses would no
+  longer be caught that way. This was found by reading the models; the locked
+  benches were not changed.
+* The kit's delay cells are barred for every step but the top's hold repair, for
+  pin access. The router reported no DRC on them, and the sign-off's deck judged 198
+  of the top's 989 windows with none.
 * The other open items of release 1.2 stand (Beardfish-SYNC release 1.2, section
   Open items), except the power goal and ring_clk's spread, which this release
-  closes.
+  closes; the rx inputs' hold cells fell from 1,131 to 624.

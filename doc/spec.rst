@@ -718,12 +718,15 @@ takes its clock through a BUFx12 half way to it, and no SRAM gate may see more t
 
 The window buffer's gather words load the pending word of their lane whole in one
 cycle, and the two are clocked from different branches, so the derates on the
-branches that they do not share asked for about 2,400 hold buffers on the 1,024
-pending bits. Each gather gate therefore drives its bank through BUFx2 delay cells,
-up to four, until the bank's mean arrival at FF is 15 ps after the pending bank's.
-The gather words load nothing else, and their own inputs only gain hold by it. The
-chain balance below leaves these registers out of its means, and they are the
-latest registers of the top.
+branches that they do not share ask for hold delay on the 1,024 pending bits: about
+2,400 cells when hold repair took buffers alone. The top's hold repair may therefore
+take the kit's delay cells, HB1xp67 to HB4xp67, which are barred elsewhere with the
+other fractional-drive cells; HB4xp67 gives 35 to 42 ps at FF for the area of a
+BUFx4, where a BUFx2 gives 14 to 21 ps. The pending bits then take 1,260 hold cells,
+and the rx inputs 624 instead of 1,131. The partition's hold repair takes buffers
+alone: with the delay cells its setup and clock edges came out worse, and so did the
+top built on its views. The first build of release 1.3 delayed the gather banks
+behind BUFx2 delay cells instead, which made them the block's latest registers.
 
 ring_clk's two gates take the clock from the root buffer's net, and a chain of delay
 cells in front of the ungated leaves brings the ungated registers to the gated ones,
@@ -807,8 +810,8 @@ faster, so the top's registers fall later against the partition's at FF. With a
 45 ps lead on the release 1.1 partition the spread was 97.7 ps and flat hold at FF
 +5.3 ps; with release 1.2's first partition, whose registers came 70 ps sooner, the
 same lead gave 137.8 ps of spread on the delay lines and 25 ps gave 103.4 ps. On the
-spines and release 1.2's partition 25 ps gave 108.9 ps. In release 1.3 the gather
-banks behind their delay cells are the latest registers, and the spread is 134.9 ps.
+spines and release 1.2's partition 25 ps gave 108.9 ps. Release 1.3 gives 105.0 ps;
+its first build, with the gather banks behind delay cells, gave 134.9 ps.
 
 Hold at the partition boundary is closed as follows. The registers that capture
 partition outputs are repaired with 25 ps more hold uncertainty than the
@@ -823,13 +826,14 @@ clock at the port instead, so their hold asks for about the partitions' rx
 insertion in delay (100 to 190 ps), which the top's stages add. Timed flat, from the
 registers, these paths need none.
 
-Measured on the sign-off's parasitics (run record "Release 1.3: where the power
-goes, and SRAM clocks"), the routed partition shows core_clk arrivals of 176 to 265
-ps from its pin and rx_clk arrivals of 176 to 229 ps at SS, with 49.3 ps of core_clk
-skew. The routed top, timed flat, measures 359 to 505 ps from the port at SS, with
-79.6 ps of skew across the block and 134.9 ps from the latest late to the earliest
-early arrival with the shared path removed, the latest being the delayed gather
-banks. Skew is judged on the midpoint of early
+Measured on the sign-off's parasitics (run records "Release 1.3: where the power
+goes, and SRAM clocks" and "Release 1.3: hold delay cells and the late-to-early
+spread"), the routed partition shows core_clk arrivals of 176 to 265 ps from its pin
+and rx_clk arrivals of 176 to 229 ps at SS, with 49.3 ps of core_clk skew. The routed
+top, timed flat, measures 363 to 481 ps from the port at SS, with 51.2 ps of skew
+across the block and 105.0 ps from the latest late to the earliest early arrival with
+the shared path removed, between a partition's elastic-buffer register and another's
+delay-line register. Skew is judged on the midpoint of early
 and late arrival at each flop, where the derates cancel. Each rx_clkL buffer adds
 about 35 ps before its partition pin.
 
@@ -1051,26 +1055,27 @@ own (see Clock trees).
    * - clock networks
      - \-
      - 7.7 mW
-     - 7.1 mW
+     - 7.2 mW
    * - registers and combinational logic
      - \-
      - 12.8 mW
-     - 12.8 mW
+     - 12.7 mW
    * - logic, all but the fixed macro power
      - about 60 mW
      - 104.2 mW (estimate)
-     - 25.3 mW (estimate)
+     - 25.2 mW (estimate)
    * - block
      - about 148 mW
      - 192.2 mW (estimate)
-     - 113.3 mW (estimate)
+     - 113.2 mW (estimate)
    * - one partition
      - 10 mW of macros and about 13 mW of logic
      - 10 mW fixed, 15.0 mW SRAM model, 3.9 mW logic and clock
      - 10 mW fixed, 0.8 mW SRAM model, 3.8 mW logic and clock
 
 The run record "Release 1.3: where the power goes, and SRAM clocks" breaks each
-level down by unit (``flow/power_breakdown.py``).
+level down by unit (``flow/power_breakdown.py``), and the run record "Release 1.3:
+hold delay cells and the late-to-early spread" gives the release build's top.
 
 The static IR drop limit of 2.5% per rail is shared out between the levels,
 because their drops add. A partition gets 0.5% and the top 2.0%. The
