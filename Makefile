@@ -435,6 +435,7 @@ ci:
 	$(call ci_step,lane-early,$(MAKE) lane-early THREADS=$(CI_THREADS) LANE_EARLY_OUT=$(CI)/bfsync_lane.early) \
 	$(call ci_step,top-early,$(MAKE) top-early THREADS=$(CI_THREADS) TOP_EARLY_OUT=$(CI)/bfsync.early) \
 	$(call ci_step,cases,$(MAKE) cases) \
+	$(call ci_step,sram-trace,$(MAKE) sram-trace) \
 	wait; \
 	$(call ci_collect,lane-function) \
 	$(call ci_collect,top-function) \
@@ -450,6 +451,14 @@ cases:
 
 seed-sweep:
 	python3 tests/seed_sweep.py --build $(BUILD)/seed_sweep --tests reset_min,workload --seeds 1-200 --jobs 3
+
+# SRAM IDLE TRACE
+# The partition's bench on the RTL and on a copy in which one delay-line SRAM is
+# enabled and clocked in every cycle after reset, the change of the surviving control
+# mutant; every output must be the same in every cycle of every run.
+.PHONY: sram-trace
+sram-trace:
+	bash tests/sram_idle_trace.sh $(BUILD)/sram_trace
 
 include flow/checks/checks.mk
 
