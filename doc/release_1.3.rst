@@ -210,7 +210,12 @@ Open items
   gate in between it no longer does, although its rule names a power-saving enable
   whose extra loads nothing uses (tool). No bench may reach inside the design and no
   port shows the mutant, so no test can catch it, and the design and the draw stay
-  as they are.
+  as they are. An own check stands in: ``make sram-trace`` runs the partition's
+  twelve bench runs on the RTL and with that SRAM enabled and clocked in every cycle
+  after reset, and every output is the same in every cycle of every run (a
+  simulation of those runs, not a proof; run record "Release 1.3: hold delay cells
+  and the late-to-early spread", section The surviving control mutant). With the
+  SRAM's writes dropped instead, 11 of the 12 runs differ and the check fails.
 * The top's clock distribution moves by tens of picoseconds with the partition's
   views; the release's pair was the only one taken to sign-off.
 * The benches' SRAM models return random data on an edge without a read, so that a

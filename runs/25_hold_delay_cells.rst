@@ -223,6 +223,39 @@ cells; the partitions are unchanged at 14.635 mW each.
      - 107,999
      - 107,368
 
+The surviving control mutant
+============================
+
+The partition's control mutants are 18 of 20 caught against 19 in release 1.2. The
+survivor, number 90 of the sign-off's draw, holds grant_any at 1 in the logic of
+delay-line SRAM 1's registered enable (``ram_ce``), so that the SRAM is enabled,
+and through its clock gate clocked, in every cycle after reset. In release 1.2 the
+sign-off set the same mutant aside (its mutants table gives it as "set aside",
+under the rule for a RAM's pins while idle); in release 1.3 its equivalence proof fails in the first
+frame, it is not set aside, and it stays a survivor. The only change on that mutant's
+logic between the two releases is the clock gate, which the enable now also drives.
+
+``make sram-trace`` (``tests/sram_idle_trace.sh``) stands in for the set-aside. It
+builds the partition's bench twice, on the RTL and on a copy of ``lane_delay.sv``
+whose line ``ram_ce <= grant_any;`` reads ``ram_ce <= (m == 1) ? 1'b1 :
+grant_any;``, binds a monitor that prints every output of the partition at each
+core clock edge, runs the twelve runs of the bench on both and compares the
+traces. A first version used the bench's SRAM model, whose random read data draw
+from the same ``$urandom`` as the stimulus: SRAM 1 drew 511 times instead of 512
+with the change, which moved the stimulus, and the workload run's traces differed
+from cycle 881 on for that reason alone. The check's own model draws from a
+generator of its own. Then:
+
+* with the survivor's change, all twelve runs have the same outputs in every
+  cycle (7,865 to 587,024 traced cycles a run), and each run of the RTL passes
+* with SRAM 1's writes dropped instead (``lost_write``), eleven runs differ, the
+  first at traced cycles 20,118 to 39,934, and the check fails, as it should
+
+This is a simulation of the bench's runs, not a proof that no input shows the
+mutant. The reads that it adds return the word at the address of the last access,
+and the partition takes read data only in the cycle after a read that it asked for,
+which is why no output changes.
+
 Not checked
 ===========
 
