@@ -231,7 +231,7 @@ survivor, number 90 of the sign-off's draw, holds grant_any at 1 in the logic of
 delay-line SRAM 1's registered enable (``ram_ce``), so that the SRAM is enabled,
 and through its clock gate clocked, in every cycle after reset. In release 1.2 the
 sign-off set the same mutant aside (its mutants table gives it as "set aside",
-under the rule for a RAM's pins while idle); in release 1.3 its equivalence proof fails in the first
+under its rules for RAMs); in release 1.3 its equivalence proof fails in the first
 frame, it is not set aside, and it stays a survivor. The only change on that mutant's
 logic between the two releases is the clock gate, which the enable now also drives.
 
