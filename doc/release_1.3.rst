@@ -27,6 +27,8 @@ Commit
        134.9 ps
    * - RTL
      - 7fef42f (the SRAM clock gates), on the RTL of release 1.2
+   * - the SRAM idle trace (``make sram-trace``), an own check of the function
+     - 057a329, after the layouts; no build step reads it
 
 What changed against 1.2
 ========================
@@ -206,8 +208,8 @@ Open items
   survivor keeps one delay-line SRAM's enable high (grant_any stuck at 1 in the
   logic of ram_ce), so that SRAM is enabled, and now also clocked, in idle cycles,
   and the reads that result reach no output. In release 1.2 the sign-off set this
-  mutant aside under its rule for a RAM's pins while idle; with the SRAM's clock
-  gate in between it no longer does, although its rule names a power-saving enable
+  mutant aside under its rules for RAMs; with the SRAM's clock gate in between it no
+  longer does, although its rules say that its proof covers a power-saving enable
   whose extra loads nothing uses (tool). No bench may reach inside the design and no
   port shows the mutant, so no test can catch it, and the design and the draw stay
   as they are. An own check stands in: ``make sram-trace`` runs the partition's
