@@ -95,6 +95,31 @@ for the clock figures, the own clock check.
      - 133.9 ps
      - 105.0 ps
      - 159.3 ps
+   * - block workload power (sign-off, TT)
+     - 113.325 mW
+     - 113.233 mW
+     - 113.241 mW
+     - 113.249 mW
+   * - partition: clock network / registers / combinational
+     - 1.288 / 2.111 / 0.413 mW
+     - as first build
+     - as first build
+     - 1.288 / 2.112 / 0.406 mW
+   * - partition: lane_delay / whole
+     - 11.428 / 14.635 mW
+     - as first build
+     - as first build
+     - 11.427 / 14.628 mW
+   * - top: clock network / registers / combinational
+     - 1.994 / 2.007 / 0.699 mW
+     - 2.023 / 2.004 / 0.581 mW
+     - 2.033 / 2.007 / 0.577 mW
+     - 2.059 / 2.005 / 0.589 mW
+   * - top: window buffer / scheduler / clock distribution
+     - 50.894 / 1.635 / 1.951 mW
+     - 50.872 / 1.605 / 1.980 mW
+     - 50.872 / 1.604 / 1.990 mW
+     - 50.878 / 1.607 / 2.016 mW
 
 * A: the delay cells took 822 hold cells off the top (804 placed cells), 522 of
   them on the rx inputs (609 against 1,131), but the gather banks stayed the latest
@@ -111,8 +136,14 @@ for the clock figures, the own clock check.
   partition therefore keeps buffers alone, and its layout is release 1.3's first
   build's, byte for byte.
 
-Power was not measured for A and C: both were judged, and dropped, on their clock
-figures. B's is the release build's, below.
+The power rows are the sign-off's power check on each build (``--only power`` with
+its own output folder; for C after a whole run of its partition, which ended
+``SIGNOFF PASS bfsync_lane: 29 passed``, since the top counts a partition with its
+own run's power), broken down by ``flow/power_breakdown.py``, which matched every
+group. The three designs differ by less than 0.02 mW: the hold cells draw a few
+hundredths of a milliwatt, none of the designs moves the SRAMs, and C's partition
+draws 0.007 mW less than the others. The deskew, ring node and register file stay
+at 0.111, 0.009 to 0.010 and 0.076 mW in all four. B's figures are the release build's, below.
 
 On B, before any sign-off run, ``make own-checks`` passed 16 of 16: flat timing at
 SS setup +62.2 ps, at FF hold +11.8 ps in both modes, every clock pin within 45 ps,
