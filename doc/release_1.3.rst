@@ -227,8 +227,10 @@ Open items
   longer be caught that way. This was found by reading the models; the locked
   benches were not changed.
 * The kit's delay cells are barred for every step but the top's hold repair, for
-  pin access. The router reported no DRC on them, and the sign-off's deck judged 198
-  of the top's 989 windows with none.
+  pin access. The router reported no DRC on them, and the sign-off's deck, which
+  judges 198 of the top's 989 windows in a run, found none in the release runs' draw
+  nor in a second draw (``signoff run --only drc --seed 2`` on the release build);
+  the other windows were not judged.
 * The other open items of release 1.2 stand (Beardfish-SYNC release 1.2, section
   Open items), except the power goal and ring_clk's spread, which this release
   closes; the rx inputs' hold cells fell from 1,131 to 624.

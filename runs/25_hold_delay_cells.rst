@@ -291,7 +291,11 @@ Not checked
 ===========
 
 * The delay cells were barred for pin access. The router reported no DRC on their
-  pins, and the sign-off's deck judged the release GDS; no other layout with them
-  was taken to the deck.
+  pins, and the sign-off's deck judged the release GDS in 198 of its 989 windows
+  with none; a second draw on the same GDS (``signoff run --only drc --seed 2``, own
+  output folder) judged the 198 windows of another draw, which may share some with
+  the first, with none
+  (``SIGNOFF PARTIAL``, drc 3 of 3 passed, 0 violations). The rest of the die was
+  not judged by the deck, and no other layout with the delay cells was taken to it.
 * The top's clock distribution still moves with the partition's views (design C);
   the partition is unchanged from the first build, so its views are too.
