@@ -436,6 +436,7 @@ ci:
 	$(call ci_step,top-early,$(MAKE) top-early THREADS=$(CI_THREADS) TOP_EARLY_OUT=$(CI)/bfsync.early) \
 	$(call ci_step,cases,$(MAKE) cases) \
 	$(call ci_step,sram-trace,$(MAKE) sram-trace) \
+	$(call ci_step,sram-stale,$(MAKE) sram-stale) \
 	wait; \
 	$(call ci_collect,lane-function) \
 	$(call ci_collect,top-function) \
@@ -459,6 +460,14 @@ seed-sweep:
 .PHONY: sram-trace
 sram-trace:
 	bash tests/sram_idle_trace.sh $(BUILD)/sram_trace
+
+# SRAM STALE READS
+# Both levels' benches with SRAM models whose read data are valid only in the core
+# clock cycle after the read, also where the SRAM's clock is gated between accesses;
+# every run must pass.
+.PHONY: sram-stale
+sram-stale:
+	bash tests/sram_stale_read.sh $(BUILD)/sram_stale
 
 include flow/checks/checks.mk
 
