@@ -1,9 +1,8 @@
 #!/bin/bash
 # Runs the benches of both levels with SRAM models whose read data are valid only in
-# the core clock cycle after the read (tests/stale_fakeram_256x64.sv and
-# tests/stale_fakeram7_256x256.sv). The benches' own models turn read data random only
-# on an edge of the SRAM's clock without a read, and the design clocks each SRAM only
-# for an access, so without these models a design that used read data later than the
+# the core clock cycle after the read (tests/stale_sram.sv). The benches' own models
+# turn read data random only on an edge of the SRAM's clock without a read, and the
+# design clocks each SRAM only for an access, so without these models a design that used read data later than the
 # cycle after the read would still pass. The check passes only if every run of both
 # benches passes.
 #
@@ -64,8 +63,8 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
   mkdir -p "$out"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups 4 \
-       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module "$top" -Mdir "$out/obj" tests/stale_fakeram_256x64.sv tests/stale_fakeram7_256x256.sv \
-       tb/cells/*.sv ${files//rtl\/lane_delay.sv/$delay} > "$out/build.log" 2>&1; then
+       -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module "$top" -Mdir "$out/obj" \
+       tests/stale_sram.sv tb/cells/*.sv ${files//rtl\/lane_delay.sv/$delay} > "$out/build.log" 2>&1; then
     echo "stale: the $level bench did not build, see $out/build.log"
     exit 1
   fi
