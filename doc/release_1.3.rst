@@ -29,6 +29,9 @@ Commit
      - 7fef42f (the SRAM clock gates), on the RTL of release 1.2
    * - the SRAM idle trace (``make sram-trace``), an own check of the function
      - 057a329, after the layouts; no build step reads it
+   * - the SRAM stale-read check (``make sram-stale``), an own check of the
+       function
+     - 4e65e29, after the layouts; no build step reads it
 
 What changed against 1.2
 ========================
@@ -208,11 +211,13 @@ Open items
   survivor keeps one delay-line SRAM's enable high (grant_any stuck at 1 in the
   logic of ram_ce), so that SRAM is enabled, and now also clocked, in idle cycles,
   and the reads that result reach no output. In release 1.2 the sign-off set this
-  mutant aside under its rules for RAMs; with the SRAM's clock gate in between it no
-  longer does, although its rules say that its proof covers a power-saving enable
-  whose extra loads nothing uses (tool). No bench may reach inside the design and no
-  port shows the mutant, so no test can catch it, and the design and the draw stay
-  as they are. An own check stands in: ``make sram-trace`` runs the partition's
+  mutant aside under its rules for RAMs. In this release its set-aside analysis of
+  the mutant ends at the sign-off's 11-second CPU limit without an answer, and an
+  undecided mutant stays a survivor under its rules; a repeat with ``patience = 4``
+  ran under the same limit with the same result (tool; run record "Release 1.3: the
+  set-aside of the control mutant, stale SRAM reads and DRC"). No bench may reach
+  inside the design and no port shows the mutant, so no test can catch it, and the
+  design and the draw stay as they are. An own check stands in: ``make sram-trace`` runs the partition's
   twelve bench runs on the RTL and with that SRAM enabled and clocked in every cycle
   after reset, and every output is the same in every cycle of every run (a
   simulation of those runs, not a proof; run record "Release 1.3: hold delay cells
@@ -225,7 +230,10 @@ Open items
   access there is no such edge between accesses, and the read data holds its last
   value until the next one: a use of stale read data between accesses would no
   longer be caught that way. This was found by reading the models; the locked
-  benches were not changed.
+  benches were not changed. ``make sram-stale`` stands in: both levels' benches with
+  SRAM models whose read data turn random one core cycle after the read pass all 23
+  runs, and the check fails on a copy whose tap registers take the read data a
+  cycle late. It judges the benches' runs only.
 * The kit's delay cells are barred for every step but the top's hold repair, for
   pin access. The router reported no DRC on them, and the sign-off's deck, which
   judges 198 of the top's 989 windows in a run, found none in the release runs' draw

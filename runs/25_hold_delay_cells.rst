@@ -265,6 +265,9 @@ sign-off set the same mutant aside (its mutants table gives it as "set aside",
 under its rules for RAMs); in release 1.3 its equivalence proof fails in the first
 frame, it is not set aside, and it stays a survivor. The only change on that mutant's
 logic between the two releases is the clock gate, which the enable now also drives.
+(A later reading of the logs found why it is not set aside: the set-aside analysis
+of this mutant ends at its 11-second CPU limit without an answer; run record
+"Release 1.3: the set-aside of the control mutant, stale SRAM reads and DRC".)
 
 ``make sram-trace`` (``tests/sram_idle_trace.sh``) stands in for the set-aside. It
 builds the partition's bench twice, on the RTL and on a copy of ``lane_delay.sv``
