@@ -31,7 +31,8 @@ Commit
      - 057a329, after the layouts; no build step reads it
    * - the SRAM stale-read check (``make sram-stale``), an own check of the
        function
-     - 4e65e29, after the layouts; no build step reads it
+     - 4e65e29 (one model for both SRAMs at 817b994), after the layouts; no build
+       step reads it
 
 What changed against 1.2
 ========================
