@@ -78,8 +78,9 @@ DRC windows of the top
 
 The sign-off's deck judges 198 of the top's 989 windows in a run, drawn by the seed.
 On the release GDS of the top, the release runs' draw and a second draw (``--seed
-2``) found no violation. Three more draws ran on the same GDS, each with ``signoff
-run signoff/bfsync.toml --only drc --seed N`` into its own output folder:
+2``) found no violation. Six more draws ran on the same GDS, each with ``signoff
+run signoff/bfsync.toml --only drc --seed N`` into its own output folder, three at a
+time:
 
 .. list-table::
    :header-rows: 1
@@ -114,14 +115,30 @@ run signoff/bfsync.toml --only drc --seed N`` into its own output folder:
      - 198
      - 0
      - 187,598
+   * - ``--seed 6``
+     - 27 December, ``--only drc``, 1,828 s
+     - 198
+     - 0
+     - 188,060
+   * - ``--seed 7``
+     - 27 December, ``--only drc``, 1,867 s
+     - 198
+     - 0
+     - 184,804
+   * - ``--seed 8``
+     - 27 December, ``--only drc``, 1,830 s
+     - 198
+     - 0
+     - 182,812
 
 The windows were counted by a scratch script that reads each window's GDS clip and
 keys it by the extents of every layer in it, so that a window drawn twice counts
-once. Any two of the five draws share 99 to 116 windows, so about half of each draw
-recurs in every draw. The five draws together judged 456 distinct windows of the
-989, 46% of the die's windows, with no violation. Runs of seeds 6 to 10 were started
-beside them and stopped before they finished, since fifteen deck processes a run
-oversubscribed the machine; they judged nothing that is counted here.
+once. Any two of the eight draws share 99 to 116 windows, so about half of each draw
+recurs in every draw. The eight draws together judged 578 distinct windows of the
+989, 58% of the die's windows, with no violation (456 after the first five). A first
+start of seeds 3 to 10 side by side oversubscribed the machine, since each run starts
+its own deck processes, and was stopped before any finished; those runs are not
+counted here.
 
 Not checked
 ===========
@@ -132,5 +149,5 @@ Not checked
   that those runs do not reach is not seen. Its models do not check reads that
   overlap a write to the same SRAM in the next cycle any further than the benches'
   models do.
-* The deck has not judged 533 of the top's 989 windows on the release GDS; the
+* The deck has not judged 411 of the top's 989 windows on the release GDS; the
   partition's GDS was judged in its own sign-off runs' draws only.
