@@ -146,8 +146,7 @@ Not checked
 * Mutant 90 is neither caught nor proved harmless: the set-aside analysis did not
   finish, and ``make sram-trace`` simulates the twelve bench runs only.
 * ``make sram-stale`` judges the twelve and eleven runs of the benches; a stale use
-  that those runs do not reach is not seen. Its models do not check reads that
-  overlap a write to the same SRAM in the next cycle any further than the benches'
-  models do.
+  that those runs do not reach is not seen, and no bad input was found that the
+  benches' own models pass and this check fails.
 * The deck has not judged 411 of the top's 989 windows on the release GDS; the
   partition's GDS was judged in its own sign-off runs' draws only.
