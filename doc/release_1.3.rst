@@ -238,8 +238,8 @@ Open items
 * The kit's delay cells are barred for every step but the top's hold repair, for
   pin access. The router reported no DRC on them, and the sign-off's deck, which
   judges 198 of the top's 989 windows in a run, found none in the release runs' draw
-  nor in seven more draws (``signoff run --only drc --seed 2`` to ``8`` on the
-  release build), which together judged 578 of the 989 windows; the other 411 were
+  nor in thirteen more draws (``signoff run --only drc --seed 2`` to ``14`` on the
+  release build), which together judged 744 of the 989 windows; the other 245 were
   not judged.
 * The other open items of release 1.2 stand (Beardfish-SYNC release 1.2, section
   Open items), except the power goal and ring_clk's spread, which this release

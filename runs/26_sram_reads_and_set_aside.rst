@@ -78,7 +78,7 @@ DRC windows of the top
 
 The sign-off's deck judges 198 of the top's 989 windows in a run, drawn by the seed.
 On the release GDS of the top, the release runs' draw and a second draw (``--seed
-2``) found no violation. Six more draws ran on the same GDS, each with ``signoff
+2``) found no violation. Twelve more draws ran on the same GDS, each with ``signoff
 run signoff/bfsync.toml --only drc --seed N`` into its own output folder, three at a
 time:
 
@@ -130,12 +130,43 @@ time:
      - 198
      - 0
      - 182,812
+   * - ``--seed 9``
+     - 27 December, ``--only drc``, 1,830 s
+     - 198
+     - 0
+     - 191,412
+   * - ``--seed 10``
+     - 27 December, ``--only drc``, 1,773 s
+     - 198
+     - 0
+     - 186,624
+   * - ``--seed 11``
+     - 27 December, ``--only drc``, 1,800 s
+     - 198
+     - 0
+     - 183,520
+   * - ``--seed 12``
+     - 27 December, ``--only drc``, 1,825 s
+     - 198
+     - 0
+     - 184,870
+   * - ``--seed 13``
+     - 27 December, ``--only drc``, 1,830 s
+     - 198
+     - 0
+     - 186,378
+   * - ``--seed 14``
+     - 27 December, ``--only drc``, 1,816 s
+     - 198
+     - 0
+     - 186,488
 
 The windows were counted by a scratch script that reads each window's GDS clip and
 keys it by the extents of every layer in it, so that a window drawn twice counts
-once. Any two of the eight draws share 99 to 116 windows, so about half of each draw
-recurs in every draw. The eight draws together judged 578 distinct windows of the
-989, 58% of the die's windows, with no violation (456 after the first five). A first
+once. Any two of the fourteen draws share 97 to 117 windows, so about half of each
+draw recurs in every draw. The fourteen draws together judged 744 distinct windows
+of the 989, 75% of the die's windows, with no violation (456 after the first five,
+578 after eight). A first
 start of seeds 3 to 10 side by side oversubscribed the machine, since each run starts
 its own deck processes, and was stopped before any finished; those runs are not
 counted here.
@@ -148,5 +179,5 @@ Not checked
 * ``make sram-stale`` judges the twelve and eleven runs of the benches; a stale use
   that those runs do not reach is not seen, and no bad input was found that the
   benches' own models pass and this check fails.
-* The deck has not judged 411 of the top's 989 windows on the release GDS; the
+* The deck has not judged 245 of the top's 989 windows on the release GDS; the
   partition's GDS was judged in its own sign-off runs' draws only.
