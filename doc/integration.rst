@@ -22,7 +22,8 @@ Pins
 
 Positions are the pin centres, in um from the block's South-West corner, along
 the edge named. Every signal pin is a single shape on the layer given. They are
-read from the hand-off LEF abstracts of both levels.
+read from the hand-off LEF abstracts of both levels, as ``make handoff`` wrote them
+on the release build.
 
 .. list-table:: Top, 228.474 x 422.280 um
    :header-rows: 1
@@ -34,11 +35,11 @@ read from the hand-off LEF abstracts of both levels.
    * - lane0_data, lane0_ctrl, rx_clk0, rx_rst_n0
      - West
      - M4
-     - 338.9 to 348.5
+     - 332.1 to 339.5
    * - lane1_data, lane1_ctrl, rx_clk1, rx_rst_n1
      - West
      - M4
-     - 231.5 to 241.1
+     - 224.7 to 232.0
    * - lane_sync_n
      - West
      - M4
@@ -46,28 +47,28 @@ read from the hand-off LEF abstracts of both levels.
    * - lane2_data, lane2_ctrl, rx_clk2, rx_rst_n2
      - West
      - M4
-     - 123.9 to 133.5
+     - 117.1 to 124.5
    * - lane3_data, lane3_ctrl, rx_clk3, rx_rst_n3
      - West
      - M4
-     - 16.5 to 26.1
+     - 9.7 to 17.1
    * - fft_data, fft_carrier, fft_sow, fft_eow, fft_abort, fft_valid
      - East
      - M4
-     - 196.9 to 229.7
+     - 194.7 to 227.6
    * - core_clk, fft_credit
      - East
      - M4
-     - 211.2, 232.1
+     - 211.2, 238.6
    * - core_rst_n
      - East
      - M4
-     - 179.4
+     - 182.1
    * - ring_clk, ring_rst_n, ring_in_data, ring_in_frame, ring_out_data,
        ring_out_frame
      - North
      - M5
-     - 197.9 to 204.7
+     - 198.2 to 204.9
    * - scan_in, scan_out
      - South
      - M5
@@ -91,15 +92,15 @@ read from the hand-off LEF abstracts of both levels.
    * - rx_clk, rx_rst_n, rx_data, rx_ctrl
      - West
      - M4
-     - 15.5 to 25.1
+     - 8.7 to 16.0
    * - core_clk
      - East
      - M4
-     - 24.2
+     - 26.0
    * - eb_ready, eb_level_ok, eb_cgs, eb_event, eb_fill, eb_realign
      - East
      - M4
-     - 27.3 to 32.7
+     - 7.7 to 25.3
    * - eb_rd_en
      - East
      - M4
@@ -107,16 +108,16 @@ read from the hand-off LEF abstracts of both levels.
    * - smp_valid, smp_data, smp_index
      - East
      - M4
-     - 2.8 to 23.2
+     - 8.6 to 26.8
    * - sym_valid, sym_kind, sym_index, sym_long, sym_lock, sym_known,
        sym_numerology, sym_offset
      - East
      - M4
-     - 5.1 to 38.5
+     - 3.1 to 30.8
    * - core_rst_n, cfg_req, cfg_write, cfg_addr, cfg_ack, cfg_rdata
      - East
      - M4
-     - 19.5 to 39.2
+     - 4.2 to 33.9
    * - cfg_wdata
      - East
      - M4
@@ -124,7 +125,7 @@ read from the hand-off LEF abstracts of both levels.
    * - scan_in, scan_en, scan_out
      - South
      - M5
-     - 2.0 to 2.7, 46.2, 81.1 to 82.7
+     - 2.0 to 2.7, 49.4, 84.6 to 85.9
    * - VDD, VSS
      - M6 straps over the whole partition
      - M6
@@ -169,7 +170,7 @@ Insertion
 
 The table gives the clock tree delay from each clock pin to the registers, as
 the delivered timing views of release 1.3 state it (min and max clock tree path,
-rising edge, 10 ps transition at the pin). Timed flat at SS by the own checks on the
+rising edge, the first entry of each table, at 0 ps transition at the pin). Timed flat at SS by the own checks on the
 sign-off's parasitics, the routed top measures 480.7 ps from the core_clk pin to its
 latest flop against the 595 ps limit, with 51.2 ps of skew and 105.0 ps from the
 latest late to the earliest early arrival (run record "Release 1.3: hold delay cells
@@ -464,7 +465,7 @@ because their drops add.
      - "Release 1.3: hold delay cells and the late-to-early spread"
    * - block
      - 2.5%
-     - 1.25%
+     - 1.24%
      -
 
 The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
@@ -549,8 +550,9 @@ to 0.1 ps at both levels in both modes, and so does worst setup at SS but for th
 top in func: 62.0 ps from the views against the sign-off's 60.4 ps, on the path from
 fft_credit. That input's budget counts from a reference register near the mean
 arrival, and the two sessions name different ones: the delivered SDC at SS
-u_winbuf.g_pending[0].data_q[11], chosen at that corner, and the sign-off's
-u_sched.g_carrier[6].queued_last_q[8], chosen over all corners.
+u_winbuf.g_pending[0].data_q[11], and the sign-off's
+u_sched.g_carrier[6].queued_last_q[8]. Each session chooses its register at the
+corner that it times, so the two also differ at TT and FF.
 
 How the SDC is made
 -------------------
@@ -580,9 +582,8 @@ is written afresh on each final database.
 Apart from the units line, the reference pins and the scan enable in mode
 ``shift`` (below), each file holds the same commands and values as the constraints
 that the sign-off run read in that mode and corner. The sign-off run chooses its
-registers in a session of its own and may choose others. The top's func setup at
-SS read back from the views lies 0.1 ps under the sign-off's (60.5 against 60.6 ps),
-which we put down to that choice.
+registers in a session of its own and may choose others, which is why the top's
+func setup at SS differs by 1.6 ps (above).
 
 Scan enable in shift
 --------------------
@@ -596,7 +597,7 @@ delivered shift SDC therefore holds the case value elsewhere:
 * ``set_case_analysis 1`` on the SE pins of the scan flops, found through the
   scan_en tree's buffers and inverters (4,980 in the partition, and at the top its
   5,599 and the four partitions' scan_en pins), and none on the port
-* the clock gates' SE pins left free (77 in the partition, 107 at the top)
+* the clock gates' SE pins left free (82 in the partition, 116 at the top)
 * ``set_disable_timing -from CLK -to SE`` on those gates
 
 This is how the hardware shifts. Every scan flop selects SI, and each gate, with SE
@@ -641,16 +642,17 @@ the partition alone to 0.1 ps.
      - read pointer bit spread
      - worst rx-to-core crossing
    * - SS
-     - 8.5 ps
-     - 9.8 ps
-     - 522.7 ps
+     - 21.7 ps
+     - 7.0 ps
+     - 530.3 ps
    * - FF
-     - 3.6 ps
-     - 4.7 ps
-     - 260.7 ps
+     - 9.8 ps
+     - 3.1 ps
+     - 258.6 ps
 
 The limits are 150 ps of spread and 941 ps of crossing. The worst crossing ends at
-``u_eb.data_index[11]`` in every lane and corner.
+``u_eb.data_index[3]`` in every lane and corner (Gray-bus reports of the hand-off
+run of the release build).
 
 Estimates
 =========
