@@ -243,4 +243,6 @@ Open items
   not judged.
 * The other open items of release 1.2 stand (Beardfish-SYNC release 1.2, section
   Open items), except the power goal and ring_clk's spread, which this release
-  closes; the rx inputs' hold cells fell from 1,131 to 624.
+  closes; the rx inputs' hold cells fell from 1,142 to 529 (``flow/hold_destinations.py``
+  on the final netlists; 1,131 and 624 in earlier versions of this note, which
+  counted every hold cell whose chain ends at a bus pin or an output).

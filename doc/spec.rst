@@ -723,7 +723,7 @@ branches that they do not share ask for hold delay on the 1,024 pending bits: ab
 take the kit's delay cells, HB1xp67 to HB4xp67, which are barred elsewhere with the
 other fractional-drive cells; HB4xp67 gives 35 to 42 ps at FF for the area of a
 BUFx4, where a BUFx2 gives 14 to 21 ps. The pending bits then take 1,260 hold cells,
-and the rx inputs 624 instead of 1,131. The partition's hold repair takes buffers
+and the rx inputs 529 instead of 1,142. The partition's hold repair takes buffers
 alone: with the delay cells its setup and clock edges came out worse, and so did the
 top built on its views. The first build of release 1.3 delayed the gather banks
 behind BUFx2 delay cells instead, which made them the block's latest registers.

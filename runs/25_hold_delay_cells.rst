@@ -34,7 +34,7 @@ The delay cells were there for hold: each pending word loads its lane's gather
 words whole in one cycle, from a branch of its own, and without them the pending
 banks needed about 2,400 hold buffers; with them about 830 (run record "Release
 1.3: where the power goes, and SRAM clocks", section Top). The top's 3,550 hold
-buffers of the first build ended, by their last load: 1,131 at the partitions'
+buffers of the first build ended, by their last load: 1,142 at the partitions'
 rx inputs, 833 at the pending words' data, 525 in the scheduler, 123 and 47 at the
 window buffer's input stage (scan inputs), 100 at the gather words' data, the rest
 spread. They were 2,836 BUFx2, 694 BUFx4 and 20 larger buffers: at FF, with a 10 ps
@@ -121,11 +121,11 @@ for the clock figures, the own clock check.
      - 50.872 / 1.604 / 1.990 mW
      - 50.878 / 1.607 / 2.016 mW
 
-* A: the delay cells took 822 hold cells off the top (804 placed cells), 522 of
-  them on the rx inputs (609 against 1,131), but the gather banks stayed the latest
+* A: the delay cells took 822 hold cells off the top (804 placed cells), 628 of
+  them on the rx inputs (514 against 1,142), but the gather banks stayed the latest
   registers and the spread stayed.
 * B: without the gather delays the pending words' data took 1,260 hold cells
-  instead of 833, but the rx inputs took 624 instead of 1,131 and the block still
+  instead of 833, but the rx inputs took 529 instead of 1,142 and the block still
   came out 631 cells under the first build. The latest register is now a
   partition's elastic buffer (u_lane0/u_eb.rd_data[1]), against a delay-line
   register of u_lane3. The top's setup rose by 21 ps.
@@ -302,3 +302,15 @@ Not checked
   not judged by the deck, and no other layout with the delay cells was taken to it.
 * The top's clock distribution still moves with the partition's views (design C);
   the partition is unchanged from the first build, so its views are too.
+
+Correction
+==========
+
+The hold cells at the partitions' rx inputs were first given here as 1,131 for the
+first build, 609 for design A and 624 for design B. Those counts followed each
+chain to its first load and took every chain that ended at a bus pin or a top-level
+output as an rx input. ``flow/hold_destinations.py``, which follows every load of a
+chain of buffers and delay cells to its destinations, gives 1,142 (1,018 on
+rx_data, 124 on rx_ctrl), 514 and 529 on the final netlists of those builds, and
+563 for design C; the first build also had 87 hold cells in front of the FFT
+outputs, and the release none. The figures above are corrected.
