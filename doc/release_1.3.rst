@@ -246,3 +246,7 @@ Open items
   closes; the rx inputs' hold cells fell from 1,142 to 529 (``flow/hold_destinations.py``
   on the final netlists; 1,131 and 624 in earlier versions of this note, which
   counted every hold cell whose chain ends at a bus pin or an output).
+* The locked limits plan 48,000 cells for the partition and 24,000 for the top,
+  twice the requirements' estimates, so the sign-off's size check (at most 1.5 times
+  the plan) is looser than the requirements. Both netlists would pass the tighter
+  check. ``signoff/pending`` lists it as a row of the project's own.

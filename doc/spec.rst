@@ -20,7 +20,7 @@ four placed copies of one hardened lane partition.
      - copies
      - own cells, estimate
      - own cells, synthesized
-     - cell ceiling
+     - locked cell plan
      - macros
    * - top
      - ``bfsync``
@@ -41,10 +41,11 @@ The synthesized counts are those of the frozen RTL with ``CARRIERS`` = 4, and
 they are the planned sizes from which the outlines are derived. The partition
 comes out 34% under its estimate and the top's own logic 39% over it, mostly in
 the window buffer's gather and pending-write registers and the scheduler's
-per-carrier state. The ceilings are twice each level's estimate. They guard
-against a netlist that grows by accident, because synthesis settings alone can
-move a count by half, and they are the figures that the sign-off's size check
-holds each netlist to.
+per-carrier state. The locked limits plan twice each level's estimate, and the
+sign-off's size check allows 1.5 times the plan (72,000 and 36,000 cells). That
+is looser than the estimates, which would allow 36,000 and 18,000, so the project
+lists it as an open item of its own. Both netlists are within the tighter figures
+too.
 
 ``CARRIERS`` in ``bfsync_pkg`` is the number of carrier contexts per lane. It
 is 4, and may drop to 2 or 3 if the first synthesis shows that this brings the
