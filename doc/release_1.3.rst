@@ -209,7 +209,7 @@ Open items
 ==========
 
 * The partition's control mutants are 18 of 20 against 19 in release 1.2. The
-  survivor keeps one delay-line SRAM's enable high (grant_any stuck at 1 in the
+  new survivor keeps one delay-line SRAM's enable high (grant_any stuck at 1 in the
   logic of ram_ce), so that SRAM is enabled, and now also clocked, in idle cycles,
   and the reads that result reach no output. In release 1.2 the sign-off set this
   mutant aside under its rules for RAMs. In this release its set-aside analysis of

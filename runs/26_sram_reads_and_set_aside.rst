@@ -17,8 +17,8 @@ record "Release 1.3: hold delay cells and the late-to-early spread", section The
 surviving control mutant). That record said that the survivor, number 90 (grant_any
 stuck at 1 in the logic of delay-line SRAM 1's ``ram_ce``), is not set aside because
 its equivalence proof fails in the first frame. Read again, the logs of the
-partition's release run (``signoff run signoff/bfsync_lane.toml --record``) show
-more:
+partition's whole run on the release build (``signoff run signoff/bfsync_lane.toml
+--record``) show more, and so do those of its ``--release`` run:
 
 * The equivalence proof cuts the SRAM instance out, so that its pins are outputs of
   the proof; the mutant changes ``ce_in`` and the clock pin, and the proof fails in
