@@ -10,6 +10,9 @@ set rx_insertion 350.0
 set rx_skew 80.0
 set ring_skew 10.0
 
+# The block's late-to-early spread of release 1.1, which later releases keep.
+set core_spread 109.2
+
 # Each register's clock arrival, early and late, in ps from the clock edge. Skew is
 # taken between the midpoints of the two, where the OCV derates cancel, and insertion
 # is the latest late arrival.
@@ -204,6 +207,7 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
       lassign [full_spread $clock $flop_pins $early $late] spread late_pin early_pin common
       puts [format "%s: latest late to earliest early arrival, common path removed, %.1f ps (%s late, %s early, apart after %s)" \
         $clock $spread $late_pin $early_pin $common]
+      judge "$clock late-to-early spread" $spread $core_spread
       dict for {part values} $spans {
         set times [lmap value $values {lindex $value 0}]
         set pin_time [partition_pin_arrival $part core_clk $clock]
