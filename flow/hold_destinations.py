@@ -25,8 +25,16 @@ if not cells:
     sys.exit(f"no instances read from {sys.argv[1]}")
 
 # DESTINATIONS
+def unit(name):
+    parts = name.lstrip("\\").split(".")
+    if len(parts) == 1:
+        return "top-level cells"
+    return re.sub(r"\[\d+\]", "", ".".join(parts[:2]) if len(parts) > 2 else parts[0])
+
+
 # A hold cell's destination is every load past the chain of buffers and delay cells
-# that it belongs to: a partition pin, a top-level output or any other cell.
+# that it belongs to: a partition pin, a top-level output or the unit of any other
+# cell, by the first two levels of its name.
 def destinations(net):
     found, frontier, seen = set(), [net], set()
     while frontier:
@@ -43,7 +51,7 @@ def destinations(net):
             elif re.match(r"(BUF|HB)", master):
                 frontier.extend(cells[load][1]["Y"])
             else:
-                found.add("registers and logic")
+                found.add(unit(load))
     return " + ".join(sorted(found)) or "no load"
 
 counts = collections.Counter()
