@@ -19,27 +19,28 @@ four placed copies of one hardened lane partition.
      - module
      - copies
      - own cells, estimate
-     - own cells, synthesized
+     - own cells, synthesized (release 1.3)
      - locked cell plan
      - macros
    * - top
      - ``bfsync``
      - 1
      - 12,000
-     - 16,674
+     - 16,676
      - 24,000
      - 8 fakeram7_256x256 (window buffer)
    * - lane partition
      - ``bfsync_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - 24,000 each
-     - 15,788 each
+     - 16,258 each
      - 48,000 each
      - 5 fakeram_256x64 (delay line)
 
-The synthesized counts are those of the frozen RTL with ``CARRIERS`` = 4, and
-they are the planned sizes from which the outlines are derived. The partition
-comes out 34% under its estimate and the top's own logic 39% over it, mostly in
+The synthesized counts are those of release 1.3's RTL with ``CARRIERS`` = 4. The
+outlines were derived from those of the frozen RTL (15,788 and 16,674 cells) and
+stay fixed. The partition comes out 32% under its estimate and the top's own logic
+39% over it, mostly in
 the window buffer's gather and pending-write registers and the scheduler's
 per-carrier state. The locked limits plan twice each level's estimate, and the
 sign-off's size check allows 1.5 times the plan (72,000 and 36,000 cells). That
@@ -636,9 +637,9 @@ codes, with a bit arrival spread of at most 150 ps. The buffer entries, read
 in core_clk under the synchronized write pointer, and all other
 rx-to-core paths are held to at most 941 ps. The ring node's access to
 ``regs`` is a four-phase request and acknowledge with address and data held
-stable. Only the two handshake levels are synchronized. The routed lane shows
-a bit spread of 21.5 ps on the write pointer and 7.2 ps on the read pointer,
-and 510 ps on its longest rx-to-core path. The top's constraints must repeat
+stable. Only the two handshake levels are synchronized. The routed lane of
+release 1.3 shows a bit spread of 21.7 ps on the write pointer and 7.0 ps on the
+read pointer at SS, and 530.3 ps on its longest rx-to-core path. The top's constraints must repeat
 the partition's crossing bounds for each lane, because timing the block flat
 sees the partitions' crossings, which their timing views hide.
 
@@ -649,7 +650,8 @@ core_clk enters at mid-East and is built as a balanced trunk to the four
 partition clock pins and to the top's own regions. The top's flops and macros
 are balanced against each partition's insertion from its timing view. The
 limits are 595 ps from the port to any flop, 100 ps of skew across the block
-and 80 ps within a partition, against an expected insertion of 400 to 450 ps.
+and 80 ps within a partition, against a planned insertion of 400 to 450 ps;
+release 1.3 measures 480.7 ps at SS.
 Each rx_clkL goes from its port through one top buffer to its partition, with
 at most 350 ps of insertion from the partition pin and 80 ps of skew.
 
@@ -670,8 +672,10 @@ clock-gate wrapper, ICGx1, test enable on scan_en), enabled by its macro enable 
 the core reset: the registered ram_ce in the delay line, the combinational macro_ce
 in the window buffer. The SRAM sees an edge exactly in the cycles with an access,
 which is all that its function needs, and the macros' model charges its clock energy
-on every edge (see Power). The gate stands one row below the SRAM's clock buffer,
-a BUFx12 that drives the pin's 25 fF, and adds about 20 ps at FF to the SRAM's clock.
+on every edge (see Power). The gate stands next to the SRAM's clock buffer, a BUFx12
+that drives the pin's 25 fF (beside it in the partition, one row below it at the
+top, or two with a delay cell between), and adds about 20 ps at FF to the SRAM's
+clock.
 
 Each delay-line macro is clocked a little ahead of the registers that write it.
 The macro needs 50 ps of hold on every input at every corner. Its write registers
@@ -723,8 +727,8 @@ branches that they do not share ask for hold delay on the 1,024 pending bits: ab
 2,400 cells when hold repair took buffers alone. The top's hold repair may therefore
 take the kit's delay cells, HB1xp67 to HB4xp67, which are barred elsewhere with the
 other fractional-drive cells; HB4xp67 gives 35 to 42 ps at FF for the area of a
-BUFx4, where a BUFx2 gives 14 to 21 ps. The pending bits then take 1,260 hold cells,
-and the rx inputs 529 instead of 1,142. The partition's hold repair takes buffers
+BUFx4, where a BUFx2 gives 14 to 21 ps. The pending bits then take about 1,300
+hold cells, and the rx inputs 529 instead of 1,142 (``flow/hold_destinations.py``). The partition's hold repair takes buffers
 alone: with the delay cells its setup and clock edges came out worse, and so did the
 top built on its views. The first build of release 1.3 delayed the gather banks
 behind BUFx2 delay cells instead, which made them the block's latest registers.
@@ -742,9 +746,9 @@ The top's core_clk distribution
 The trunk is an H of repeated wire. From a buffer at the port (228.4, 211.2) it
 runs West at the port's height into the logic channel between the two macro
 columns (x = 154.1, half-way between their facing edges), down the channel to a
-centre at the mean height of the four partition pins (186.5), and from there North
-and South to two branch points (293.9 and 79.0) and on to four ends at the heights
-of the pins (347.7, 240.2, 132.7 and 25.3). Each end drives a BUFx16f at its
+centre at the mean height of the four partition pins (188.3), and from there North
+and South to two branch points (295.7 and 80.5) and on to four ends at the heights
+of the pins (349.5, 242.0, 134.6 and 27.1). Each end drives a BUFx16f at its
 partition's pin, which the legalizer puts in the row gap below the facing macro,
 about 20 um from the pin. Every path from the port to a pin is about 303 um long,
 which is also the Manhattan distance from the port to the farthest pin, so the H
@@ -753,7 +757,8 @@ cells and lengths. The script finds the port, the partitions and their pins, the
 macro columns and the channel by query (``flow/top_clock_trunk.tcl``).
 
 Repeater spacing. The trunk's cells are LVT BUFx16f, its wire runs on M6 and M7
-(about 12 ohm/um and 0.15 to 0.18 fF/um), and no piece is longer than 60 um. A
+(about 12 ohm/um and 0.15 to 0.18 fF/um), and no repeated piece is longer than
+60 um; from an end to its pin buffer the cells stand 62 to 64 um apart. A
 BUFx16f that drives a piece of length L into the next one's 2.3 fF sees C = 0.176 L
 + 2.3 fF, and its output edge at SS is about 7.3 + 0.8 C ps by its tables. The wire
 adds an Elmore delay of 0.0119 L (0.088 L + 2.3) ps, whose edge is 2.2 times that,
@@ -767,11 +772,11 @@ parasitics, the most at an end, whose input net also carries such branches.
 Trunk delay and insertion. A stage takes about 27 ps of cell and 4 to 6 ps of wire
 at SS, and the path from the port to a pin has seven cells (the port buffer, one
 repeater on the root run, the centre, one repeater on each half of the H, the end
-and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 221 to 224 ps measured at the
-four pins, where the edge is 15 to 17 ps. The insertion is that, plus the partition's own insertion from its pin,
-about 250 ps at the latest register (its port buffer takes about 25 ps of it), about
-470 ps nominal, within the 565 ps aim and the 595 ps limit; with the 5% late derate
-the own check reads it at about 489 ps.
+and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 222.6 to 224.7 ps measured at the
+four pins with the 5% late derate, where the edge is 15 to 17 ps. The insertion is
+that, plus the partition's own insertion from its pin, 256 ps at the latest
+register (its port buffer takes about 25 ps of it): the own check reads 480.7 ps,
+within the 565 ps aim and the 595 ps limit.
 
 The top's own registers. The top's sinks on core_clk fall into eight regions: the
 band of each partition, split half-way between partitions, in the macro columns and
@@ -969,16 +974,18 @@ synthesized netlist. The plan's outline of 110.16 x 110.16 um (400 rows)
 corresponds to A = 3,790 um\ :sup:`2`, 1.58 times the estimate of 24,000
 cells at 0.1 um\ :sup:`2`. The first synthesis gave 15,539 cells (4,900 of
 them flops) and about 2,490 um\ :sup:`2` before the scan swap, which sets the
-outline at 105.8 x 96.1 um (348 rows) and 54.3% utilization. The outline
-follows A from one synthesis to the next, and the current RTL gives
-105.8 x 96.7 um (350 rows). After routing, the partition holds 19,994 cells
-(3,259 um\ :sup:`2`), 3,084 of them hold buffers, at 61.7% of its row area.
+outline at 105.8 x 96.1 um (348 rows) and 54.3% utilization. The outline was
+fixed at RTL freeze at 105.786 x 97.200 um (352 rows); the floorplan derives
+105.786 x 97.740 um from the RTL of release 1.3 and keeps the fixed outline. After
+routing, release 1.3's partition holds 18,763 placed cells (3,160 um\ :sup:`2`),
+485 of them hold buffers, at 58.6% of its row area.
 
 Top
 ---
 
 The four partitions form a column on the West side, lane 0 north, with
-channels of 38 rows (10.26 um) between them, behind a 4 um strip for the port
+channels of 38 rows (10.26 um, 10.22 to 10.27 um once each partition's origin
+is put on the 0.048 um pin pitch) between them, behind a 4 um strip for the port
 buffers. East of them lie two columns of window-buffer macros, one macro of
 each lane in each column, centred on its partition. The west column is
 mirrored so that the pins of both columns face a 16 um logic channel between
@@ -999,24 +1006,26 @@ of the column.
      - 1.08 margin + 4 strip + W partition + 2 gap + 33.25 macro + 16 logic
        channel + 33.25 macro + 2 gap + 30 strip + 1.08 margin
    * - height
-     - 4 H + 32.9 um
-     - 4 partitions, 3 channels of 10.26 um and 1.08 um margins
+     - 4 H + 32.9 um, and up to an even number of rows
+     - 4 partitions, 3 channels of 10.26 um, 0.048 um for the pin pitch and 1.08
+       um margins: 422.28 um for H = 97.2 um
    * - macro rows
      - 84.0 um beside each partition
      - H must be at least 84 um plus the macro halo
    * - top logic
      - 12,000 cells estimated
      - 20,962 placed cells (3,476 um\ :sup:`2`) without taps in the first
-       placement, 5,359 um\ :sup:`2` with taps after routing, of which about
-       11,500 cells are hold buffers
+       placement; after routing, release 1.3 holds 22,248 cells without taps
+       (3,622 um\ :sup:`2`), 3,002 of them hold cells
 
 W and H are the partition outline. With the first partitions (105.8 x 96.1 um)
-the routed die is 228.5 x 417.4 um. The plan's 240 x 485 um assumed partitions
+the routed die was 228.5 x 417.4 um; the fixed partitions (105.786 x 97.200 um)
+give 228.474 x 422.280 um. The plan's 240 x 485 um assumed partitions
 of about 110 x 110 um and wider gaps.
 
 The top's outline is set by the partitions and macros, not by its logic. Its
-standard cells fill 12% of the free core at the floorplan and 19.5% after
-routing, which leaves room for the 256-bit
+standard cells fill 12% of the free core at the floorplan and, in release 1.3,
+14% after routing, which leaves room for the 256-bit
 macro buses and the 64-bit FFT port. The top routes to M7, with M8 and M9 for
 power. The partitions route on M1 to M6, and the top's signals to the East
 cross the window-buffer macros above their M1 to M4 obstruction.
@@ -1104,6 +1113,11 @@ block's supply pins.
      - 1.6 W/mm\ :sup:`2`
      - 2.3 W/mm\ :sup:`2`
      - 1.9%
+   * - release 1.3 (228.474 x 422.280 um, partitions 105.786 x 97.200 um),
+       measured
+     - 1.2 W/mm\ :sup:`2` (113.2 mW)
+     - 1.4 W/mm\ :sup:`2` (14.6 mW)
+     - 0.26% in the partition and 0.99% at the top, by the sign-off
 
 The drop is scaled from the kit's measured case (1.3% at 1.6 W/mm\ :sup:`2`
 with pad-footprint feeds). Both outlines stay within the top's 2.0%, but the
@@ -1143,18 +1157,23 @@ chain shifts in 10 us.
    * - domain
      - capacity
      - first synthesis
+     - release 1.3
    * - lane rx_clk
      - 2,000
      - 1,290 (2 x 645), most of them the 32 x 34 buffer
+     - 1,290 (2 x 645)
    * - lane core_clk
      - 6,000
      - 3,610 (6 x about 602)
+     - 3,690 (6 x 615)
    * - top core_clk
      - 6,000
+     - 5,460 (6 x 910)
      - 5,460 (6 x 910)
    * - top ring_clk
      - 1,000
      - 139, the ring node and its reset synchronizer
+     - 139
 
 The top's core_clk flops did not fit the five chains of the plan (1,092
 each), so the top has a sixth core_clk chain and 39 scan ports.
@@ -1211,7 +1230,7 @@ In the first placement, with ideal clocks, the worst FFT output has 158 ps of
 slack and fft_credit 194 ps. The lane inputs are referenced to the rx clock
 at the block's pin with a minimum delay of 0, while the partition's port flops
 see about 250 ps of rx insertion, so the top pads the lane data with hold
-buffers (about 1,100 in the routed top).
+cells (529 in the routed top of release 1.3, 1,142 in its first build).
 
 The partition's scan inputs come from the top's scan ports through two port
 buffers and no register. Flat timing finds the top register that those ports

@@ -313,4 +313,6 @@ output as an rx input. ``flow/hold_destinations.py``, which follows every load o
 chain of buffers and delay cells to its destinations, gives 1,142 (1,018 on
 rx_data, 124 on rx_ctrl), 514 and 529 on the final netlists of those builds, and
 563 for design C; the first build also had 87 hold cells in front of the FFT
-outputs, and the release none. The figures above are corrected.
+outputs, and the release none. The figures above are corrected. By the same script
+1,299 hold cells of design B and 893 of the first build end at the pending words'
+registers, where the first-load count above gives 1,260 and 833 at their data.
