@@ -33,6 +33,10 @@ Commit
        function
      - 4e65e29 (one model for both SRAMs at 817b994), after the layouts; no build
        step reads it
+   * - the own clock check's limit on the late-to-early spread, and the report of
+       hold cells by destination (``flow/hold_destinations.py``)
+     - f3bf073 and cfbe1ae, after the layouts; the check passes on them (105.0 ps)
+       and no build step reads the report
 
 What changed against 1.2
 ========================
@@ -238,9 +242,10 @@ Open items
 * The kit's delay cells are barred for every step but the top's hold repair, for
   pin access. The router reported no DRC on them, and the sign-off's deck, which
   judges 198 of the top's 989 windows in a run, found none in the release runs' draw
-  nor in thirteen more draws (``signoff run --only drc --seed 2`` to ``14`` on the
-  release build), which together judged 744 of the 989 windows; the other 245 were
-  not judged.
+  nor in 29 more draws (``signoff run --only drc --seed 2`` to ``30`` on the
+  release build), which together judged 910 of the 989 windows; the other 79 were
+  not judged. Every one of the top's 3,202 delay cells lies in judged windows (run
+  record "Release 1.3: DRC windows by position, the spread check and errata").
 * The other open items of release 1.2 stand (Beardfish-SYNC release 1.2, section
   Open items), except the power goal and ring_clk's spread, which this release
   closes; the rx inputs' hold cells fell from 1,142 to 529 (``flow/hold_destinations.py``

@@ -54,8 +54,9 @@ Release 1.3: hold delay cells and the late-to-early spread            7fef42f   
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
 front ends' readings of the delay line, the mutant scores, the lane partition's own
 bench, the top bench's run time and new checks, the faults found with free symbol
-edges, the hand-off views, and the set-aside of the control mutant with stale SRAM
-reads and DRC draws on the release GDS) decided the design, the tests or the views rather
+edges, the hand-off views, the set-aside of the control mutant with stale SRAM
+reads and DRC draws on the release GDS, and the DRC windows by position with the
+spread check and the errata) decided the design, the tests or the views rather
 than a layout, and have no row. The row of release 1.0.1 gives the worst func slack
 that ``make handoff`` read back from the delivered views of both levels. The flat
 rows of the hold-class records and of the final sign-off read the release path to
