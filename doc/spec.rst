@@ -27,14 +27,14 @@ four placed copies of one hardened lane partition.
      - 1
      - 12,000
      - 16,676
-     - 24,000
+     - 12,000
      - 8 fakeram7_256x256 (window buffer)
    * - lane partition
      - ``bfsync_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - 24,000 each
      - 16,258 each
-     - 48,000 each
+     - 24,000 each
      - 5 fakeram_256x64 (delay line)
 
 The synthesized counts are those of release 1.3's RTL with ``CARRIERS`` = 4. The
@@ -42,11 +42,9 @@ outlines were derived from those of the frozen RTL (15,788 and 16,674 cells) and
 stay fixed. The partition comes out 32% under its estimate and the top's own logic
 39% over it, mostly in
 the window buffer's gather and pending-write registers and the scheduler's
-per-carrier state. The locked limits plan twice each level's estimate, and the
-sign-off's size check allows 1.5 times the plan (72,000 and 36,000 cells). That
-is looser than the estimates, which would allow 36,000 and 18,000, so the project
-lists it as an open item of its own. Both netlists are within the tighter figures
-too.
+per-carrier state. The locked cell plan is each level's estimate, and the
+sign-off's size check allows 1.5 times the plan (36,000 and 18,000 synthesized
+cells).
 
 ``CARRIERS`` in ``bfsync_pkg`` is the number of carrier contexts per lane. It
 is 4, and may drop to 2 or 3 if the first synthesis shows that this brings the
