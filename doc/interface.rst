@@ -565,12 +565,15 @@ cycles.
   was already issued.
 * The node holds one frame at a time. It is busy from the last byte of a
   frame until the last byte of its answer or forwarded copy has left, and it
-  drops a frame whose first byte arrives while it is busy. The ring master
-  leaves at least 24 ring_clk cycles between frame starts, and then no frame
-  is dropped. There is no drop counter, and the master sees the missing
+  drops a frame whose first byte arrives while it is busy. A frame whose first
+  byte arrives in the last two cycles before that byte may be taken or
+  dropped. The ring master leaves at least 24 ring_clk cycles between frame
+  starts, and then no frame is dropped. There is no drop counter, and the master sees the missing
   answer.
 * After a ring reset the node takes a frame only after ring_in_frame has been
-  0 for a cycle, so a frame already under way is dropped. A frame cut short is
+  0 for a cycle, so a frame already under way is dropped. A frame whose first
+  byte is at the pin in cycle 3 after ring_rst_n rises may be taken or
+  dropped, and one from cycle 4 on is taken. A frame cut short is
   dropped. ring_out_data is 0 between frames.
 
 A forwarded frame starts 2 cycles after the cycle in which its last byte was
@@ -650,7 +653,9 @@ Top registers
    * - 0x01C
      - CREDIT_COUNT
      - RO
-     - [5:0] credits held, 0 to 32
+     - [5:0] credits held, 0 to 32. A transfer's credit leaves the count at
+       least 3 cycles before the transfer is at the port, and a returned credit
+       counts from the second cycle after fft_credit.
      - 32
 
 A cause bit is set for an enabled lane whose event arrives while ``deskew``
@@ -754,7 +759,8 @@ Concurrent requests
      - the mark is skipped and SKIP_COUNT counts it
    * - an overrun and the window's last pair in one cycle
      - a pair already sent stays sent. The abort replaces only pairs not yet
-       sent.
+       sent. The carrier's overrun bit may be set although the window
+       completed.
    * - a ring access that meets a core reset
      - the order is free, with three outcomes: answered with error and no
        effect, done after the reset with error 0, or done before the reset

@@ -257,7 +257,9 @@ long. The descriptor keeps
 the N, L and offset that the mark carried, and a window already open finishes
 under its own values after a configuration change. Each carrier holds its
 open window and one next descriptor. A mark is skipped and counted when its
-window starts at or before the last sample of the carrier's latest window, or
+window starts at or before the last sample of the carrier's latest window (its
+open window or next descriptor; a window that has ended or was dropped no longer
+counts), or
 when the next descriptor is taken, so windows of one carrier never overlap. A
 mark that points at past samples, as on lock, is placed like any other, and
 its pairs are read at once while they are still in the buffer.
@@ -823,12 +825,11 @@ constraints' 8 ps, because a timing view's clock-to-output arc is the late path,
 which the flat block reads up to 25 ps earlier at FF. Those beyond the rows of the
 partition whose outputs they capture share with it only the trunk above the H's
 ends and get 40 ps more: with 25 ps, flat hold at FF came out 1.7 to 9.6 ps short
-of its 5 ps floor on the outer partitions' paths into the scheduler. The rx
-inputs' budgets count from the mean clock arrival at the partitions' rx registers.
-Timed through the views, where the rx clocks have no registers, they count from the
-clock at the port instead, so their hold asks for about the partitions' rx
-insertion in delay (100 to 190 ps), which the top's stages add. Timed flat, from the
-registers, these paths need none.
+of its 5 ps floor on the outer partitions' paths into the scheduler. The lane
+inputs are referenced to the rx clock at the block's pin, and the partitions' rx
+registers see that clock 100 to 190 ps later, so the hold of the lane inputs asks
+for about that delay on the lane data, which the top's hold cells add. They are
+needed in every reading, flat or through the views.
 
 Measured on the sign-off's parasitics (run records "Release 1.3: where the power
 goes, and SRAM clocks" and "Release 1.3: hold delay cells and the late-to-early
