@@ -125,7 +125,9 @@ keeping one context per carrier.
   magnitude bit is set when abs(x) exceeds the threshold T = floor(m / 64),
   where the carrier's mean m (22 bits, 6 of them fraction) is 0 after a
   restart and is updated after each sample as
-  m + floor((32 (abs(I) + abs(Q)) - m) / 2^s). The shift s is 0 for the
+  m + floor((32 (abs(I) + abs(Q)) - m) / 2^s). Each sample is compared with
+  the threshold before its own update, so the first sample after a restart
+  meets T = 0. The shift s is 0 for the
   first sample after the restart, 1 for the second, 2, 3 and 4 for the next
   2, 4 and 8 samples, and 5 from the 17th sample on. T therefore starts at
   the first sample's (abs(I) + abs(Q)) / 2, close to a running average over
