@@ -52,11 +52,13 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # LANES
+# The rx budgets count from rx_clkL at the block's pin, as the chip supplies the data.
+# The rx clocks reach no register of the top, and read flat their mean arrival would
+# fall on the partitions' port flops, about 250 ps after the pin.
 foreach lane $lanes {
-  set rx_outside [at_mean_arrival rx_clk$lane]
   set lane_inputs [get_ports "lane${lane}_data[*] lane${lane}_ctrl[*]"]
-  set_input_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] $lane_inputs
-  set_input_delay {*}$rx_outside -min 0.0 $lane_inputs
+  set_input_delay -clock rx_clk$lane -max [expr {0.40 * $rx_period}] $lane_inputs
+  set_input_delay -clock rx_clk$lane -min 0.0 $lane_inputs
 }
 
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports lane_sync_n]
@@ -99,7 +101,7 @@ proc constrain_scan {outside period first last} {
 
 foreach lane $lanes {
   set first [expr {8 * $lane}]
-  constrain_scan [at_mean_arrival rx_clk$lane] $rx_period $first [expr {$first + 1}]
+  constrain_scan [list -clock rx_clk$lane] $rx_period $first [expr {$first + 1}]
   constrain_scan $core_outside $core_period [expr {$first + 2}] [expr {$first + 7}]
 }
 constrain_scan $core_outside $core_period 32 37

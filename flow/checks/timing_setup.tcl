@@ -39,7 +39,8 @@ if {$partition_spef ne ""} {
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
-# Port budgets are set against the mean clock arrival at the registers, as at sign-off.
+# Port budgets count from the mean clock arrival at the top's registers, and the rx
+# budgets from the clock at the pin, as at sign-off and in the hand-off SDC.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 if {$partition_spef ne ""} {
