@@ -81,9 +81,13 @@ set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_output
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # SCAN
-# Chains 8L to 8L+7 run through lane L, the first two on its rx clock. Chains 32 to 36
-# are the top's own on core_clk, and chain 37 is on ring_clk. The top keeps a fifth of
-# the chain's period for its part of each scan port path.
+# Chains 8L to 8L+7 run through lane L, the first two on its rx clock. Chains 32 to 37
+# are the top's own on core_clk, and chain 38 is on ring_clk. The specification's scan
+# budgets are for shift. In functional mode the scan ports carry nothing, and the path
+# outside the block keeps a fifth of the chain's period.
+set rx_scan_share 0.20
+set scan_share 0.20
+
 proc scan_bits {port first last} {
   set names {}
   for {set index $first} {$index <= $last} {incr index} {
@@ -92,23 +96,23 @@ proc scan_bits {port first last} {
   return [get_ports $names]
 }
 
-proc constrain_scan {outside period first last} {
-  set_input_delay {*}$outside -max [expr {0.20 * $period}] [scan_bits scan_in $first $last]
+proc constrain_scan {outside budget first last} {
+  set_input_delay {*}$outside -max $budget [scan_bits scan_in $first $last]
   set_input_delay {*}$outside -min 0.0 [scan_bits scan_in $first $last]
-  set_output_delay {*}$outside -max [expr {0.20 * $period}] [scan_bits scan_out $first $last]
+  set_output_delay {*}$outside -max $budget [scan_bits scan_out $first $last]
   set_output_delay {*}$outside -min 0.0 [scan_bits scan_out $first $last]
 }
 
 foreach lane $lanes {
   set first [expr {8 * $lane}]
-  constrain_scan [list -clock rx_clk$lane] $rx_period $first [expr {$first + 1}]
-  constrain_scan $core_outside $core_period [expr {$first + 2}] [expr {$first + 7}]
+  constrain_scan [list -clock rx_clk$lane] [expr {$rx_scan_share * $rx_period}] $first [expr {$first + 1}]
+  constrain_scan $core_outside [expr {$scan_share * $core_period}] [expr {$first + 2}] [expr {$first + 7}]
 }
-constrain_scan $core_outside $core_period 32 37
-constrain_scan $ring_outside $ring_period 38 38
+constrain_scan $core_outside [expr {$scan_share * $core_period}] 32 37
+constrain_scan $ring_outside [expr {$scan_share * $ring_period}] 38 38
 
-# scan_en is held by case analysis in each mode. Its delay times the buffer tree in
-# the flow, which leaves it free.
+# scan_en is held by case analysis in each mode, and the layout stages false-path it
+# at this level, so its delay only states the port's budget.
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 

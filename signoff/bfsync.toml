@@ -40,8 +40,22 @@ output_pct = [0, 50]
 name = ["lane_sync_n"]
 output_pct = [0, 50]
 
+# In shift, chains 8L and 8L+1 run on rx_clkL and the others on core_clk or ring_clk.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[8]", "scan_in[9]", "scan_in[16]", "scan_in[17]", "scan_in[24]", "scan_in[25]", "scan_out[0]", "scan_out[1]", "scan_out[8]", "scan_out[9]", "scan_out[16]", "scan_out[17]", "scan_out[24]", "scan_out[25]"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
