@@ -324,6 +324,13 @@ endef
 $(eval $(call handoff_rules,bfsync_lane))
 $(eval $(call handoff_rules,bfsync))
 
+# The partitions' crossing bounds, which the top's own SDC cannot hold because its
+# timing views hide those paths. They are read after a mode's SDC to time the block flat.
+HANDOFF_FLAT_SDC := $(HANDOFF)/bfsync/bfsync_flat.sdc
+
+$(HANDOFF_FLAT_SDC): constraints/bfsync_flat.sdc
+	@install -D -m 644 $< $@
+
 # VIEW READING
 # Each level, mode and corner in a session of its own, on the files of VIEWS alone. The
 # results go to $(VIEW_LOGS)/read_views.txt, and the target fails if any session did.
@@ -344,10 +351,10 @@ check-views:
 # Files of an earlier hand-off that are no longer built are removed, so that none of
 # them is taken for a view.
 GRAY_REPORTS = $(foreach corner,SS FF,gray_bus_lane_$(corner).txt gray_bus_top_$(corner).txt)
-HANDOFF_FILES = $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) \
+HANDOFF_FILES = $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) $(HANDOFF_FLAT_SDC) \
   $(addprefix $(HANDOFF)/,$(GRAY_REPORTS) read_views.txt)
 
-handoff: $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) check-gray-lane check-gray-top
+handoff: $(call HANDOFF_LEVEL_FILES,bfsync_lane) $(call HANDOFF_LEVEL_FILES,bfsync) $(HANDOFF_FLAT_SDC) check-gray-lane check-gray-top
 	@cp $(addprefix $(CHECKS)/,$(GRAY_REPORTS)) $(HANDOFF)/
 	@$(MAKE) --no-print-directory check-views VIEWS=$(HANDOFF)
 	@cp $(VIEW_LOGS)/read_views.txt $(HANDOFF)/

@@ -1,7 +1,9 @@
 # CROSSINGS INSIDE THE PARTITIONS
-# Read after a top mode's constraints for flat timing only. The top's own constraints
-# see each partition through its timing view, which has no path between rx_clkL and
-# core_clk, so these bounds are the partition's own, applied to each copy.
+# Read after a top mode's constraints when the block is timed flat, by the own flat
+# check and, from the hand-off, by chip integration. These are the partition's own
+# bounds, applied to each copy. They stay out of the mode's file, because the top's
+# timing sees each partition through its view, which has no path between rx_clkL and
+# core_clk, and there they would match nothing.
 set crossing_bound 941.0
 
 foreach lane {0 1 2 3} {
