@@ -428,6 +428,11 @@ those of the stitched layouts (``scan_chains.txt`` of each level's build).
 The partition's chains leave through its own scan_in and scan_out bits [7:0],
 and the top connects lane L's to bits [8L+7:8L] of its South ports.
 
+In shift the top's scan ports take the budgets of the Beardfish-SYNC
+specification, section Port and path budgets. In func they carry nothing, and
+their delays are 20% of the chain clock's functional period: 813.8 ps on the rx
+chains, 188.2 ps on the core_clk chains and 2,000 ps on the ring_clk chain.
+
 Power
 =====
 
@@ -499,6 +504,8 @@ gathers them in ``build/handoff/``, one folder per level.
      - parasitics extracted by OpenRCX on the final layout, as at sign-off
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of modes ``func`` and ``shift`` at each corner
+   * - ``bfsync_flat.sdc``
+     - the partitions' crossing bounds, for timing the block flat (top only)
    * - ``gray_bus_lane_SS.txt`` and the other three
      - Gray-bus reports of both levels at SS and FF
    * - ``read_views.txt``
@@ -571,8 +578,9 @@ is written afresh on each final database.
   budget counts from the mean arrival in any timer.
 * The register is chosen at each corner, so each mode has one file per corner.
   The file states its units (ps and fF), and sources nothing.
-* Clocks without registers at that level (the rx clocks at the top) have no
-  reference pin, and their delays count from the clock at the block's pin.
+* The rx budgets at the top name their clock alone, with no reference pin, so
+  they count from the clock at the block's pin, in the views' reading and in a
+  flat one alike.
 * Every clock carries the 45 ps clock-path slew limit
   (``set_max_transition -clock_path 45``) to which both levels' trees are built at
   SS. OpenSTA reads it but judges slew at clock pins only against Liberty's limits,
@@ -605,6 +613,27 @@ at 1, is transparent while CLK is low and passes the clock, which the unconditio
 arc models. SE is static through shift, so its setup and hold checks at the gates
 have nothing to judge. Timed from the port, the gates outside core_clk would be
 held to the 941 ps crossing bound with the port's shift input delay of 4,000 ps.
+
+Timing the block flat
+---------------------
+
+To time the block flat, read the top's netlist and SPEF with the partition's
+netlist, and the partition's SPEF of the same corner once for each of
+``u_lane0`` to ``u_lane3`` with ``read_spef -path``. Then read the top's SDC of
+the mode and corner, and ``bfsync_flat.sdc`` after it.
+
+* ``bfsync_flat.sdc`` bounds each lane's paths between rx_clkL and core_clk to
+  941 ps in both directions, with no hold check, as the partition's own
+  constraints do. Without it the timer takes them as single-cycle paths between
+  a 4,069 ps and a 941 ps clock. It is kept apart from the mode's SDC because
+  the partition's timing view has no path between the two clocks, so in the
+  views' reading these bounds would match nothing.
+* The lane budgets count from rx_clkL at the block's pin, so lane-input hold is
+  judged at the partitions' port flops against data that change at the clock
+  edge at the pin.
+
+The own flat check reads the mode's constraints and the same crossing bounds
+from ``constraints/``, with the netlists and SPEF of the final layouts.
 
 Reading the views
 -----------------
