@@ -140,6 +140,7 @@ module lane_corr
   logic in_full;
   logic in_restart;
   logic in_pending;
+  logic in_clear;
 
   always_comb begin
     in_active = 1'b0;
@@ -148,6 +149,7 @@ module lane_corr
     in_full = 1'b0;
     in_restart = 1'b0;
     in_pending = 1'b0;
+    in_clear = 1'b0;
     for (int c = 0; c < CARRIERS; c++) begin
       if (sample_en[c]) begin
         in_active = 1'b1;
@@ -156,6 +158,7 @@ module lane_corr
         in_full = full_flag[c];
         in_restart = restart[c];
         in_pending = pending[c];
+        in_clear = clear[c];
       end
     end
   end
@@ -166,7 +169,7 @@ module lane_corr
       term_update <= 1'b0;
       term_full <= 1'b0;
     end else begin
-      term_valid <= in_active;
+      term_valid <= in_active && !in_clear;
       term_update <= in_active && !in_restart;
       term_full <= in_active && in_full && !in_pending;
     end
@@ -258,7 +261,7 @@ module lane_corr
       out_valid <= 1'b0;
       out_full <= 1'b0;
     end else begin
-      out_valid <= term_valid;
+      out_valid <= term_valid && !term_clear;
       out_full <= term_valid && term_full && !term_clear;
     end
   end

@@ -399,7 +399,7 @@ module lane_delay
     if (core_rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= |sample_en;
+      out_valid <= |(sample_en & ~restart);
     end
   end
 

@@ -267,8 +267,10 @@ module lane_eb
 
   assign read_data_word = read_go && entry_data[read_slot];
 
+  // A read enabled in the cycle before realign is dropped here, because read_hold rises one
+  // cycle after realign and that word would otherwise enter the next data phase.
   always_ff @(posedge core_clk) begin
-    if (core_rst || read_hold) begin
+    if (core_rst || read_hold || realign) begin
       rd_valid <= 1'b0;
       data_index <= '0;
     end else begin

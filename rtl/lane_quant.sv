@@ -60,7 +60,7 @@ module lane_quant
     if (core_rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= slot_active;
+      out_valid <= slot_active && !clear[slot];
     end
   end
 
