@@ -146,6 +146,7 @@ module sched
   logic [CONTEXTS-1:0]              issue_abort;
   logic [CONTEXTS-1:0]              issue_read;
   logic [CONTEXTS-1:0]              urgent_hit;
+  logic [CONTEXTS-1:0]              staged_q;          // read or abort in transfer_read
   logic                             replay_q;
 
   // EVENT PIPELINE
@@ -386,7 +387,13 @@ module sched
     // request for the next cycle
     assign hold_last = window_at_last[c] && !known_q && !ok_q;
     assign want_read = open_q && ready_q && !promoted_q && !issued_q && !hold_last;
-    assign request_next[c] = PRESENT && (abort_q || want_read) && !grant[c] && !grant_q[c];
+    // A read or abort granted in cycle t is issued in t + 1 and is in transfer_read from t + 2 to
+    // a last cycle L, which is t + 2 unless a replay holds it longer, and reaches the port in
+    // L + 3. The carrier's request is held low while its transfer is granted, issued or in
+    // transfer_read, so its next grant comes in L + 2 or later and reaches the port in L + 7 or
+    // later. Priming reads, which send nothing, are spaced the same way.
+    assign request_next[c] = PRESENT && (abort_q || want_read) && !grant[c] && !grant_q[c]
+                             && !staged_q[c];
     assign request_prime_next[c] = !abort_q && !primed_q;
 
     // window control
@@ -576,6 +583,7 @@ module sched
       rd_lane <= '0;
       rd_slot <= '0;
       rd_pair <= '0;
+      staged_q <= '0;
       transfer_read <= '0;
       transfer_wait <= '0;
       transfer_merge <= '0;
@@ -590,6 +598,7 @@ module sched
         rd_lane <= issue_carrier[3:2];
         rd_slot <= issue_carrier[1:0];
         rd_pair <= issue_address;
+        staged_q <= issue_read | issue_abort;
         transfer_read <= issue;
         transfer_wait <= transfer_read;
       end
