@@ -52,6 +52,15 @@ proc flow_exceptions {} {
   if {[info exists ::untimed_inputs]} {
     set_false_path -from [get_ports $::untimed_inputs]
   }
+  if {[info exists ::rx_input_hold_margin]} {
+    foreach clock [get_clocks -quiet rx_clk*] {
+      set name [get_name $clock]
+      set lane [string range $name 6 end]
+      set first [expr {8 * $lane}]
+      set ports [get_ports "lane${lane}_data[*] lane${lane}_ctrl[*] scan_in[$first] scan_in[[expr {$first + 1}]]"]
+      set_input_delay -clock $name -min [expr {-$::rx_input_hold_margin}] $ports
+    }
+  }
   if {[info exists ::partition_output_hold_uncertainty]} {
     set block [ord::get_db_block]
     set near {}

@@ -51,6 +51,12 @@ set untimed_inputs {scan_en}
 set partition_output_hold_uncertainty 33.0 ;# ps, the constraints' 8 ps and 25 ps for the views
 set far_output_hold_uncertainty 48.0 ;# ps, 8 ps and 40 ps
 
+# Inputs on an rx clock count from the clock at the block's pin, and the partitions'
+# views read their hold at FF up to 18 ps later than flat timing does (scan_in[24] of
+# release 1.3: 21.2 ps through the views, 3.3 ps flat). The stages repair these inputs
+# with a minimum input delay this far below the constraints' 0.
+set rx_input_hold_margin 20.0 ;# ps
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
