@@ -60,7 +60,8 @@
       "+test=holdoff",
       "+test=long_prefix",
       "+test=threshold",
-      "+test=correction"
+      "+test=correction",
+      "+test=long_prefix_noise"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,6 +66,12 @@ package bfsync_lane_model;
     return index + 4 * (prefix_length(code, long_prefix) + fft_size(code) + JUDGE_POSITION);
   endfunction
 
+  // SAMPLE CHANGES
+  typedef enum int {ALTER_ZERO, ALTER_RANDOM, ALTER_NEGATE, ALTER_NOISE} alter_t;
+
+  localparam real GAUSS_SIGMA = 6000.0;  // per component, so the largest sample stays below 32,767
+  localparam real NOISE_RATIO = 0.1;     // noise added by ALTER_NOISE, against GAUSS_SIGMA
+
   // STIMULUS
   // The lane's samples as sent. A copy replaces a run of a carrier's samples by the samples at a
   // given distance, so that a prefix can be made longer than its numerology gives.
@@ -80,6 +86,13 @@ package bfsync_lane_model;
 
     int quiet_from [4];        // from this sample on the carrier is sent 1,024 times weaker
     int alternate_from [4];    // from this sample on I takes the sign of its symbol's parity
+    bit gaussian [4];          // Gaussian I and Q instead of uniform ones
+
+    int alter_carrier [$];     // runs of samples sent changed, after every other rule
+    int alter_from [$];
+    int alter_to [$];
+    alter_t alter_kind [$];
+    int noise_key = 0;         // selects the noise of ALTER_NOISE
 
     function new(int index);
       lane = new(index);
@@ -87,6 +100,7 @@ package bfsync_lane_model;
         quiet_from[c] = 32'h7FFF_FFFF;
         loud[c] = 0;
         alternate_from[c] = 32'h7FFF_FFFF;
+        gaussian[c] = 0;
       end
     endfunction
 
@@ -97,9 +111,18 @@ package bfsync_lane_model;
       copy_distance.push_back(distance);
     endfunction
 
+    function void add_alter(int c, int from_n, int to_n, alter_t kind);
+      alter_carrier.push_back(c);
+      alter_from.push_back(from_n);
+      alter_to.push_back(to_n);
+      alter_kind.push_back(kind);
+    endfunction
+
     function logic [31:0] raw_value(int c, int n);
       logic [31:0] value;
       bit moved;
+      int sent;
+      sent = n;
       do begin
         moved = 0;
         foreach (copy_carrier[i]) begin
@@ -115,13 +138,83 @@ package bfsync_lane_model;
       end else begin
         value = lane.carrier[c].raw_value(n);
       end
+      if (gaussian[c]) begin
+        value = gaussian_value(c, n, value);
+      end
       if (n >= alternate_from[c]) begin
         value = alternate_value(c, n, value);
       end
       if (n >= quiet_from[c]) begin
         value = {16'($signed(value[31:16]) >>> 10), 16'($signed(value[15:0]) >>> 10)};
       end
+      return altered_value(c, sent, value);
+    endfunction
+
+    function logic [31:0] altered_value(int c, int n, logic [31:0] value);
+      real noise_i;
+      real noise_q;
+      logic [31:0] bits;
+      foreach (alter_carrier[i]) begin
+        if (alter_carrier[i] != c || n < alter_from[i] || n > alter_to[i]) begin
+          continue;
+        end
+        case (alter_kind[i])
+          ALTER_ZERO: value = '0;
+          ALTER_RANDOM: value = mix({16'hD00D, c[7:0], n});
+          ALTER_NEGATE: value = {-value[31:16], -value[15:0]};
+          default: begin
+            bits = mix({16'h0015 + 16'(noise_key), c[7:0], n});
+            normal_pair((real'(bits[31:16]) + 0.5) / 65536.0, (real'(bits[15:0]) + 0.5) / 65536.0, noise_i, noise_q);
+            value = {clip(real'($signed(value[31:16])) + NOISE_RATIO * GAUSS_SIGMA * noise_i),
+                     clip(real'($signed(value[15:0])) + NOISE_RATIO * GAUSS_SIGMA * noise_q)};
+          end
+        endcase
+      end
       return value;
+    endfunction
+
+    // Two independent standard normal values from two uniform ones in (0, 1) (Box-Muller).
+    static function void normal_pair(real u, real v, output real x, output real y);
+      real radius;
+      real angle;
+      radius = $sqrt(-2.0 * $ln(u));
+      angle = 6.283185307179586 * v;
+      x = radius * $cos(angle);
+      y = radius * $sin(angle);
+    endfunction
+
+    static function logic [15:0] clip(real x);
+      if (x > 32767.0) begin
+        return 16'h7FFF;
+      end
+      if (x < -32767.0) begin
+        return 16'h8001;
+      end
+      return 16'($rtoi(x < 0.0 ? x - 0.5 : x + 0.5));
+    endfunction
+
+    // Gaussian samples keep the sign bits of the hashed ones and take their magnitudes from the
+    // other bits. The boundary samples, whose signs the carrier model sets against their partners,
+    // are left as they are.
+    function logic [31:0] gaussian_value(int c, int n, logic [31:0] value);
+      symbol_t s;
+      int position;
+      int j;
+      real x;
+      real y;
+      if (fft_size(lane.carrier[c].code_at(n)) == 0) begin
+        return value;
+      end
+      s = lane.carrier[c].symbol_at(n);
+      position = n - s.ps;
+      j = position < s.lact ? s.n - s.lact + position : position - s.lact;
+      if (!lane.carrier[c].free_edges && (j == s.n - s.lact - 1 || j == s.n - s.lact)) begin
+        return value;
+      end
+      normal_pair((real'(value[30:16]) + 0.5) / 32768.0, (real'(value[14:0]) + 0.5) / 32768.0, x, y);
+      x = GAUSS_SIGMA * (x < 0.0 ? -x : x);
+      y = GAUSS_SIGMA * (y < 0.0 ? -y : y);
+      return {clip(value[31] ? -x : x), clip(value[15] ? -y : y)};
     endfunction
 
     // Nearly every sample far above the mean magnitude, so that both quantized components are +-3

@@ -2073,6 +2073,209 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // TRACKER LOG
+  // What the sym_ port showed for each carrier since the data phase of the link began, and
+  // limits that some tests set on locked marks.
+
+  int log_lock [4];                           // prefix sample of the first locked mark
+  int log_lock_read [4];                      // the carrier's last sample read when that mark left
+  int log_good_cycle [4];                     // end of the first aligned window, in cycles from the read of word 0
+  int log_mark_sample [4][$];                 // locked marks
+  bit log_mark_long [4][$];
+  bit log_mark_known [4][$];
+  int log_known_end [4][$];                   // last word of each placed window sent as known
+  int log_verdict_sample [4][$];
+  bit log_verdict_ok [4][$];
+  bit log_unlocked [4];                       // no locked mark since the carrier was last seen unlocked
+  int lock_barred_from [4][$];                // no lock may begin while the carrier reads these samples
+  int lock_barred_to [4][$];
+  bit log_reads_on = 0;
+
+  function automatic void log_reset();
+    for (int c = 0; c < 4; c++) begin
+      log_lock[c] = NEVER;
+      log_lock_read[c] = NEVER;
+      log_good_cycle[c] = NEVER;
+      log_unlocked[c] = 1;
+      log_mark_sample[c].delete();
+      log_mark_long[c].delete();
+      log_mark_known[c].delete();
+      log_known_end[c].delete();
+      log_verdict_sample[c].delete();
+      log_verdict_ok[c].delete();
+    end
+  endfunction
+
+  function automatic void log_event(int c, int i);
+    int n;
+    int read;
+    int code;
+    carrier_model model;
+    if (c >= CONTEXTS || i < 0) begin
+      return;
+    end
+    model = signal.lane.carrier[c];
+    n = word_sample(i);
+    read = carrier_read_word[c] >= 0 ? word_sample(carrier_read_word[c]) : -NEVER;
+    code = int'(sym_numerology);
+    if (sym_kind == 2'd0 && !sym_lock) begin
+      log_unlocked[c] = 1;
+    end else if (sym_kind == 2'd0) begin
+      if (log_lock[c] == NEVER) begin
+        log_lock[c] = n;
+        log_lock_read[c] = read;
+      end
+      log_mark_sample[c].push_back(n);
+      log_mark_long[c].push_back(sym_long);
+      log_mark_known[c].push_back(sym_known);
+      if (log_unlocked[c]) begin
+        for (int k = 0; k < lock_barred_from[c].size(); k++) begin
+          if (read >= lock_barred_from[c][k] && read <= lock_barred_to[c][k]) begin
+            fail($sformatf("carrier %0d: locked at sample %0d on idle input (mark at sample %0d), no lock before sample %0d",
+                           c, read, n, lock_barred_to[c][k] + 1));
+          end
+        end
+      end
+      log_unlocked[c] = 0;
+      if (sym_known && mark_placed(model, n, sym_long, code)) begin
+        log_known_end[c].push_back(i + 4 * (prefix_length(code, sym_long) + fft_size(code) - 1 - int'(sym_offset)));
+      end
+    end else if (sym_kind == 2'd1 || sym_kind == 2'd2) begin
+      log_verdict_sample[c].push_back(n);
+      log_verdict_ok[c].push_back(sym_kind == 2'd1);
+      if (sym_kind == 2'd1 && log_good_cycle[c] == NEVER) begin
+        log_good_cycle[c] = core_cycle - word_read_cycle[0];
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (reads_on && !log_reads_on) begin
+      log_reset();
+    end
+    log_reads_on = reads_on;
+    if (armed && reads_on && rst_low_edges == 0 && core_cycle > zero_until && core_cycle > sym_quiet_until
+        && sym_valid === 1'b1) begin
+      log_event(int'(sym_index[1:0]), unwrap_index(sym_index));
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (reads_on && log_good_cycle[c] == NEVER && log_known_end[c].size() > 0 && log_known_end[c][0] <= words_read) begin
+        log_good_cycle[c] = core_cycle - word_read_cycle[0];
+      end
+    end
+  end
+
+  // Index of the verdict for the mark at sample n, or -1.
+  function automatic int log_verdict_for(int c, int n);
+    for (int k = 0; k < log_verdict_sample[c].size(); k++) begin
+      if (log_verdict_sample[c][k] == n) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // STIMULUS CONTROL
+  task automatic wait_data_phase(int links_before, int limit_cycles);
+    int limit;
+    limit = core_cycle + limit_cycles;
+    while (tx_links == links_before && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (tx_links == links_before) begin
+      fail("the transmitter started no data phase");
+    end
+  endtask
+
+  task automatic wait_sample(int n, int limit_cycles);
+    int limit;
+    limit = core_cycle + limit_cycles;
+    while (word_sample(words_read) < n && core_cycle < limit) begin
+      wait_cycles(20);
+    end
+    if (word_sample(words_read) < n) begin
+      fail($sformatf("the run ends before sample %0d (sample %0d read)", n, word_sample(words_read)));
+    end
+  endtask
+
+  // First prefix of symbol 0 at or after sample n.
+  function automatic int next_long_prefix(int c, int n);
+    carrier_model model;
+    symbol_t s;
+    model = signal.lane.carrier[c];
+    s = model.symbol_at(n);
+    while (s.k != 0 || s.ps < n) begin
+      s = model.next_symbol(s);
+    end
+    return s.ps;
+  endfunction
+
+  // DIRECTED TRACKER TESTS
+  // Symbol 0 comes while the index is unknown, and its long prefix is not a clean copy. Carriers 0
+  // and 1 have one prefix sample negated (sample 72, the first that a normal prefix leaves out).
+  // Carriers 2 and 3 send Gaussian samples with 10% noise on that prefix. Carriers 0 and 2 lock on
+  // symbol 26, and 1 and 3 on symbol 27 with symbol 0 as the mark of the lock.
+  task automatic test_long_prefix_noise();
+    int zero_prefix [4];
+    int last;
+    int long_length;
+    int normal;
+    setup(1);
+    phase_min = 8;
+    phase_max = 40;
+    first_symbol = '{26, 27, 26, 27};
+    signal.gaussian[2] = 1;
+    signal.gaussian[3] = 1;
+
+    // This noise puts carrier 2's maximum at the body end of a normal prefix.
+    signal.noise_key = 4;
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, 15, 1);
+    end
+    wait_data_phase(0, 5000);
+    long_length = prefix_length(NUM_60K, 1) + fft_size(NUM_60K);
+    normal = prefix_length(NUM_60K, 0) + fft_size(NUM_60K);
+    last = 0;
+    for (int c = 0; c < 4; c++) begin
+      zero_prefix[c] = next_long_prefix(c, tx_data_start / 4);
+      if (c < 2) begin
+        signal.add_alter(c, zero_prefix[c] + prefix_length(NUM_60K, 0), zero_prefix[c] + prefix_length(NUM_60K, 0), ALTER_NEGATE);
+      end else begin
+        signal.add_alter(c, zero_prefix[c], zero_prefix[c] + prefix_length(NUM_60K, 1) - 1, ALTER_NOISE);
+      end
+      if (zero_prefix[c] > last) begin
+        last = zero_prefix[c];
+      end
+
+      // Symbol 1 is not judged, because what identifies a noisy long prefix is not stated.
+      epoch_close(c, zero_prefix[c] + long_length);
+    end
+    wait_link(5000);
+
+    // up to the judgement of symbol 1
+    wait_sample(last + long_length + normal + JUDGE_POSITION + SLACK, 120000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int k;
+      for (int m = 0; m < log_mark_sample[c].size(); m++) begin
+        if (log_mark_sample[c][m] != zero_prefix[c] || log_mark_long[c][m] || log_mark_known[c][m]) begin
+          continue;
+        end
+        k = log_verdict_for(c, zero_prefix[c]);
+        if (k < 0) begin
+          fail($sformatf("carrier %0d: no verdict for the mark of symbol 0 at sample %0d, sent with a normal prefix", c, zero_prefix[c]));
+        end else if (log_verdict_ok[c][k]) begin
+          fail($sformatf("carrier %0d: the mark of symbol 0 at sample %0d, sent with a normal prefix, has an ok verdict", c, zero_prefix[c]));
+        end
+      end
+      if (log_mark_sample[c].size() == 0) begin
+        fail($sformatf("carrier %0d sent no locked mark", c));
+      end
+      $display("bench: carrier %0d: symbol 0 at sample %0d, %0d locked marks", c, zero_prefix[c], log_mark_sample[c].size());
+    end
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2122,6 +2325,10 @@ module bfsync_lane_tb;
       "registers": begin
         watchdog_us = 150.0;
         test_registers();
+      end
+      "long_prefix_noise": begin
+        watchdog_us = 120.0;
+        test_long_prefix_noise();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
