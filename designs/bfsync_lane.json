@@ -61,7 +61,8 @@
       "+test=long_prefix",
       "+test=threshold",
       "+test=correction",
-      "+test=long_prefix_noise"
+      "+test=long_prefix_noise",
+      "+test=idle_input"
     ]
   },
   "spec": "doc/spec.rst",

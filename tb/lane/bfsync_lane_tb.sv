@@ -2076,6 +2076,7 @@ module bfsync_lane_tb;
   // TRACKER LOG
   // What the sym_ port showed for each carrier since the data phase of the link began, and
   // limits that some tests set on locked marks.
+  localparam int IDLE_STRETCH = 6000;         // samples of idle input after lock, long enough for the lock to end in it
 
   int log_lock [4];                           // prefix sample of the first locked mark
   int log_lock_read [4];                      // the carrier's last sample read when that mark left
@@ -2198,6 +2199,16 @@ module bfsync_lane_tb;
     end
   endtask
 
+  // Carrier c's symbol k starts a samples after the data phase begins. It must be called between
+  // the start of the ILAS and the first data frame.
+  function automatic void place_symbol(int c, int k, int a);
+    carrier_model model;
+    int n0;
+    model = signal.lane.carrier[c];
+    n0 = tx_data_start / 4;
+    model.set_timing(n0, tx_code[c], carrier_model::h0_for(tx_code[c], k, n0 + a), model.seg_seed[model.seg_seed.size() - 1]);
+  endfunction
+
   // First prefix of symbol 0 at or after sample n.
   function automatic int next_long_prefix(int c, int n);
     carrier_model model;
@@ -2276,6 +2287,62 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // Idle input (samples at 0) from the restart until a few samples into a prefix 1,150 to 2,550
+  // samples later. Carriers 2 and 3 send random samples over the first 400. Carrier 0 also idles for
+  // IDLE_STRETCH samples after its lock. The epochs start where the signal starts.
+  task automatic test_idle_input();
+    int start [4] = '{1150, 2550, 2300, 1700};
+    int into [4] = '{0, 3, 1, 2};
+    int n0;
+    int ps [4];
+    int idle_from;
+    int idle_to;
+    logic [31:0] value;
+    setup(1);
+    power_up();
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+    for (int c = 0; c < 4; c++) begin
+      place_symbol(c, random_range(1, 10), start[c]);
+      ps[c] = n0 + start[c];
+      if (c >= 2) begin
+        signal.add_alter(c, n0, n0 + 399, ALTER_RANDOM);
+        signal.add_alter(c, n0 + 400, ps[c] + into[c] - 1, ALTER_ZERO);
+      end else begin
+        signal.add_alter(c, n0, ps[c] + into[c] - 1, ALTER_ZERO);
+      end
+      epoch_start[c][epoch_start[c].size() - 1] = ps[c] + into[c];
+
+      // The first lock that the signal allows is D samples after the body end of its first symbol.
+      lock_barred_from[c].push_back(-NEVER);
+      lock_barred_to[c].push_back(ps[c] + fft_size(NUM_60K) + prefix_length(NUM_60K, 0) - 2 + PEAK_CONFIRM);
+    end
+    idle_from = ps[0] + 3 * (fft_size(NUM_60K) + prefix_length(NUM_60K, 0)) + 500;
+    idle_to = idle_from + IDLE_STRETCH - 1;
+    signal.add_alter(0, idle_from, idle_to, ALTER_ZERO);
+    lock_barred_from[0].push_back(idle_from);
+    lock_barred_to[0].push_back(idle_to + fft_size(NUM_60K) + prefix_length(NUM_60K, 0) - 1 + PEAK_CONFIRM);
+    epoch_close(0, idle_from);
+    epoch_open(0, idle_to + 1);
+    wait_link(5000);
+
+    // Carrier 0's status is read in the idle stretch too, because its marks show a lock that ends
+    // there only at its next prefix.
+    for (int k = 1; k <= 3; k++) begin
+      wait_sample(idle_from + k * (IDLE_STRETCH - 200) / 3, 150000);
+      reg_read(CARRIER_STATUS, value);
+      if (!value[0]) begin
+        log_unlocked[0] = 1;
+      end
+    end
+    wait_epochs(150000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      $display("bench: carrier %0d: signal from sample %0d, first lock on the prefix at sample %0d (left at sample %0d), restart at %0d",
+               c, ps[c] + into[c], log_lock[c], log_lock_read[c], n0);
+    end
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2329,6 +2396,10 @@ module bfsync_lane_tb;
       "long_prefix_noise": begin
         watchdog_us = 120.0;
         test_long_prefix_noise();
+      end
+      "idle_input": begin
+        watchdog_us = 300.0;
+        test_idle_input();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
