@@ -62,7 +62,8 @@
       "+test=threshold",
       "+test=correction",
       "+test=long_prefix_noise",
-      "+test=idle_input"
+      "+test=idle_input",
+      "+test=timing_step"
     ]
   },
   "spec": "doc/spec.rst",

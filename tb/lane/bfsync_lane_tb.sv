@@ -2076,6 +2076,7 @@ module bfsync_lane_tb;
   // TRACKER LOG
   // What the sym_ port showed for each carrier since the data phase of the link began, and
   // limits that some tests set on locked marks.
+  localparam int TRACK_SYMBOLS = 6;           // symbols after a timing step by which every mark must be good again
   localparam int IDLE_STRETCH = 6000;         // samples of idle input after lock, long enough for the lock to end in it
 
   int log_lock [4];                           // prefix sample of the first locked mark
@@ -2221,6 +2222,31 @@ module bfsync_lane_tb;
     return s.ps;
   endfunction
 
+  // From the prefix of carrier c that starts after sample n on, every symbol edge moves by shift
+  // samples. With lengthen set the added samples repeat the end of the following body, so that
+  // prefix is shift samples longer. Otherwise a later step sends the last body samples before it
+  // again and an earlier one drops the first prefix samples. The epoch starts again so that the
+  // mark of the TRACK_SYMBOLS-th symbol after the step must be good.
+  function automatic int step_timing(int c, int n, int shift, bit lengthen);
+    carrier_model model;
+    symbol_t s;
+    int code;
+    int normal;
+    int restart;
+    model = signal.lane.carrier[c];
+    code = model.code_at(n);
+    normal = fft_size(code) + prefix_length(code, 0);
+    s = model.next_symbol(model.symbol_at(n));
+    model.set_timing(s.ps, code, model.seg_h0[model.seg_h0.size() - 1] + shift, model.seg_seed[model.seg_seed.size() - 1]);
+    if (lengthen) begin
+      signal.add_copy(c, s.ps, s.ps + shift - 1, -s.n);
+    end
+    epoch_close(c, s.ps);
+    restart = s.ps + shift + (TRACK_SYMBOLS - 1) * normal - (normal - 1 + DETECT_MARGIN);
+    epoch_open(c, restart);
+    return s.ps;
+  endfunction
+
   // DIRECTED TRACKER TESTS
   // Symbol 0 comes while the index is unknown, and its long prefix is not a clean copy. Carriers 0
   // and 1 have one prefix sample negated (sample 72, the first that a normal prefix leaves out).
@@ -2343,6 +2369,35 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // Timing steps of locked carriers at offset 32, each after an aligned window. Carrier 0 has its
+  // index unknown and 1 to 3 known from a lock on symbol 0. One prefix is 73 samples long (carriers
+  // 0 and 3) or 71 (carrier 1), or two samples are sent twice before a prefix (carrier 2), and every
+  // later edge moves with it.
+  task automatic test_timing_step();
+    int shift [4] = '{1, -1, 2, 1};
+    bit lengthen [4] = '{1, 0, 0, 1};
+    int step [4];
+    setup(1);
+    phase_min = 8;
+    phase_max = 60;
+    first_symbol = '{5, 0, 0, 0};
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, 32, 1);
+    end
+    wait_link(5000);
+    wait_good(4'b1111, 60000, "before the timing steps");
+
+    // one more judgement under the trusted count, then the step at the next prefix
+    wait_cycles(20000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      step[c] = step_timing(c, sample_now() + 100, shift[c], lengthen[c]);
+      $display("bench: carrier %0d: timing moves by %0d at sample %0d", c, shift[c], step[c]);
+    end
+    wait_epochs(250000);
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2400,6 +2455,10 @@ module bfsync_lane_tb;
       "idle_input": begin
         watchdog_us = 300.0;
         test_idle_input();
+      end
+      "timing_step": begin
+        watchdog_us = 250.0;
+        test_timing_step();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
