@@ -63,7 +63,8 @@
       "+test=correction",
       "+test=long_prefix_noise",
       "+test=idle_input",
-      "+test=timing_step"
+      "+test=timing_step",
+      "+test=early_peak"
     ]
   },
   "spec": "doc/spec.rst",

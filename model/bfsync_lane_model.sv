@@ -67,10 +67,11 @@ package bfsync_lane_model;
   endfunction
 
   // SAMPLE CHANGES
-  typedef enum int {ALTER_ZERO, ALTER_RANDOM, ALTER_NEGATE, ALTER_NOISE} alter_t;
+  typedef enum int {ALTER_ZERO, ALTER_RANDOM, ALTER_NEGATE, ALTER_NOISE, ALTER_LEVEL} alter_t;
 
   localparam real GAUSS_SIGMA = 6000.0;  // per component, so the largest sample stays below 32,767
   localparam real NOISE_RATIO = 0.1;     // noise added by ALTER_NOISE, against GAUSS_SIGMA
+  localparam int LEVEL = 4096;           // magnitude of I and Q set by ALTER_LEVEL
 
   // STIMULUS
   // The lane's samples as sent. A copy replaces a run of a carrier's samples by the samples at a
@@ -162,6 +163,7 @@ package bfsync_lane_model;
           ALTER_ZERO: value = '0;
           ALTER_RANDOM: value = mix({16'hD00D, c[7:0], n});
           ALTER_NEGATE: value = {-value[31:16], -value[15:0]};
+          ALTER_LEVEL: value = {value[31] ? 16'(-LEVEL) : 16'(LEVEL), value[15] ? 16'(-LEVEL) : 16'(LEVEL)};
           default: begin
             bits = mix({16'h0015 + 16'(noise_key), c[7:0], n});
             normal_pair((real'(bits[31:16]) + 0.5) / 65536.0, (real'(bits[15:0]) + 0.5) / 65536.0, noise_i, noise_q);

@@ -2076,6 +2076,7 @@ module bfsync_lane_tb;
   // TRACKER LOG
   // What the sym_ port showed for each carrier since the data phase of the link began, and
   // limits that some tests set on locked marks.
+  localparam int FIRST_WINDOW_CYCLES = 57690; // latest first window end at 60 kHz and offset 0, in cycles from the read of word 0
   localparam int TRACK_SYMBOLS = 6;           // symbols after a timing step by which every mark must be good again
   localparam int IDLE_STRETCH = 6000;         // samples of idle input after lock, long enough for the lock to end in it
 
@@ -2398,6 +2399,60 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // A clean carrier at offset 0 whose restart falls inside the long prefix of symbol 0, so that
+  // the sums are first full on its plateau and the body ends 9, 12 or 14 samples after that
+  // (carriers 0 to 2). Carrier 3 has its first body end 7 samples after it, tied with the next
+  // sample. None of these peaks may give the lock, which must come one symbol later.
+  //
+  // The prefix samples after the restart and their copies are sent with I and Q at one magnitude,
+  // at or below the threshold, because the threshold settles over the first samples and would
+  // otherwise set their magnitude bits unlike those of the copies. The plateau then begins as soon
+  // as the sums are full.
+  task automatic test_early_peak();
+    int body_end [4] = '{1104, 1107, 1109, 1102};
+    int lock_prefix [4];
+    int n0;
+    int j0;
+    int normal;
+    setup(1);
+    power_up();
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+    normal = fft_size(NUM_60K) + prefix_length(NUM_60K, 0);
+    j0 = normal - 1;
+    for (int c = 0; c < 4; c++) begin
+      signal.add_alter(c, n0, n0 + body_end[c] + 1 - fft_size(NUM_60K), ALTER_LEVEL);
+      signal.add_alter(c, n0 + fft_size(NUM_60K), n0 + body_end[c] + 1, ALTER_LEVEL);
+    end
+    for (int c = 0; c < 3; c++) begin
+      place_symbol(c, 0, body_end[c] + 1 - fft_size(NUM_60K) - prefix_length(NUM_60K, 1));
+      lock_prefix[c] = n0 + body_end[c] + 1 + normal;
+
+      // The first window that must be good is that of symbol 2.
+      epoch_start[c][epoch_start[c].size() - 1] = n0 + body_end[c] + 1 - j0 - DETECT_MARGIN;
+    end
+    place_symbol(3, random_range(1, 25), body_end[3] - j0);
+    signal.add_copy(3, n0 + body_end[3] - j0 + prefix_length(NUM_60K, 0), n0 + body_end[3] - j0 + prefix_length(NUM_60K, 0),
+                    -fft_size(NUM_60K));
+    lock_prefix[3] = n0 + body_end[3] + 1 + normal;
+    wait_link(5000);
+    wait_sample(n0 + int'(FIRST_WINDOW_CYCLES * core_period / (4.0 * rx_period)) + 20, 80000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      $display("bench: carrier %0d: body end at j0 + %0d, first lock on the prefix %0d samples after the restart (left %0d after it)",
+               c, body_end[c] - j0, log_lock[c] - n0, log_lock_read[c] - n0);
+      if (log_good_cycle[c] != NEVER) begin
+        $display("bench: carrier %0d: first aligned window ends %0d cycles after the restart", c, log_good_cycle[c]);
+      end
+      if (log_lock[c] != lock_prefix[c]) begin
+        fail($sformatf("carrier %0d: first lock on the prefix %0d samples after the restart, expected %0d", c, log_lock[c] - n0, lock_prefix[c] - n0));
+      end
+      if (log_good_cycle[c] > FIRST_WINDOW_CYCLES) begin
+        fail($sformatf("carrier %0d: no aligned window within %0d cycles of the restart", c, FIRST_WINDOW_CYCLES));
+      end
+    end
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2459,6 +2514,10 @@ module bfsync_lane_tb;
       "timing_step": begin
         watchdog_us = 250.0;
         test_timing_step();
+      end
+      "early_peak": begin
+        watchdog_us = 90.0;
+        test_early_peak();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
