@@ -64,7 +64,8 @@
       "+test=long_prefix_noise",
       "+test=idle_input",
       "+test=timing_step",
-      "+test=early_peak"
+      "+test=early_peak",
+      "+test=realign_flush"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2079,6 +2079,7 @@ module bfsync_lane_tb;
   localparam int FIRST_WINDOW_CYCLES = 57690; // latest first window end at 60 kHz and offset 0, in cycles from the read of word 0
   localparam int TRACK_SYMBOLS = 6;           // symbols after a timing step by which every mark must be good again
   localparam int IDLE_STRETCH = 6000;         // samples of idle input after lock, long enough for the lock to end in it
+  localparam int FLUSH_PHASE = 7;             // first whole symbol after a realignment, in samples from the restart
 
   int log_lock [4];                           // prefix sample of the first locked mark
   int log_lock_read [4];                      // the carrier's last sample read when that mark left
@@ -2247,6 +2248,37 @@ module bfsync_lane_tb;
     epoch_open(c, restart);
     return s.ps;
   endfunction
+
+  // Sends a realignment delay cycles after a read, with no read in between. With burst set the
+  // read before that one is in the cycle before it, which needs a fill above the threshold.
+  task automatic realign_during_reads(int delay, bit burst);
+    logic [7:0] history;
+    int count;
+    int limit;
+    history = '0;
+    count = realign_count;
+    if (burst) begin
+      hold_reads = 1;
+      wait_cycles(20);
+      hold_reads = 0;
+    end
+    limit = core_cycle + 2000;
+    while (core_cycle < limit) begin
+      @(negedge core_clk);
+      history = {history[6:0], drive_eb_rd_en === 1'b1};
+      if (ds_state == DS_RUN && reads_taken > 128 && (history & 8'((1 << delay) - 1)) == 8'(1 << (delay - 1))
+          && (!burst || history[delay])) begin
+        break;
+      end
+    end
+    realign_request = 1;
+    while (realign_count == count && core_cycle < limit + 10) begin
+      @(posedge core_clk);
+    end
+    if (realign_count == count) begin
+      fail($sformatf("no realignment %0d cycles after a read", delay));
+    end
+  endtask
 
   // DIRECTED TRACKER TESTS
   // Symbol 0 comes while the index is unknown, and its long prefix is not a clean copy. Carriers 0
@@ -2453,6 +2485,51 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // Realignments that stop reads while words are read, 1, 2 and 3 cycles after the last read and
+  // after two reads in a row. In each next data phase every carrier's first whole symbol starts
+  // FLUSH_PHASE samples after the restart, too early for a lock, so every carrier must lock one
+  // symbol later.
+  task automatic test_realign_flush();
+    int delay [4] = '{1, 2, 3, 1};
+    bit burst [4] = '{0, 0, 0, 1};
+    int lock_prefix;
+    int links;
+    int n0;
+    string what;
+    setup(1);
+    phase_min = 8;
+    phase_max = 60;
+    power_up();
+    wait_link(5000);
+    wait_cycles(3000);
+    phase_min = FLUSH_PHASE;
+    phase_max = FLUSH_PHASE;
+    lock_prefix = FLUSH_PHASE + 2 * (fft_size(NUM_60K) + prefix_length(NUM_60K, 0));
+    for (int v = 0; v < 4; v++) begin
+      what = $sformatf("realignment %0d cycle%s after a read", delay[v], delay[v] == 1 ? "" : "s");
+      if (burst[v]) begin
+        what = {what, " and the one before"};
+      end
+      links = tx_links;
+      realign_during_reads(delay[v], burst[v]);
+      wait_relink(links, 8000, what);
+      n0 = link_start_sample;
+      wait_sample(n0 + lock_prefix + PEAK_CONFIRM + 40, 60000);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (verbose || log_lock[c] != n0 + lock_prefix) begin
+          $display("bench: %s: carrier %0d first locked on the prefix %0d samples after the restart (left %0d after it)",
+                   what, c, log_lock[c] - n0, log_lock_read[c] - n0);
+        end
+        if (log_lock[c] != n0 + lock_prefix) begin
+          fail($sformatf("%s: carrier %0d first locked on the prefix %0d samples after the restart, expected %0d",
+                         what, c, log_lock[c] - n0, lock_prefix));
+        end
+      end
+    end
+    wait_epochs(40000);
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2518,6 +2595,10 @@ module bfsync_lane_tb;
       "early_peak": begin
         watchdog_us = 90.0;
         test_early_peak();
+      end
+      "realign_flush": begin
+        watchdog_us = 250.0;
+        test_realign_flush();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
