@@ -60,7 +60,12 @@
       "+test=holdoff",
       "+test=long_prefix",
       "+test=threshold",
-      "+test=correction"
+      "+test=correction",
+      "+test=long_prefix_noise",
+      "+test=idle_input",
+      "+test=timing_step",
+      "+test=early_peak",
+      "+test=realign_flush"
     ]
   },
   "spec": "doc/spec.rst",

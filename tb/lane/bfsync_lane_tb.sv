@@ -2073,6 +2073,463 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // TRACKER LOG
+  // What the sym_ port showed for each carrier since the data phase of the link began, and
+  // limits that some tests set on locked marks.
+  localparam int FIRST_WINDOW_CYCLES = 57690; // latest first window end at 60 kHz and offset 0, in cycles from the read of word 0
+  localparam int TRACK_SYMBOLS = 6;           // symbols after a timing step by which every mark must be good again
+  localparam int IDLE_STRETCH = 6000;         // samples of idle input after lock, long enough for the lock to end in it
+  localparam int FLUSH_PHASE = 7;             // first whole symbol after a realignment, in samples from the restart
+
+  int log_lock [4];                           // prefix sample of the first locked mark
+  int log_lock_read [4];                      // the carrier's last sample read when that mark left
+  int log_good_cycle [4];                     // end of the first aligned window, in cycles from the read of word 0
+  int log_mark_sample [4][$];                 // locked marks
+  bit log_mark_long [4][$];
+  bit log_mark_known [4][$];
+  int log_known_end [4][$];                   // last word of each placed window sent as known
+  int log_verdict_sample [4][$];
+  bit log_verdict_ok [4][$];
+  bit log_unlocked [4];                       // no locked mark since the carrier was last seen unlocked
+  int lock_barred_from [4][$];                // no lock may begin while the carrier reads these samples
+  int lock_barred_to [4][$];
+  bit log_reads_on = 0;
+
+  function automatic void log_reset();
+    for (int c = 0; c < 4; c++) begin
+      log_lock[c] = NEVER;
+      log_lock_read[c] = NEVER;
+      log_good_cycle[c] = NEVER;
+      log_unlocked[c] = 1;
+      log_mark_sample[c].delete();
+      log_mark_long[c].delete();
+      log_mark_known[c].delete();
+      log_known_end[c].delete();
+      log_verdict_sample[c].delete();
+      log_verdict_ok[c].delete();
+    end
+  endfunction
+
+  function automatic void log_event(int c, int i);
+    int n;
+    int read;
+    int code;
+    carrier_model model;
+    if (c >= CONTEXTS || i < 0) begin
+      return;
+    end
+    model = signal.lane.carrier[c];
+    n = word_sample(i);
+    read = carrier_read_word[c] >= 0 ? word_sample(carrier_read_word[c]) : -NEVER;
+    code = int'(sym_numerology);
+    if (sym_kind == 2'd0 && !sym_lock) begin
+      log_unlocked[c] = 1;
+    end else if (sym_kind == 2'd0) begin
+      if (log_lock[c] == NEVER) begin
+        log_lock[c] = n;
+        log_lock_read[c] = read;
+      end
+      log_mark_sample[c].push_back(n);
+      log_mark_long[c].push_back(sym_long);
+      log_mark_known[c].push_back(sym_known);
+      if (log_unlocked[c]) begin
+        for (int k = 0; k < lock_barred_from[c].size(); k++) begin
+          if (read >= lock_barred_from[c][k] && read <= lock_barred_to[c][k]) begin
+            fail($sformatf("carrier %0d: locked at sample %0d on idle input (mark at sample %0d), no lock before sample %0d",
+                           c, read, n, lock_barred_to[c][k] + 1));
+          end
+        end
+      end
+      log_unlocked[c] = 0;
+      if (sym_known && mark_placed(model, n, sym_long, code)) begin
+        log_known_end[c].push_back(i + 4 * (prefix_length(code, sym_long) + fft_size(code) - 1 - int'(sym_offset)));
+      end
+    end else if (sym_kind == 2'd1 || sym_kind == 2'd2) begin
+      log_verdict_sample[c].push_back(n);
+      log_verdict_ok[c].push_back(sym_kind == 2'd1);
+      if (sym_kind == 2'd1 && log_good_cycle[c] == NEVER) begin
+        log_good_cycle[c] = core_cycle - word_read_cycle[0];
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (reads_on && !log_reads_on) begin
+      log_reset();
+    end
+    log_reads_on = reads_on;
+    if (armed && reads_on && rst_low_edges == 0 && core_cycle > zero_until && core_cycle > sym_quiet_until
+        && sym_valid === 1'b1) begin
+      log_event(int'(sym_index[1:0]), unwrap_index(sym_index));
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (reads_on && log_good_cycle[c] == NEVER && log_known_end[c].size() > 0 && log_known_end[c][0] <= words_read) begin
+        log_good_cycle[c] = core_cycle - word_read_cycle[0];
+      end
+    end
+  end
+
+  // Index of the verdict for the mark at sample n, or -1.
+  function automatic int log_verdict_for(int c, int n);
+    for (int k = 0; k < log_verdict_sample[c].size(); k++) begin
+      if (log_verdict_sample[c][k] == n) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // STIMULUS CONTROL
+  task automatic wait_data_phase(int links_before, int limit_cycles);
+    int limit;
+    limit = core_cycle + limit_cycles;
+    while (tx_links == links_before && core_cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (tx_links == links_before) begin
+      fail("the transmitter started no data phase");
+    end
+  endtask
+
+  task automatic wait_sample(int n, int limit_cycles);
+    int limit;
+    limit = core_cycle + limit_cycles;
+    while (word_sample(words_read) < n && core_cycle < limit) begin
+      wait_cycles(20);
+    end
+    if (word_sample(words_read) < n) begin
+      fail($sformatf("the run ends before sample %0d (sample %0d read)", n, word_sample(words_read)));
+    end
+  endtask
+
+  // Carrier c's symbol k starts a samples after the data phase begins. It must be called between
+  // the start of the ILAS and the first data frame.
+  function automatic void place_symbol(int c, int k, int a);
+    carrier_model model;
+    int n0;
+    model = signal.lane.carrier[c];
+    n0 = tx_data_start / 4;
+    model.set_timing(n0, tx_code[c], carrier_model::h0_for(tx_code[c], k, n0 + a), model.seg_seed[model.seg_seed.size() - 1]);
+  endfunction
+
+  // First prefix of symbol 0 at or after sample n.
+  function automatic int next_long_prefix(int c, int n);
+    carrier_model model;
+    symbol_t s;
+    model = signal.lane.carrier[c];
+    s = model.symbol_at(n);
+    while (s.k != 0 || s.ps < n) begin
+      s = model.next_symbol(s);
+    end
+    return s.ps;
+  endfunction
+
+  // From the prefix of carrier c that starts after sample n on, every symbol edge moves by shift
+  // samples. With lengthen set the added samples repeat the end of the following body, so that
+  // prefix is shift samples longer. Otherwise a later step sends the last body samples before it
+  // again and an earlier one drops the first prefix samples. The epoch starts again so that the
+  // mark of the TRACK_SYMBOLS-th symbol after the step must be good.
+  function automatic int step_timing(int c, int n, int shift, bit lengthen);
+    carrier_model model;
+    symbol_t s;
+    int code;
+    int normal;
+    int restart;
+    model = signal.lane.carrier[c];
+    code = model.code_at(n);
+    normal = fft_size(code) + prefix_length(code, 0);
+    s = model.next_symbol(model.symbol_at(n));
+    model.set_timing(s.ps, code, model.seg_h0[model.seg_h0.size() - 1] + shift, model.seg_seed[model.seg_seed.size() - 1]);
+    if (lengthen) begin
+      signal.add_copy(c, s.ps, s.ps + shift - 1, -s.n);
+    end
+    epoch_close(c, s.ps);
+    restart = s.ps + shift + (TRACK_SYMBOLS - 1) * normal - (normal - 1 + DETECT_MARGIN);
+    epoch_open(c, restart);
+    return s.ps;
+  endfunction
+
+  // Sends a realignment delay cycles after a read, with no read in between. With burst set the
+  // read before that one is in the cycle before it, which needs a fill above the threshold.
+  task automatic realign_during_reads(int delay, bit burst);
+    logic [7:0] history;
+    int count;
+    int limit;
+    history = '0;
+    count = realign_count;
+    if (burst) begin
+      hold_reads = 1;
+      wait_cycles(20);
+      hold_reads = 0;
+    end
+    limit = core_cycle + 2000;
+    while (core_cycle < limit) begin
+      @(negedge core_clk);
+      history = {history[6:0], drive_eb_rd_en === 1'b1};
+      if (ds_state == DS_RUN && reads_taken > 128 && (history & 8'((1 << delay) - 1)) == 8'(1 << (delay - 1))
+          && (!burst || history[delay])) begin
+        break;
+      end
+    end
+    realign_request = 1;
+    while (realign_count == count && core_cycle < limit + 10) begin
+      @(posedge core_clk);
+    end
+    if (realign_count == count) begin
+      fail($sformatf("no realignment %0d cycles after a read", delay));
+    end
+  endtask
+
+  // DIRECTED TRACKER TESTS
+  // Symbol 0 comes while the index is unknown, and its long prefix is not a clean copy. Carriers 0
+  // and 1 have one prefix sample negated (sample 72, the first that a normal prefix leaves out).
+  // Carriers 2 and 3 send Gaussian samples with 10% noise on that prefix. Carriers 0 and 2 lock on
+  // symbol 26, and 1 and 3 on symbol 27 with symbol 0 as the mark of the lock.
+  task automatic test_long_prefix_noise();
+    int zero_prefix [4];
+    int last;
+    int long_length;
+    int normal;
+    setup(1);
+    phase_min = 8;
+    phase_max = 40;
+    first_symbol = '{26, 27, 26, 27};
+    signal.gaussian[2] = 1;
+    signal.gaussian[3] = 1;
+
+    // This noise puts carrier 2's maximum at the body end of a normal prefix.
+    signal.noise_key = 4;
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, 15, 1);
+    end
+    wait_data_phase(0, 5000);
+    long_length = prefix_length(NUM_60K, 1) + fft_size(NUM_60K);
+    normal = prefix_length(NUM_60K, 0) + fft_size(NUM_60K);
+    last = 0;
+    for (int c = 0; c < 4; c++) begin
+      zero_prefix[c] = next_long_prefix(c, tx_data_start / 4);
+      if (c < 2) begin
+        signal.add_alter(c, zero_prefix[c] + prefix_length(NUM_60K, 0), zero_prefix[c] + prefix_length(NUM_60K, 0), ALTER_NEGATE);
+      end else begin
+        signal.add_alter(c, zero_prefix[c], zero_prefix[c] + prefix_length(NUM_60K, 1) - 1, ALTER_NOISE);
+      end
+      if (zero_prefix[c] > last) begin
+        last = zero_prefix[c];
+      end
+
+      // Symbol 1 is not judged, because what identifies a noisy long prefix is not stated.
+      epoch_close(c, zero_prefix[c] + long_length);
+    end
+    wait_link(5000);
+
+    // up to the judgement of symbol 1
+    wait_sample(last + long_length + normal + JUDGE_POSITION + SLACK, 120000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      int k;
+      for (int m = 0; m < log_mark_sample[c].size(); m++) begin
+        if (log_mark_sample[c][m] != zero_prefix[c] || log_mark_long[c][m] || log_mark_known[c][m]) begin
+          continue;
+        end
+        k = log_verdict_for(c, zero_prefix[c]);
+        if (k < 0) begin
+          fail($sformatf("carrier %0d: no verdict for the mark of symbol 0 at sample %0d, sent with a normal prefix", c, zero_prefix[c]));
+        end else if (log_verdict_ok[c][k]) begin
+          fail($sformatf("carrier %0d: the mark of symbol 0 at sample %0d, sent with a normal prefix, has an ok verdict", c, zero_prefix[c]));
+        end
+      end
+      if (log_mark_sample[c].size() == 0) begin
+        fail($sformatf("carrier %0d sent no locked mark", c));
+      end
+      $display("bench: carrier %0d: symbol 0 at sample %0d, %0d locked marks", c, zero_prefix[c], log_mark_sample[c].size());
+    end
+    finish_test();
+  endtask
+
+  // Idle input (samples at 0) from the restart until a few samples into a prefix 1,150 to 2,550
+  // samples later. Carriers 2 and 3 send random samples over the first 400. Carrier 0 also idles for
+  // IDLE_STRETCH samples after its lock. The epochs start where the signal starts.
+  task automatic test_idle_input();
+    int start [4] = '{1150, 2550, 2300, 1700};
+    int into [4] = '{0, 3, 1, 2};
+    int n0;
+    int ps [4];
+    int idle_from;
+    int idle_to;
+    logic [31:0] value;
+    setup(1);
+    power_up();
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+    for (int c = 0; c < 4; c++) begin
+      place_symbol(c, random_range(1, 10), start[c]);
+      ps[c] = n0 + start[c];
+      if (c >= 2) begin
+        signal.add_alter(c, n0, n0 + 399, ALTER_RANDOM);
+        signal.add_alter(c, n0 + 400, ps[c] + into[c] - 1, ALTER_ZERO);
+      end else begin
+        signal.add_alter(c, n0, ps[c] + into[c] - 1, ALTER_ZERO);
+      end
+      epoch_start[c][epoch_start[c].size() - 1] = ps[c] + into[c];
+
+      // The first lock that the signal allows is D samples after the body end of its first symbol.
+      lock_barred_from[c].push_back(-NEVER);
+      lock_barred_to[c].push_back(ps[c] + fft_size(NUM_60K) + prefix_length(NUM_60K, 0) - 2 + PEAK_CONFIRM);
+    end
+    idle_from = ps[0] + 3 * (fft_size(NUM_60K) + prefix_length(NUM_60K, 0)) + 500;
+    idle_to = idle_from + IDLE_STRETCH - 1;
+    signal.add_alter(0, idle_from, idle_to, ALTER_ZERO);
+    lock_barred_from[0].push_back(idle_from);
+    lock_barred_to[0].push_back(idle_to + fft_size(NUM_60K) + prefix_length(NUM_60K, 0) - 1 + PEAK_CONFIRM);
+    epoch_close(0, idle_from);
+    epoch_open(0, idle_to + 1);
+    wait_link(5000);
+
+    // Carrier 0's status is read in the idle stretch too, because its marks show a lock that ends
+    // there only at its next prefix.
+    for (int k = 1; k <= 3; k++) begin
+      wait_sample(idle_from + k * (IDLE_STRETCH - 200) / 3, 150000);
+      reg_read(CARRIER_STATUS, value);
+      if (!value[0]) begin
+        log_unlocked[0] = 1;
+      end
+    end
+    wait_epochs(150000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      $display("bench: carrier %0d: signal from sample %0d, first lock on the prefix at sample %0d (left at sample %0d), restart at %0d",
+               c, ps[c] + into[c], log_lock[c], log_lock_read[c], n0);
+    end
+    finish_test();
+  endtask
+
+  // Timing steps of locked carriers at offset 32, each after an aligned window. Carrier 0 has its
+  // index unknown and 1 to 3 known from a lock on symbol 0. One prefix is 73 samples long (carriers
+  // 0 and 3) or 71 (carrier 1), or two samples are sent twice before a prefix (carrier 2), and every
+  // later edge moves with it.
+  task automatic test_timing_step();
+    int shift [4] = '{1, -1, 2, 1};
+    bit lengthen [4] = '{1, 0, 0, 1};
+    int step [4];
+    setup(1);
+    phase_min = 8;
+    phase_max = 60;
+    first_symbol = '{5, 0, 0, 0};
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, 32, 1);
+    end
+    wait_link(5000);
+    wait_good(4'b1111, 60000, "before the timing steps");
+
+    // one more judgement under the trusted count, then the step at the next prefix
+    wait_cycles(20000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      step[c] = step_timing(c, sample_now() + 100, shift[c], lengthen[c]);
+      $display("bench: carrier %0d: timing moves by %0d at sample %0d", c, shift[c], step[c]);
+    end
+    wait_epochs(250000);
+    finish_test();
+  endtask
+
+  // A clean carrier at offset 0 whose restart falls inside the long prefix of symbol 0, so that
+  // the sums are first full on its plateau and the body ends 9, 12 or 14 samples after that
+  // (carriers 0 to 2). Carrier 3 has its first body end 7 samples after it, tied with the next
+  // sample. None of these peaks may give the lock, which must come one symbol later.
+  //
+  // The prefix samples after the restart and their copies are sent with I and Q at one magnitude,
+  // at or below the threshold, because the threshold settles over the first samples and would
+  // otherwise set their magnitude bits unlike those of the copies. The plateau then begins as soon
+  // as the sums are full.
+  task automatic test_early_peak();
+    int body_end [4] = '{1104, 1107, 1109, 1102};
+    int lock_prefix [4];
+    int n0;
+    int j0;
+    int normal;
+    setup(1);
+    power_up();
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+    normal = fft_size(NUM_60K) + prefix_length(NUM_60K, 0);
+    j0 = normal - 1;
+    for (int c = 0; c < 4; c++) begin
+      signal.add_alter(c, n0, n0 + body_end[c] + 1 - fft_size(NUM_60K), ALTER_LEVEL);
+      signal.add_alter(c, n0 + fft_size(NUM_60K), n0 + body_end[c] + 1, ALTER_LEVEL);
+    end
+    for (int c = 0; c < 3; c++) begin
+      place_symbol(c, 0, body_end[c] + 1 - fft_size(NUM_60K) - prefix_length(NUM_60K, 1));
+      lock_prefix[c] = n0 + body_end[c] + 1 + normal;
+
+      // The first window that must be good is that of symbol 2.
+      epoch_start[c][epoch_start[c].size() - 1] = n0 + body_end[c] + 1 - j0 - DETECT_MARGIN;
+    end
+    place_symbol(3, random_range(1, 25), body_end[3] - j0);
+    signal.add_copy(3, n0 + body_end[3] - j0 + prefix_length(NUM_60K, 0), n0 + body_end[3] - j0 + prefix_length(NUM_60K, 0),
+                    -fft_size(NUM_60K));
+    lock_prefix[3] = n0 + body_end[3] + 1 + normal;
+    wait_link(5000);
+    wait_sample(n0 + int'(FIRST_WINDOW_CYCLES * core_period / (4.0 * rx_period)) + 20, 80000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      $display("bench: carrier %0d: body end at j0 + %0d, first lock on the prefix %0d samples after the restart (left %0d after it)",
+               c, body_end[c] - j0, log_lock[c] - n0, log_lock_read[c] - n0);
+      if (log_good_cycle[c] != NEVER) begin
+        $display("bench: carrier %0d: first aligned window ends %0d cycles after the restart", c, log_good_cycle[c]);
+      end
+      if (log_lock[c] != lock_prefix[c]) begin
+        fail($sformatf("carrier %0d: first lock on the prefix %0d samples after the restart, expected %0d", c, log_lock[c] - n0, lock_prefix[c] - n0));
+      end
+      if (log_good_cycle[c] > FIRST_WINDOW_CYCLES) begin
+        fail($sformatf("carrier %0d: no aligned window within %0d cycles of the restart", c, FIRST_WINDOW_CYCLES));
+      end
+    end
+    finish_test();
+  endtask
+
+  // Realignments that stop reads while words are read, 1, 2 and 3 cycles after the last read and
+  // after two reads in a row. In each next data phase every carrier's first whole symbol starts
+  // FLUSH_PHASE samples after the restart, too early for a lock, so every carrier must lock one
+  // symbol later.
+  task automatic test_realign_flush();
+    int delay [4] = '{1, 2, 3, 1};
+    bit burst [4] = '{0, 0, 0, 1};
+    int lock_prefix;
+    int links;
+    int n0;
+    string what;
+    setup(1);
+    phase_min = 8;
+    phase_max = 60;
+    power_up();
+    wait_link(5000);
+    wait_cycles(3000);
+    phase_min = FLUSH_PHASE;
+    phase_max = FLUSH_PHASE;
+    lock_prefix = FLUSH_PHASE + 2 * (fft_size(NUM_60K) + prefix_length(NUM_60K, 0));
+    for (int v = 0; v < 4; v++) begin
+      what = $sformatf("realignment %0d cycle%s after a read", delay[v], delay[v] == 1 ? "" : "s");
+      if (burst[v]) begin
+        what = {what, " and the one before"};
+      end
+      links = tx_links;
+      realign_during_reads(delay[v], burst[v]);
+      wait_relink(links, 8000, what);
+      n0 = link_start_sample;
+      wait_sample(n0 + lock_prefix + PEAK_CONFIRM + 40, 60000);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (verbose || log_lock[c] != n0 + lock_prefix) begin
+          $display("bench: %s: carrier %0d first locked on the prefix %0d samples after the restart (left %0d after it)",
+                   what, c, log_lock[c] - n0, log_lock_read[c] - n0);
+        end
+        if (log_lock[c] != n0 + lock_prefix) begin
+          fail($sformatf("%s: carrier %0d first locked on the prefix %0d samples after the restart, expected %0d",
+                         what, c, log_lock[c] - n0, lock_prefix));
+        end
+      end
+    end
+    wait_epochs(40000);
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2122,6 +2579,26 @@ module bfsync_lane_tb;
       "registers": begin
         watchdog_us = 150.0;
         test_registers();
+      end
+      "long_prefix_noise": begin
+        watchdog_us = 120.0;
+        test_long_prefix_noise();
+      end
+      "idle_input": begin
+        watchdog_us = 300.0;
+        test_idle_input();
+      end
+      "timing_step": begin
+        watchdog_us = 250.0;
+        test_timing_step();
+      end
+      "early_peak": begin
+        watchdog_us = 90.0;
+        test_early_peak();
+      end
+      "realign_flush": begin
+        watchdog_us = 250.0;
+        test_realign_flush();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
