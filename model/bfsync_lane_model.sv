@@ -36,7 +36,6 @@ package bfsync_lane_model;
 
   // TRACKER EVENTS
   localparam int MARK_SHARE = 12;        // cycles from the read-enable port flop to the sym_ port
-  localparam int JUDGE_POSITION = 9;     // position of the judgement sample in the next symbol
 
   typedef struct {
     int index;                 // unwrapped data-phase word index
@@ -60,8 +59,8 @@ package bfsync_lane_model;
     return s.ps == sample && (s.lact == prefix_length(code, 1)) == long_prefix;
   endfunction
 
-  // Word of the judgement sample that gives the mark at word index its verdict: position 9 of the
-  // symbol that follows under the mark's own prefix length.
+  // Word of the sample that gives the mark at word index its verdict: position JUDGE_POSITION of
+  // the symbol that follows under the mark's own prefix length.
   function automatic int judge_word(int index, int code, bit long_prefix);
     return index + 4 * (prefix_length(code, long_prefix) + fft_size(code) + JUDGE_POSITION);
   endfunction

@@ -8,6 +8,8 @@ package bfsync_model;
   localparam int HALF_SUBFRAME = 30720;
   localparam int PEAK_CONFIRM = 8;       // D, samples after the body end
   localparam int DETECT_MARGIN = 8;      // samples beyond the first full correlation sum
+  localparam int PLATEAU_LONG = 16;      // shortest plateau taken as a long prefix
+  localparam int JUDGE_POSITION = 33;    // position in the next symbol of the sample that sends a verdict
   localparam int OVERRUN_PAIRS = 508;
 
   function automatic int fft_size(int code);
@@ -255,23 +257,37 @@ package bfsync_model;
     return w;
   endfunction
 
+  // Body that gives the lock after a restart at sample start: the first that ends at least
+  // N + L - 1 + DETECT_MARGIN samples after start. A long prefix that ends less than PLATEAU_LONG
+  // samples after the first full sum shows only part of its plateau, whose first sample is taken
+  // as the body end and lies too early, so the lock comes one symbol later.
+  function automatic symbol_t lock_symbol(carrier_model carrier, int start);
+    symbol_t s;
+    int code;
+    int first_full;
+    code = carrier.code_at(start);
+    first_full = start + fft_size(code) + prefix_length(code, 0) - 1;
+    s = carrier.symbol_at(first_full + DETECT_MARGIN);
+    if (s.lact == prefix_length(code, 1) && s.ps + s.lact + s.n - 1 < first_full + PLATEAU_LONG) begin
+      s = carrier.next_symbol(s);
+    end
+    return s;
+  endfunction
+
   // Prefix start of the first symbol whose window must appear after a restart at sample start:
-  // the symbol after the first body that ends at least N + L - 1 + DETECT_MARGIN samples after
-  // start. While the symbol number is unknown the first symbol 0 after that may end with an abort,
-  // so first_long returns its prefix start (or -1 when the run ends before it).
+  // the symbol after the lock body. While the symbol number is unknown the first symbol 0 after
+  // that may end with an abort, so first_long returns its prefix start (or -1 when the run ends
+  // before it).
   function automatic int first_must_window(carrier_model carrier, int start, int until_n, output int first_long);
     symbol_t s;
     symbol_t t;
-    int target;
     int code;
     code = carrier.code_at(start);
     first_long = -1;
     if (fft_size(code) == 0) begin
       return 32'h7FFF_FFFF;
     end
-    target = start + fft_size(code) + prefix_length(code, 0) - 1 + DETECT_MARGIN;
-    s = carrier.symbol_at(target);
-    s = carrier.next_symbol(s);
+    s = carrier.next_symbol(lock_symbol(carrier, start));
     t = s;
     while (t.ps <= until_n) begin
       if (t.k == 0) begin
@@ -286,9 +302,7 @@ package bfsync_model;
   // Sample by which the tracker must be locked after a restart at start.
   function automatic int lock_deadline(carrier_model carrier, int start);
     symbol_t s;
-    int code;
-    code = carrier.code_at(start);
-    s = carrier.symbol_at(start + fft_size(code) + prefix_length(code, 0) - 1 + DETECT_MARGIN);
+    s = lock_symbol(carrier, start);
     return s.ps + s.lact + s.n - 1 + PEAK_CONFIRM + 1;
   endfunction
 

@@ -237,6 +237,7 @@ module bfsync_lane
   logic signed [15:0] corr_p_im;
   logic [15:0]        corr_e;
   logic               corr_full;
+  logic               corr_quiet;
 
   lane_corr u_corr (
     .core_clk      (core_clk),
@@ -256,7 +257,8 @@ module bfsync_lane
     .out_p_re      (corr_p_re),
     .out_p_im      (corr_p_im),
     .out_e         (corr_e),
-    .out_full      (corr_full)
+    .out_full      (corr_full),
+    .out_quiet     (corr_quiet)
   );
 
   // TRACKER
@@ -265,7 +267,6 @@ module bfsync_lane
   logic [IDX_W-1:0]    track_index;
   logic                track_long;
   logic                track_lock;
-  logic                track_known;
   logic [1:0]          track_numerology;
   logic [OFFSET_W-1:0] track_offset;
 
@@ -279,6 +280,7 @@ module bfsync_lane
     .in_p_im        (corr_p_im),
     .in_e           (corr_e),
     .in_full        (corr_full),
+    .in_quiet       (corr_quiet),
     .numerology     (numerology),
     .offset         (offset),
     .enable         (enable),
@@ -289,7 +291,6 @@ module bfsync_lane
     .sym_index      (track_index),
     .sym_long       (track_long),
     .sym_lock       (track_lock),
-    .sym_known      (track_known),
     .sym_numerology (track_numerology),
     .sym_offset     (track_offset),
     .status_lock    (status_lock),
@@ -326,7 +327,7 @@ module bfsync_lane
     sym_index <= track_index;
     sym_long <= track_long;
     sym_lock <= track_lock;
-    sym_known <= track_known;
+    sym_known <= 1'b0;                  // every mark owes a verdict
     sym_numerology <= track_numerology;
     sym_offset <= track_offset;
     cfg_rdata <= regs_rdata;

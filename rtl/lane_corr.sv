@@ -19,13 +19,16 @@ module lane_corr
   output logic signed [15:0]  out_p_re,
   output logic signed [15:0]  out_p_im,
   output logic [15:0]         out_e,
-  output logic                out_full
+  output logic                out_full,
+  output logic                out_quiet
 );
 
   localparam int DELAY_LATENCY = 1;     // lane_delay input to output, in cycles
   localparam int SUM_W = 14;            // |P| <= 18 L and E <= 36 L
   localparam int COUNT_W = 13;
   localparam int TERM_W = 6;
+  localparam int QUIET_RUN = 16;        // equal samples in a row that mark a constant input
+  localparam int HOLD_W = 9;
 
   // SAMPLE VALUES
   // Sign 0 is positive, and magnitude 1 stands for 3 and 0 for 1.
@@ -121,12 +124,51 @@ module lane_corr
     end
   end
 
+  // CONSTANT INPUT
+  // A constant input (an idling converter) is an exact copy at every distance, so after
+  // QUIET_RUN equal samples in a row the carrier's metric is marked quiet until the last of
+  // them has left the L-sample sums.
+  logic [CARRIERS-1:0] quiet_flag;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_quiet
+    logic [3:0]        last_sample;
+    logic [3:0]        run;
+    logic [HOLD_W-1:0] hold;
+    logic              same;
+    logic              constant;
+
+    assign same = in_x0 == last_sample;
+    assign constant = same && (run >= 4'(QUIET_RUN - 2));
+    assign quiet_flag[c] = constant || (hold != '0);
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst || restart[c]) begin
+        last_sample <= '0;
+        run <= '0;
+        hold <= '0;
+      end else if (sample_en[c]) begin
+        last_sample <= in_x0;
+        if (!same) begin
+          run <= '0;
+        end else if (!constant) begin
+          run <= run + 1'b1;
+        end
+        if (constant) begin
+          hold <= HOLD_W'(num_l(numerology[c]) - 1);
+        end else if (hold != '0) begin
+          hold <= hold - 1'b1;
+        end
+      end
+    end
+  end
+
   // TERM STAGE
   logic                     term_valid;
   logic [IDX_W-1:0]         term_index;
   logic [1:0]               term_slot;
   logic                     term_update;
   logic                     term_full;
+  logic                     term_quiet;
   logic signed [TERM_W-1:0] add_re;
   logic signed [TERM_W-1:0] add_im;
   logic [TERM_W-1:0]        add_e;
@@ -140,6 +182,7 @@ module lane_corr
   logic in_full;
   logic in_restart;
   logic in_pending;
+  logic in_quiet;
 
   always_comb begin
     in_active = 1'b0;
@@ -148,6 +191,7 @@ module lane_corr
     in_full = 1'b0;
     in_restart = 1'b0;
     in_pending = 1'b0;
+    in_quiet = 1'b0;
     for (int c = 0; c < CARRIERS; c++) begin
       if (sample_en[c]) begin
         in_active = 1'b1;
@@ -156,6 +200,7 @@ module lane_corr
         in_full = full_flag[c];
         in_restart = restart[c];
         in_pending = pending[c];
+        in_quiet = quiet_flag[c];
       end
     end
   end
@@ -176,6 +221,7 @@ module lane_corr
     if (in_active) begin
       term_index <= in_index;
       term_slot <= slot;
+      term_quiet <= in_quiet;
       add_re <= in_add ? term_re(in_x0, in_xn) : '0;
       add_im <= in_add ? term_im(in_x0, in_xn) : '0;
       add_e <= in_add ? term_e({in_x0[2], in_x0[0]}, {in_xn[2], in_xn[0]}) : '0;
@@ -269,6 +315,7 @@ module lane_corr
       out_p_re <= 16'(signed'(next_re));
       out_p_im <= 16'(signed'(next_im));
       out_e <= 16'(next_e);
+      out_quiet <= term_quiet;
     end
   end
 

@@ -11,6 +11,7 @@ module lane_track
   input  logic signed [15:0]  in_p_im,
   input  logic [15:0]         in_e,
   input  logic                in_full,
+  input  logic                in_quiet,
   input  logic [CARRIERS-1:0][1:0] numerology,
   input logic [CARRIERS-1:0][OFFSET_W-1:0] offset,
   input  logic [CARRIERS-1:0] enable,
@@ -21,7 +22,6 @@ module lane_track
   output logic [IDX_W-1:0]    sym_index,
   output logic                sym_long,
   output logic                sym_lock,
-  output logic                sym_known,
   output logic [1:0]          sym_numerology,
   output logic [OFFSET_W-1:0] sym_offset,
   output logic [CARRIERS-1:0] status_lock,
@@ -36,6 +36,7 @@ module lane_track
   localparam int TOLERANCE = 2;
   localparam int LONG_EXTRA = 32;       // long minus normal prefix, at every numerology
   localparam int PLATEAU_LONG = 16;
+  localparam int PLATEAU_MAX = LONG_EXTRA + TOLERANCE;
   localparam int VOTES = 3;
   localparam int MISS_LIMIT = 4;
   localparam int METRIC_W = 18;
@@ -51,6 +52,17 @@ module lane_track
   localparam logic [COUNT_W-1:0] LONG_LOW = COUNT_W'(LEAD + LONG_EXTRA - TOLERANCE);
   localparam logic [COUNT_W-1:0] LONG_HIGH = COUNT_W'(LEAD + LONG_EXTRA + TOLERANCE);
   localparam logic [POS_W-1:0] POS_DECIDE = POS_W'(CONFIRM);
+
+  // The probe takes the predicted body end and positions 29 to 33 of the next symbol, which lie
+  // LONG_EXTRA +- TOLERANCE samples after it. The first must pass the threshold, the others must
+  // stay within E/4, E/8 or E/16 (about 16 samples of decay at 60, 30 and 15 kHz) of the peak.
+  // A long prefix passes, a normal prefix or a moved body end does not. Verdicts wait for it.
+  localparam logic [POS_W-1:0] POS_PROBE = POS_W'(LONG_EXTRA - TOLERANCE - 3);
+  localparam logic [POS_W-1:0] POS_PROBE_LAST = POS_W'(LONG_EXTRA + TOLERANCE - 3);
+  localparam logic [POS_W-1:0] POS_VERDICT = POS_W'(LONG_EXTRA + TOLERANCE - 2);
+  localparam logic [POS_W-1:0] POS_LONG_FOUND = POS_W'(TOLERANCE - 1);
+  localparam logic [POS_W-1:0] POS_REMARK = POS_W'(CONFIRM - 2);
+  localparam logic signed [METRIC_W-1:0] METRIC_QUIET = {1'b1, {(METRIC_W-1){1'b0}}};
 
   // NUMEROLOGY TABLES
   function automatic logic [POS_W-1:0] symbol_last(input logic [1:0] code, input logic long_prefix);
@@ -86,11 +98,12 @@ module lane_track
     logic [COUNT_W-1:0]         place;         // last maximum, from the search start
     logic                       passed;
     logic                       aligned;       // predicted body end is at the maximum
-    logic                       alone;         // and no other sample reaches it
+    logic                       alone;         // and no other sample reaches it, or no later one for a long prefix
     logic                       fresh;         // no sole maximum at the prediction since the lock
     logic                       found;
     logic                       judging;
-    logic                       long_wait;
+    logic                       long_wait;     // long prefix suspected, decided by the probe
+    logic                       probe;         // probe samples so far pass the threshold
     logic                       kill;
     logic                       remark;        // resend the current mark after a correction
     logic                       tied;          // judged mark comes from a lock on a tied peak
@@ -139,6 +152,7 @@ module lane_track
   logic              s1_valid;
   logic [IDX_W-1:0]  s1_index;
   logic              s1_full;
+  logic              s1_quiet;
   logic [14:0]       s1_max;
   logic [13:0]       s1_half_min;
   logic              s1_blend;
@@ -152,6 +166,7 @@ module lane_track
     end
     s1_index <= in_index;
     s1_full <= in_full;
+    s1_quiet <= in_quiet;
     s1_max <= re_larger ? abs_re : abs_im;
     s1_half_min <= re_larger ? abs_im[14:1] : abs_re[14:1];
     s1_blend <= re_larger ? shape_re : shape_im;
@@ -164,6 +179,7 @@ module lane_track
   logic                       s2_valid;
   logic [IDX_W-1:0]           s2_index;
   logic                       s2_full;
+  logic                       s2_quiet;
   logic                       s2_blend;
   logic [15:0]                s2_energy;
   logic signed [METRIC_W-1:0] s2_body;
@@ -180,6 +196,7 @@ module lane_track
     end
     s2_index <= s1_index;
     s2_full <= s1_full;
+    s2_quiet <= s1_quiet;
     s2_blend <= s1_blend;
     s2_energy <= s1_energy;
     s2_body <= METRIC_W'({s1_max, 1'b0}) - METRIC_W'({s1_max[14:3], 1'b0});
@@ -188,11 +205,13 @@ module lane_track
   end
 
   // METRIC STAGE 3
-  // The metric is 2|P| - E, zero for an exact copy and negative otherwise.
+  // The metric is 2|P| - E, zero for an exact copy and negative otherwise. A quiet sample gets
+  // the lowest value, which fails the threshold and is never a maximum.
   logic [1:0]                 s2_slot;
   logic                       s3_valid;
   logic [IDX_W-1:0]           s3_index;
   logic                       s3_full;
+  logic                       s3_quiet;
   logic [15:0]                s3_energy;
   logic signed [METRIC_W-1:0] s3_metric;
 
@@ -206,8 +225,13 @@ module lane_track
     end
     s3_index <= s2_index;
     s3_full <= s2_full;
+    s3_quiet <= s2_quiet;
     s3_energy <= s2_energy;
-    s3_metric <= s2_blend ? s2_body + s2_side : s2_plain;
+    if (s2_quiet) begin
+      s3_metric <= METRIC_QUIET;
+    end else begin
+      s3_metric <= s2_blend ? s2_body + s2_side : s2_plain;
+    end
   end
 
   // STATE READ AND COMPARE
@@ -219,10 +243,13 @@ module lane_track
   logic [4:0]                 read_symbol;
   logic signed [METRIC_W-1:0] read_peak;
   logic [COUNT_W-1:0]         read_plateau;
+  logic [COUNT_W-1:0]         read_place;
   logic [3:0]                 read_back;
   logic                       read_long;
   logic [1:0]                 read_code;
   logic [METRIC_W+2:0]        strength;
+  logic [15:0]                energy_part;
+  logic signed [METRIC_W:0]   near_sum;
 
   assign s3_slot = s3_index[1:0];
   assign read_run = state[s3_slot].run;
@@ -231,9 +258,20 @@ module lane_track
   assign read_symbol = state[s3_slot].symbol;
   assign read_peak = state[s3_slot].peak;
   assign read_plateau = state[s3_slot].plateau;
+  assign read_place = state[s3_slot].place;
   assign read_code = numerology[s3_slot];
   assign read_long = read_known && (read_symbol == 5'd0);
   assign strength = {s3_metric[METRIC_W-1], s3_metric, 2'b00} + {5'b00000, s3_energy};
+
+  always_comb begin
+    case (read_code)
+      NUM_15K: energy_part = {4'b0000, s3_energy[15:4]};
+      NUM_30K: energy_part = {3'b000, s3_energy[15:3]};
+      default: energy_part = {2'b00, s3_energy[15:2]};
+    endcase
+  end
+
+  assign near_sum = (METRIC_W+1)'(s3_metric) + signed'((METRIC_W+1)'(energy_part));
 
   // A short plateau at the maximum takes its first sample as the lock peak, a long one (long
   // prefix) its last.
@@ -251,9 +289,16 @@ module lane_track
   logic                       r_greater;
   logic                       r_equal;
   logic                       r_wrap;
+  logic                       r_long_end;
   logic [POS_W-1:0]           r_position;
   logic                       r_at_search;
   logic                       r_at_decide;
+  logic                       r_probe_step;
+  logic                       r_at_verdict;
+  logic                       r_near;
+  logic                       r_remark_ready;
+  logic                       r_lock_place;
+  logic                       r_lock_plateau;
   logic [4:0]                 r_symbol;
   logic                       r_long;
 
@@ -272,11 +317,19 @@ module lane_track
     r_metric <= s3_metric;
     r_strong <= !strength[METRIC_W+2];
     r_greater <= s3_metric > read_peak;
-    r_equal <= s3_metric == read_peak;
+    r_equal <= (s3_metric == read_peak) && !s3_quiet;
     r_wrap <= read_run && (read_position == symbol_last(read_code, read_long));
+    r_long_end <= read_long;
     r_position <= read_position + 13'd1;
     r_at_search <= read_position == search_before(read_code, read_long);
     r_at_decide <= read_position == POS_DECIDE;
+    r_probe_step <= (read_position >= POS_PROBE) && (read_position <= POS_PROBE_LAST);
+    r_at_verdict <= read_position == POS_VERDICT;
+    r_near <= near_sum >= (METRIC_W+1)'(read_peak);
+    r_remark_ready <= read_position >= POS_REMARK;
+    r_lock_place <= read_place >= COUNT_W'(CONFIRM) + {2'b00, read_back};
+    r_lock_plateau <= (read_plateau <= COUNT_W'(1))
+                      || ((read_plateau >= COUNT_W'(PLATEAU_LONG)) && (read_plateau <= COUNT_W'(PLATEAU_MAX)));
     if (read_symbol == num_symbols(read_code) - 5'd1) begin
       r_symbol <= 5'd0;
       r_long <= read_known;
@@ -295,15 +348,17 @@ module lane_track
   logic             confirm;
   logic             peak_good;
   logic             long_good;
+  logic             pass;
+  logic             long_seen;
   logic             lost;
   logic             lock_gain;
   logic             long_gain;
+  logic             long_probe;
   logic             verdict_valid;
   logic             verdict_ok;
   logic             kill_valid;
   logic             remark_valid;
   logic             found_now;
-  logic             trusted;
   logic [COUNT_W:0] plateau_sum;
   logic signed [2:0] error;
   logic             event_valid;
@@ -311,23 +366,21 @@ module lane_track
   logic [IDX_W-1:0] event_index;
   logic             event_long;
   logic             event_lock;
-  logic             event_known;
 
   assign current = state[r_slot];
   assign write = r_valid && !clear[r_slot];
-
-  // A trusted count has had a sole maximum at its prediction and no disagreement since. Only a
-  // trusted count sends marks without a verdict or passes a window on a tied maximum.
-  assign trusted = !current.fresh && (current.votes == 2'd0);
 
   always_comb begin
     update = current;
     update.kill = 1'b0;
     update.remark = 1'b0;
     plateau_sum = '0;
+    pass = 1'b0;
+    long_seen = 1'b0;
     lost = 1'b0;
     lock_gain = 1'b0;
     long_gain = 1'b0;
+    long_probe = 1'b0;
     verdict_valid = 1'b0;
     verdict_ok = 1'b0;
     found_now = 1'b0;
@@ -342,7 +395,7 @@ module lane_track
           update.symbol = r_symbol;
         end
         update.current_index = r_index;
-        update.owed_current = current.lock && !(current.known && trusted);
+        update.owed_current = current.lock;
         update.marks = current.marks + 16'd1;
       end
     end
@@ -377,7 +430,8 @@ module lane_track
         end
         if (current.count == PLACE_BEFORE) begin
           update.aligned = r_greater || r_equal;
-          update.alone = r_greater;
+          update.alone = r_greater || (r_equal && r_long_end);
+          update.probe = r_strong;
         end else if (r_greater || r_equal) begin
           update.aligned = update.aligned && !r_greater;
           update.alone = 1'b0;
@@ -406,11 +460,20 @@ module lane_track
     peak_good = update.passed && (update.place >= PLACE_LOW) && (update.place <= PLACE_HIGH);
     long_good = update.passed && (update.place >= LONG_LOW) && (update.place <= LONG_HIGH);
 
+    // long prefix probe
+    if (r_probe_step) begin
+      update.probe = current.probe && r_near;
+    end
+
     // acquisition
+    // The body end as taken must lie at least CONFIRM samples after the search start, which
+    // rejects a search that began on a falling edge. A plateau of 2 to 15 is a long prefix whose
+    // start the restart or the settling quantizer threshold cut off, and one longer than a long
+    // prefix gives is no prefix, so neither locks.
     if (!current.lock) begin
       if (confirm) begin
         update.search = 1'b0;
-        if (update.passed && (update.place >= COUNT_W'(CONFIRM))) begin
+        if (update.passed && r_lock_place && r_lock_plateau) begin
           lock_gain = 1'b1;
         end
       end
@@ -432,24 +495,24 @@ module lane_track
         end
 
       end else if (r_at_decide && !r_wrap && !current.decided) begin
+        // The judged mark waits in the current slot for the probe when its peak passes here.
         update.decided = 1'b1;
         update.judge_index = current.current_index;
         update.owed_judge = current.owed_current;
+        update.current_index = current.judge_index;
         update.owed_current = 1'b0;
         update.tied = 1'b0;
-        verdict_valid = current.owed_judge;
         if (current.judging) begin
           found_now = update.found;
           update.judging = 1'b0;
           update.found = 1'b0;
 
-          // A window is good when its predicted body end is the sole maximum, or a maximum tied
-          // with a neighbour under a trusted count. Near a restart the quantizer threshold is
-          // still settling and can leave the lock peak one sample off without a tie. The mark
-          // of a lock on a tied peak is always bad, because one later peak that agrees does
-          // not show which sample of the tie was the body end.
+          // Only a sole maximum at the predicted body end passes, or for a predicted long prefix
+          // the last sample of its plateau. The mark of a lock on a tied peak never passes,
+          // because one later peak that agrees does not show which sample of the tie was the
+          // body end.
           if (found_now && update.passed && (update.aligned || peak_good)) begin
-            verdict_ok = (update.alone || (update.aligned && trusted)) && !current.tied;
+            pass = update.alone && !current.tied;
             update.misses = '0;
             if (update.alone) begin
               update.votes = '0;
@@ -484,6 +547,21 @@ module lane_track
             lost = 1'b1;
           end
         end
+        if (pass) begin
+          update.owed_current = current.owed_judge;
+        end else begin
+          verdict_valid = current.owed_judge;
+        end
+      end
+
+      // A probe that passes throughout shows a long prefix also where noise ended the search
+      // at the predicted body end.
+      if (r_at_verdict) begin
+        long_seen = current.probe && r_near;
+        update.owed_current = 1'b0;
+        verdict_valid = current.owed_current;
+        verdict_ok = !long_seen;
+        long_probe = long_seen && !current.known && !current.long_wait;
       end
     end
 
@@ -522,23 +600,45 @@ module lane_track
       update.misses = '0;
       update.votes = '0;
       update.fresh = !long_gain || (update.plateau != COUNT_W'(LONG_EXTRA));
+      update.probe = 1'b1;
       update.judge_index = r_resume_index;
-      update.owed_judge = !(update.known && !update.fresh);
+      update.owed_judge = 1'b1;
       update.owed_current = 1'b0;
       update.tied = !update.known && (update.plateau != '0);
       update.marks = current.marks + 16'd1;
     end
 
+    // long prefix from the probe
+    // Its body end is taken LONG_EXTRA samples after the predicted one, so this sample is in
+    // symbol 1. The mark sent 32 samples early gets a bad verdict, and the mark of symbol 1
+    // follows from the new count at position CONFIRM - 1, as far back as a mark on lock.
+    if (long_probe) begin
+      update.known = 1'b1;
+      update.symbol = 5'd1;
+      update.position = POS_LONG_FOUND;
+      update.decided = 1'b1;
+      update.search = 1'b0;
+      update.judging = 1'b0;
+      update.found = 1'b0;
+      update.misses = '0;
+      update.votes = '0;
+      update.fresh = 1'b1;
+      update.kill = current.owed_judge;
+      update.remark = 1'b1;
+    end
+
     // pending kill and mark
     kill_valid = current.kill && current.owed_judge;
-    remark_valid = current.remark && !current.kill && current.lock && !lock_gain && !long_gain && !r_wrap;
+    remark_valid = current.remark && !current.kill && current.lock && !lock_gain && !long_gain && !r_wrap && r_remark_ready;
+    if (current.remark && !remark_valid && update.lock && !lock_gain && !long_gain && !r_wrap) begin
+      update.remark = 1'b1;
+    end
     if (kill_valid) begin
       update.owed_judge = 1'b0;
-      update.remark = current.remark;
     end
     if (remark_valid) begin
       update.judge_index = r_start_index;
-      update.owed_judge = !(current.known && trusted);
+      update.owed_judge = 1'b1;
       update.marks = current.marks + 16'd1;
     end
   end
@@ -550,24 +650,20 @@ module lane_track
     event_index = r_index;
     event_long = 1'b0;
     event_lock = update.lock;
-    event_known = update.known;
     if (kill_valid) begin
       event_kind = SYM_BAD;
       event_index = current.judge_index;
     end else if (lock_gain || long_gain) begin
       event_index = r_resume_index;
-      event_known = update.known && !update.fresh;
     end else if (remark_valid) begin
       event_index = r_start_index;
       event_lock = current.lock;
-      event_known = current.known && trusted;
     end else if (current.run && r_wrap) begin
       event_long = r_long && current.known;
       event_lock = current.lock;
-      event_known = current.known && trusted;
     end else if (verdict_valid) begin
       event_kind = verdict_ok ? SYM_OK : SYM_BAD;
-      event_index = current.judge_index;
+      event_index = r_at_verdict ? current.current_index : current.judge_index;
     end else begin
       event_valid = 1'b0;
     end
@@ -664,7 +760,6 @@ module lane_track
       sym_index <= '0;
       sym_long <= 1'b0;
       sym_lock <= 1'b0;
-      sym_known <= 1'b0;
       sym_numerology <= '0;
       sym_offset <= '0;
     end else begin
@@ -674,7 +769,6 @@ module lane_track
         sym_index <= event_index;
         sym_long <= event_long;
         sym_lock <= event_lock;
-        sym_known <= event_known;
         sym_numerology <= numerology[r_slot];
         sym_offset <= offset[r_slot];
       end else if (flush_valid) begin
@@ -682,7 +776,6 @@ module lane_track
         sym_index <= flush_from_judge ? state[flush_slot].judge_index : state[flush_slot].current_index;
         sym_long <= 1'b0;
         sym_lock <= 1'b0;
-        sym_known <= 1'b0;
         sym_numerology <= numerology[flush_slot];
         sym_offset <= offset[flush_slot];
       end

@@ -1409,20 +1409,12 @@ module bfsync_tb;
     return s.ps;
   endfunction
 
-  // A window whose symbol index is not known waits for its verdict until the judgement sample,
-  // PEAK_CONFIRM + 2 samples after its body end. A write that clears the carrier before then
-  // may end the window with an abort.
+  // A window waits for its verdict until the sample at JUDGE_POSITION of the next symbol. A write
+  // that clears the carrier before then may end the window with an abort.
   function automatic bit awaits_verdict(int c, int ps);
-    carrier_model model;
     symbol_t s;
-    int first_long;
-    model = lanes[c / 4].carrier[c % 4];
-    s = model.symbol_at(ps);
-    void'(first_must_window(model, epoch_start[c][$], ps, first_long));
-    if (first_long >= 0 && first_long < ps) begin
-      return 0;
-    end
-    return sample_now() <= s.ps + s.lact + s.n - 1 + PEAK_CONFIRM + 2;
+    s = lanes[c / 4].carrier[c % 4].symbol_at(ps);
+    return sample_now() <= s.ps + s.lact + s.n + JUDGE_POSITION;
   endfunction
 
   task automatic expect_cause(logic [19:0] allowed, logic [19:0] required, string what);
