@@ -311,8 +311,8 @@ Lane partition ports
      - 1
      - East
      - core_clk
-     - the symbol index is known and the count trusted, so no verdict
-       follows this mark
+     - 0 on every mark, because every mark gets a verdict (a 1 would tell
+       the scheduler that no verdict follows)
    * - sym_numerology
      - out
      - 2
@@ -480,14 +480,20 @@ A mark leaves the partition within the latency given in the Beardfish-SYNC
 specification, section Mark latency. The mark sent on lock, and the one sent
 when the long prefix is identified, points at a prefix that began 7 samples
 (28 lane words) before the sample that confirmed the peak, or more after a
-tied peak, and leaves within the same latency of that sample. Such a mark may
-carry sym_known at 1. Each mark sent with sym_lock at 1 and sym_known at 0
-gets exactly one verdict, on the 10th sample of the following symbol, unless a
-realignment intervenes. When the tracker corrects its counter it sends a bad
-verdict for the mark sent under the old count, and sends that mark again from
-the corrected count one sample later, with a verdict of its own. A carrier
-clear sends a bad verdict for each mark still owed one. A partition sends at
-most one event per cycle and never drops one.
+tied peak, and leaves within the same latency of that sample. The mark of
+symbol 1 after a long prefix found by the probe is sent on the 8th sample of
+symbol 1 and points 7 samples back. Each mark sent with sym_lock at 1 gets
+exactly one verdict, unless a realignment intervenes. An ok verdict is sent on
+the 34th sample of the following symbol (position 33), and a bad one there or
+on its 10th sample (position 9). A judgement that corrects the counter,
+suspects a long prefix or clears lock, and a probe that finds a long prefix,
+send the bad verdict for the mark of the current symbol at once, on the
+carrier's next sample. When the tracker
+corrects its counter it sends a bad verdict for the mark sent under the old
+count, and sends that mark again from the corrected count one sample later,
+with a verdict of its own. A carrier clear sends a bad verdict for each mark
+still owed one. A partition sends at most one event per cycle and never drops
+one.
 
 FFT transfer
 ------------

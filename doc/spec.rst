@@ -147,7 +147,11 @@ keeping one context per carrier.
   95% of the time.
 * ``lane_corr`` forms the correlation P as the sum of r(n) r*(n - N) and the
   energy E as the sum of abs(r(n))^2 + abs(r(n - N))^2, both over the last L
-  samples, as moving sums.
+  samples, as moving sums. It also marks a sample quiet from the 16th of a
+  run of equal quantized samples of its carrier until L - 1 samples after the
+  run ends, when the run has left the sums. A constant input (an idling
+  converter quantizes to +1+j throughout) is an exact copy at every distance,
+  and a signal practically never repeats one 2-bit I/Q value 16 times.
 * ``lane_track`` forms the timing metric, searches for its peak, runs the
   symbol counter and emits symbol events on the ``sym_`` port.
 
@@ -166,20 +170,25 @@ throughout.
   and abs(Im P) taken as one's complement, with the shifts rounding down.
   The metric is V = 2A - E, which is 0 for an exact copy and negative
   otherwise. The threshold abs(P) / (E / 2) >= 3/4 is tested as 4V + E >= 0.
+  A quiet sample fails the threshold and is never a maximum.
 * Peak search. The search keeps the maximum of V, the samples since the last
-  sample at the maximum (age), the run of samples at the maximum (plateau,
-  saturating at 63), and the place of the last sample at the maximum counted
+  sample at the maximum (age), the plateau, which is the last minus the first
+  sample at the maximum (0 for a sole maximum, 32 for a clean long prefix) and
+  saturates at 63, and the place of the last sample at the maximum counted
   from the search start. The peak is confirmed on the sample at which age
   reaches D.
 * Acquisition. While unlocked, a search runs on samples whose sums are full
-  and restarts after each confirmation that fails. A confirmation locks the
-  carrier if the maximum passed the threshold and its place is at least D,
-  which rejects a search that began on a falling edge. The body end is taken
-  as the first sample of the plateau, or its last when the plateau is 16
-  samples or longer, because the plateau of a long prefix ends at the end of
-  its body. A plateau of 16 or more also shows that the locked symbol had the
-  long prefix, so the symbol index is then known and the next symbol is
-  symbol 1.
+  and restarts after each confirmation that fails. The body end is taken as
+  the first sample at the maximum, or the last when the plateau is 16 or
+  more, because the plateau of a long prefix ends at the end of its body. A
+  confirmation locks the carrier if the maximum passed the threshold, the
+  body end as taken lies at least D samples after the search start and the
+  plateau is 0, 1 or 16 to 34. The second rule rejects a search that began on
+  a falling edge. A plateau of 2 to 15 is the end of a long prefix whose start
+  the restart or the settling quantizer threshold cut off, and one over 34 is
+  a stretch that is a copy everywhere, because no prefix gives more than
+  32 + 2. A plateau of 16 to 34 shows that the locked symbol had the long
+  prefix, so the symbol index is then known and the next symbol is symbol 1.
 * On lock the tracker sends at once a mark for the prefix that began after
   the body end, and starts its symbol counter there. The mark points at
   samples already passed, so the window of that very symbol can still open.
@@ -188,36 +197,62 @@ throughout.
   prefix. Symbol 0 of each half subframe has the long prefix once the index
   is known.
 * Tracking. A search starts 4 samples before each predicted body end and is
-  judged on the 10th sample of the next symbol (position 9). A peak within 2
-  samples of the prediction counts as found, and the 4th miss in a row clears
-  lock and the known index, after which acquisition starts again while the
-  counter runs on.
+  judged on the 10th sample of the next symbol (position 9). A peak counts
+  as found if it is confirmed by then, passes the threshold and lies within
+  2 samples of the prediction. A miss clears the votes, and the 4th miss in a
+  row clears lock and the known index, after which acquisition starts again
+  while the counter runs on.
 * Trust. The count is trusted once it has had a sole maximum at its
   prediction since the lock, and while no vote against it is pending. Until
   then a disagreeing peak corrects the counter at once, and the count stays
   untrusted after a correction by a tied maximum. A trusted count is
   corrected only after 3 judgements in a row that disagree in the same
   direction, because data that repeats across a symbol edge moves a single
-  peak by a sample. A tie neither votes nor clears the votes. After a long
-  prefix identification the count is trusted only if the plateau was exactly
-  32 samples long.
-* Verdicts. Each mark sent with sym_known at 0 gets a verdict on the
-  judgement sample of the following symbol. It is ok when the predicted body
-  end is the sole maximum of its search, or a tied maximum under a trusted
-  count, and bad otherwise. The mark sent on a lock from a tied maximum (a
-  plateau of 1 to 15 samples) always gets a bad verdict, because one later
-  peak that agrees with it does not show which sample of the tie was the
-  body end. When a judgement corrects the counter, the
-  tracker sends a bad verdict for the mark already sent under the old count
-  and sends that mark again from the corrected count, one sample later, so
-  the symbol's window is not lost. A mark carries sym_known at 1, and owes no
-  verdict, only when the symbol index is known and the count is trusted.
-* Long prefix. A long prefix is suspected when the search is still rising at
-  the judgement. The tracker then sends bad verdicts for this mark and for
-  the next one, which the counter sent 32 samples early, and waits for the
-  peak. A peak 32 +- 2 samples after the prediction marks that symbol as
-  symbol 0, sets the index known, restarts the counter in symbol 1 and sends
-  a mark for it as on lock.
+  peak by a sample. A tie holds the prediction when the predicted sample is
+  one of the samples at the maximum. It then neither corrects the count,
+  votes nor clears the votes.
+  Any other peak found within 2 samples, sole or tied, is placed at its last
+  sample and corrects or votes. A lock leaves the count untrusted, also on a
+  long prefix, and an identification from a confirmed peak trusts it at once
+  only if its plateau is exactly 32. Trust sets only how soon the count is
+  corrected, and never lets a window pass.
+* Probe. The probe takes the predicted body end and the samples at
+  positions 29 to 33 of the next symbol, which lie 32 +- 2 samples after it.
+  It passes when the predicted body end passes the threshold and each of the
+  other five samples lies within E/4, E/8 or E/16 (at 60, 30 and 15 kHz) of
+  the search's maximum. That margin is about 16 samples of decay of the sums.
+  A long prefix holds the metric at its maximum for 32 samples after the
+  normal body end and passes, also with noise on its copies. A normal prefix
+  has decayed by 30 to 34 samples there and fails, and so does a body end
+  moved by more than about 18 samples.
+* Verdicts. Every mark sent with sym_lock at 1 gets exactly one verdict, and
+  every mark carries sym_known at 0. The verdict is ok when the predicted
+  body end is the sole maximum of its search, or for a prefix predicted long
+  the last sample at the maximum, and the probe fails. It is then sent on
+  position 33 of the following symbol, 34 samples after the predicted body
+  end, and a bad verdict is sent there or at the judgement. A tie is never
+  ok, because a timing step of one sample (a prefix of 73 samples) gives the
+  same tie as a data sample that equals its partner. The mark sent on a lock
+  from a tied maximum (a plateau of 1) always gets a bad verdict, because one
+  later peak that agrees with it does not show which sample of the tie was
+  the body end. When a judgement corrects the counter,
+  the tracker sends a bad verdict for the mark already sent under the old
+  count and sends that mark again from the corrected count, one sample later,
+  so the symbol's window is not lost.
+* Long prefix. While the symbol index is unknown, a long prefix is suspected
+  when, at the judgement, the search is unconfirmed and its maximum passes
+  the threshold and lies more than 2 samples after the prediction. The
+  tracker then sends bad verdicts for this mark and for the next one, which
+  the counter sent 32 samples early, and waits for the peak. A peak 32 +- 2
+  samples after the prediction marks that symbol as symbol 0, sets the index
+  known, restarts the counter in symbol 1 after the last sample at the
+  maximum and sends a mark for it as on lock. Any other confirmed peak is a
+  miss, and so is a wait without a confirmation 59 samples after the
+  prediction. No search or judgement runs during the wait. A probe that
+  passes while the index is unknown and no wait runs also marks symbol 0,
+  with its body end 32 samples after the prediction. The tracker then sends
+  bad verdicts for the two marks and sends the mark of symbol 1 on its
+  position 7, as far back as a mark on lock.
 
 A single correlation peak of 2-bit samples cannot always place the body end.
 Next to the symbol edge a quantized sample equals its N-delayed partner with a
@@ -225,7 +260,10 @@ probability of 1/16, and the maximum is then a tie of two samples. A model of
 the testbench's signal places about 7% of acquisitions one sample off, and
 about 10% for a symbol edge within 60 samples of a restart. The verdict
 rejects such a window, so the first window after a lock may end with an
-abort. A window that ends without an abort must be aligned.
+abort, and with such data a tie while tracking costs about one window in 8.
+A timing step costs the windows of the symbols judged until the count is
+corrected, up to four with a trusted count. A window that ends without an
+abort must be aligned.
 
 A clear of one carrier (a change of its configuration, disable or numerology
 code 3) ends its lock, known index, counter and searches, drops its samples
@@ -493,9 +531,11 @@ Acquisition time
 
 Samples are counted from the carrier's restart (first sample 0), and
 j0 = N + L - 1 is the first sample whose sums hold L terms. The carrier locks D
-samples after the first peak (body end) that lies at least D samples after
-j0. The best case is a peak at j0 + D, and the worst a peak D - 1 samples
-after j0 followed by a symbol with the long prefix.
+samples after the first peak (body end as taken) that lies at least D samples
+after j0. The best case is a peak at j0 + D, and the worst a peak D - 1 samples
+after j0 followed by a symbol with the long prefix. A long prefix that ends
+fewer than 16 samples after j0 shows a plateau of 2 to 15 from j0 on and gives
+no lock, so the lock comes one symbol later, within the same bound.
 
 .. list-table::
    :header-rows: 1
@@ -509,22 +549,23 @@ after j0 followed by a symbol with the long prefix.
      - 1,111
      - 2,238
      - 38,700
-     - 57,690
+     - 58,110
    * - 30 kHz
      - 2,207
      - 4,430
      - 76,610
-     - 114,550
+     - 114,970
    * - 15 kHz
      - 4,399
      - 8,814
      - 152,420
-     - 228,270
+     - 228,690
 
 The window of the symbol after the peak ends N + L - offset samples after the
-peak, and while its mark carries sym_known at 0 its last pair waits for the
-verdict, 10 samples after the next body end. The table holds for a clean
-signal and offset 0. A first window that meets the long prefix before the
+peak, and its last pair waits for the verdict, 34 samples after the next body
+end. At 60 kHz the latest peak is at j0 + D - 1 + 1,128 = 2,230, the next body
+end at 3,326 and the verdict at 3,360 samples, which is 58,110 core cycles at
+17.29 cycles per sample. The table holds for a clean signal and offset 0. A first window that meets the long prefix before the
 index is known ends with an abort, and the next one completes a symbol later.
 The index becomes known at lock when the locked symbol is symbol 0, and
 otherwise at the next symbol 0, at most one half subframe later.
@@ -532,7 +573,7 @@ otherwise at the next symbol 0, at most one half subframe later.
 A run of 50,000 core cycles carries about 2,890 samples per carrier, and the
 link start-up takes about 1,000 core cycles of them. At 60 kHz a carrier
 therefore completes an aligned window in such a run when its first whole
-symbol starts between D and about 630 samples after its restart. A first
+symbol starts between D and about 600 samples after its restart. A first
 whole symbol that starts fewer than D samples after the restart is rejected
 by the search, and the carrier locks one symbol later. After a lock on a tied
 peak the first window ends with an abort, and the first aligned window comes
@@ -543,7 +584,7 @@ carrier's first whole symbol 8 to 400 samples after the data phase begins, with 
 symbol number from 1 to 25 so that no long prefix falls in its first two symbols,
 and draws the samples at the copy boundaries unlike their partners so that no lock
 peak is tied. Every carrier then locks within 1,503 samples and ends its first
-window within about 2,600 samples of its restart, inside the run.
+window within about 2,630 samples of its restart, inside the run.
 
 Sizes and margins
 =================
