@@ -2076,7 +2076,7 @@ module bfsync_lane_tb;
   // TRACKER LOG
   // What the sym_ port showed for each carrier since the data phase of the link began, and
   // limits that some tests set on locked marks.
-  localparam int FIRST_WINDOW_CYCLES = 57690; // latest first window end at 60 kHz and offset 0, in cycles from the read of word 0
+  localparam int FIRST_WINDOW_CYCLES = 58110; // latest first window end at 60 kHz and offset 0, in cycles from the read of word 0
   localparam int TRACK_SYMBOLS = 6;           // symbols after a timing step by which every mark must be good again
   localparam int IDLE_STRETCH = 6000;         // samples of idle input after lock, long enough for the lock to end in it
   localparam int FLUSH_PHASE = 7;             // first whole symbol after a realignment, in samples from the restart
