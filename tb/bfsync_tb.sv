@@ -724,6 +724,33 @@ module bfsync_tb;
     end
   end
 
+  // PICK SPACING
+  localparam int PICK_GAP = 4;             // core cycles between two picks of one carrier
+  int last_transfer [16] = '{default: -1000};
+  int last_spacing [16] = '{default: 1000};
+  string last_kind [16];
+
+  function automatic string transfer_kind();
+    if (fft_abort) begin
+      return "abort";
+    end
+    return fft_sow ? "first pair" : fft_eow ? "last pair" : "pair";
+  endfunction
+
+  always @(posedge core_clk) begin
+    int c;
+    c = int'(fft_carrier);
+    if (armed && core_rst_n && fft_valid) begin
+      if (core_cycle - last_transfer[c] < PICK_GAP) begin
+        fail($sformatf("carrier %0d: %s in cycle %0d, %0d cycles after its %s", c, transfer_kind(), core_cycle,
+                       core_cycle - last_transfer[c], last_kind[c]));
+      end
+      last_spacing[c] <= core_cycle - last_transfer[c];
+      last_transfer[c] <= core_cycle;
+      last_kind[c] <= transfer_kind();
+    end
+  end
+
   // Credit gap: returns stop until the block has spent every credit, then stay off for the gap.
   task automatic credit_gap(int cycles, output int started_n, output int ended_n);
     int limit;
