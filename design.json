@@ -105,7 +105,8 @@
       "+test=octets",
       "+test=realign",
       "+test=config",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=pick_gap"
     ]
   },
   "spec": "doc/spec.rst",

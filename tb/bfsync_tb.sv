@@ -2103,6 +2103,251 @@ module bfsync_tb;
     finish_test();
   endtask
 
+  // PICK GAP RUN
+  localparam int PAIR_CYCLES = 35;         // core cycles per pair of one 60 kHz carrier, rounded up
+  int pick_streaming_abort [16] = '{default: -1000};   // cycle of the last abort at the full pick rate
+  int pick_opens_after_abort = 0;
+
+  task automatic watch_picks(logic [15:0] mask);
+    forever begin
+      @(posedge core_clk);
+      if (armed && core_rst_n && fft_valid && mask[fft_carrier]) begin
+        int c;
+        int spacing;
+        c = int'(fft_carrier);
+        spacing = core_cycle - last_transfer[c];
+        if (fft_abort && last_kind[c] != "abort" && last_spacing[c] <= PICK_GAP && spacing <= 2 * PICK_GAP) begin
+          pick_streaming_abort[c] = core_cycle;
+          $display("bench: carrier %0d abort in cycle %0d, %0d cycles after its %s, after %0d pairs of the window",
+                   c, core_cycle, spacing, last_kind[c], win_samples[c].size() / 2);
+        end
+        if (fft_sow && last_kind[c] == "abort" && spacing <= 2 * PICK_GAP) begin
+          pick_opens_after_abort++;
+          $display("bench: carrier %0d first pair in cycle %0d, %0d cycles after its abort", c, core_cycle, spacing);
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [15:0] open_windows(logic [15:0] mask);
+    logic [15:0] open;
+    for (int c = 0; c < 16; c++) begin
+      open[c] = mask[c] && win_open[c];
+    end
+    return open;
+  endfunction
+
+  function automatic bit catching_up(int c);
+    return win_open[c] && last_spacing[c] <= PICK_GAP && core_cycle - last_transfer[c] <= PICK_GAP;
+  endfunction
+
+  // Pairs of carrier c's open window that are in the buffer and not yet sent, and those not yet
+  // sent at all.
+  function automatic void window_backlog(int c, output int behind, output int unsent);
+    symbol_t s;
+    window_t w;
+    int ready;
+    s = lanes[c / 4].carrier[c % 4].symbol_at(sample_now());
+    w = window_of(s, cfg_offset[c][$]);
+    if (w.ws > sample_now()) begin
+      s = lanes[c / 4].carrier[c % 4].symbol_at(s.ps - 1);
+      w = window_of(s, cfg_offset[c][$]);
+    end
+    ready = sample_now() - w.ws < w.n ? sample_now() - w.ws : w.n;
+    behind = ready / 2 - win_samples[c].size() / 2;
+    unsent = w.n / 2 - win_samples[c].size() / 2;
+  endfunction
+
+  // An open window of the carriers in mask that waits for its verdict and will still be arriving
+  // after the given number of pairs.
+  function automatic bit window_ahead(logic [15:0] mask, int pairs);
+    for (int c = 0; c < 16; c++) begin
+      int behind;
+      int unsent;
+      if (mask[c] && win_open[c] && win_samples[c].size() > 0 && awaits_verdict(c, open_window_prefix(c))) begin
+        window_backlog(c, behind, unsent);
+        if (unsent - behind >= pairs) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Both clocks start at time 0, so the core cycle in which a ring_clk edge falls, and how far into
+  // that cycle, follow from the two periods. With centred set the edge lies in the fifth eighth of
+  // its core cycle. The write then crosses into core_clk after the same number of cycles every
+  // time, which a wider range was seen to break.
+  function automatic int write_edge(int phase, int earliest, int latest, bit centred);
+    for (int e = earliest; e <= latest; e++) begin
+      longint t;
+      t = ring_phase_ps + longint'(e - 1) * RING_PERIOD_PS;
+      if ((!centred || (t % core_period_ps) * 8 / core_period_ps == 4) && int'(t / core_period_ps % 4) == phase) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Four carriers catch up after credit stops of 4,500 to 6,000 cycles, so that each is
+  // picked every 4 cycles, and an offset write clears one of them while its window waits for its
+  // verdict. The rest of the window becomes an abort, which must keep 4 cycles from the carrier's
+  // last pair. The write's ring frame is placed so that the clear meets each of the 4 cycles of the
+  // carrier's pick period in turn, for a carrier whose preceding pick slot is free, because a
+  // carrier picked there would take that cycle first. A last gap beyond the tolerated one ends a
+  // window by overrun while its next window opens, whose first pair must also keep 4 cycles.
+  task automatic test_pick_gap();
+    int stops [6] = '{5000, 6000, 4500, 5500, 6000, 5000};
+    int gap_start;
+    int gap_end;
+    int controlled;
+    int phase_hits [4] = '{default: 0};
+    logic [15:0] mask;
+    logic [31:0] value;
+    setup(16, 1);
+    phase_min = 8;
+    phase_max = 60;
+    mask = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (c % 4 < CONTEXTS && $countones(mask) < 4) begin
+        mask[c] = 1;
+        first_symbol[c] = 1;
+        start_parity[c] = 0;
+      end
+    end
+    power_up();
+    check_identity();
+    for (int c = 0; c < 16; c++) begin
+      if (c % 4 < CONTEXTS && !mask[c]) begin
+        set_carrier(c, NUM_60K, 0, 0);
+      end
+    end
+    wait_link(5000);
+    wait_windows_open(mask, 40000);
+    fork
+      watch_picks(mask);
+    join_none
+
+    // offset writes during catch-up
+    controlled = 0;
+    for (int trial = 0; trial < 16 && controlled < 8; trial++) begin
+      int target;
+      int most;
+      int behind;
+      int unsent;
+      int frame_edge;
+      int phase;
+      int limit;
+      int resumed;
+      bit free_slot;
+      string note;
+      limit = core_cycle + 45000;
+      while (core_cycle < limit && !window_ahead(mask, stops[trial % 6] / PAIR_CYCLES + 40)) begin
+        @(posedge core_clk);
+      end
+      credit_gap(stops[trial % 6], gap_start, gap_end);
+      resumed = core_cycle;
+      wait_cycles(40);
+
+      // target: most pairs behind, a free slot before it preferred
+      target = -1;
+      most = 0;
+      free_slot = 0;
+      for (int c = 0; c < 16; c++) begin
+        bit free;
+        if (!mask[c] || !catching_up(c) || !awaits_verdict(c, open_window_prefix(c))) begin
+          continue;
+        end
+        window_backlog(c, behind, unsent);
+        free = 1;
+        for (int other = 0; other < 16; other++) begin
+          if (other != c && mask[other] && catching_up(other) && (last_transfer[c] - last_transfer[other]) % 4 inside {1, -3}) begin
+            free = 0;
+          end
+        end
+        if (behind > 40 && unsent > behind && (free > free_slot || free == free_slot && behind > most)) begin
+          target = c;
+          most = behind;
+          free_slot = free;
+        end
+      end
+      if (target < 0) begin
+        $display("bench: stop %0d of %0d cycles ended in cycle %0d with no carrier to clear", trial, stops[trial % 6], resumed);
+        continue;
+      end
+
+      // ring frame in the chosen cycle of the target's pick period
+      phase = (last_transfer[target] + controlled) % 4;
+      frame_edge = write_edge(phase, ring_cycle + 2, ring_cycle + 2 + (4 * most - 150) / 11, 1);
+      if (frame_edge < 0) begin
+        free_slot = 0;
+        frame_edge = write_edge(phase, ring_cycle + 2, ring_cycle + 40, 0);
+      end
+      wait (ring_cycle == frame_edge - 1);
+      if (core_cycle != int'((ring_phase_ps + longint'(frame_edge - 2) * RING_PERIOD_PS) / core_period_ps)) begin
+        free_slot = 0;
+      end
+      #(ring_period / 2);
+      set_carrier(target, NUM_60K, (cfg_offset[target][$] + 2 * trial + 2) % 64, 1);
+      if (ring_last_start != frame_edge - 1) begin
+        free_slot = 0;
+      end
+      note = free_slot ? "" : " (not counted)";
+      $display("bench: stop %0d of %0d cycles, carrier %0d cleared %0d pairs behind, write in phase %0d of its picks%s",
+               trial, stops[trial % 6], target, most, controlled % 4, note);
+      if (free_slot && pick_streaming_abort[target] > resumed) begin
+        phase_hits[controlled % 4]++;
+        controlled++;
+      end
+      wait_cycles(300);
+    end
+    foreach (phase_hits[j]) begin
+      if (phase_hits[j] == 0) begin
+        fail($sformatf("pick gap: no clear in phase %0d of a carrier picked every %0d cycles", j, PICK_GAP));
+      end
+    end
+
+    // window opened behind an overrun abort
+    // The other carriers are disabled first, so that none of them takes the slot after the abort.
+    begin
+      int target;
+      int limit;
+      limit = core_cycle + 45000;
+      while (open_windows(mask) == 0 && core_cycle < limit) begin
+        @(posedge core_clk);
+      end
+      target = -1;
+      for (int c = 0; c < 16; c++) begin
+        if (mask[c] && win_open[c] && target < 0) begin
+          target = c;
+        end
+      end
+      for (int c = 0; c < 16; c++) begin
+        if (mask[c] && c != target) begin
+          set_carrier(c, NUM_60K, cfg_offset[c][$], 0);
+        end
+      end
+      while (target >= 0 && !(win_open[target] && win_samples[target].size() >= 120 && win_samples[target].size() <= 600)
+             && core_cycle < limit) begin
+        @(posedge core_clk);
+      end
+      credit_gap(GAP_BEYOND, gap_start, gap_end);
+      for (int c = 0; c < 16; c++) begin
+        quiet(c, gap_start, gap_end + 8);
+      end
+      wait_cycles(2000);
+      reg_read(REG_OVERRUN, value);
+      if (target < 0 || !value[target]) begin
+        fail($sformatf("pick gap: carrier %0d has no overrun after a gap of %0d cycles (OVERRUN %h)", target, GAP_BEYOND, value));
+      end
+      reg_write(REG_OVERRUN, 32'hFFFF);
+      if (pick_opens_after_abort == 0) begin
+        fail("pick gap: no window opened behind its carrier's overrun abort");
+      end
+    end
+    finish_test();
+  endtask
+
   // Waits for the data phase of a link started after links_before.
   task automatic wait_relink(int links_before, int limit_cycles, string what);
     int limit;
@@ -2233,6 +2478,10 @@ module bfsync_tb;
       "lanes": begin
         watchdog_us = 60.0;
         test_lanes();
+      end
+      "pick_gap": begin
+        watchdog_us = 170.0;
+        test_pick_gap();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
