@@ -176,6 +176,30 @@ package bfsync_model;
       return symbol_in(s.segment, s.ps + s.lact + s.n);
     endfunction
 
+    // With free_edges the body end of s can tie with a neighbour, and a tie never gets an ok
+    // verdict. A tie needs a term next to the body end whose two samples quantize alike, so both
+    // their I and Q signs must agree: the sample L before the body end against its N-delayed
+    // partner, or the sample after it against its own.
+    function bit edge_may_tie(symbol_t s);
+      int body_end;
+      int normal;
+      logic [31:0] first;
+      logic [31:0] first_partner;
+      logic [31:0] last;
+      logic [31:0] last_partner;
+      if (!free_edges) begin
+        return 0;
+      end
+      body_end = s.ps + s.lact + s.n - 1;
+      normal = prefix_length(seg_code[s.segment], 0);
+      first = raw_value(body_end - normal);
+      first_partner = raw_value(body_end - normal - s.n);
+      last = raw_value(body_end + 1);
+      last_partner = raw_value(body_end + 1 - s.n);
+      return (first[31] == first_partner[31] && first[15] == first_partner[15])
+          || (last[31] == last_partner[31] && last[15] == last_partner[15]);
+    endfunction
+
     function logic [31:0] body_hash(int segment, symbol_t s, int j);
       return mix({seg_seed[segment][15:0], lane[3:0], slot[3:0], s.half[7:0], s.k[4:0], j[18:0]});
     endfunction

@@ -1180,10 +1180,10 @@ module bfsync_tb;
   endfunction
 
   // With free_edges the lock peak can be tied, or moved by the threshold still settling after a
-  // restart, so the first window of an epoch may end with an abort. Later windows must appear.
-  // The specification allows more to be lost with free edges (an untrusted count passes no tied
-  // maximum, and a count that one peak has confirmed wrongly needs three votes to correct), so
-  // seed sweeps and their cases run with count_missing and fail only when no window arrived.
+  // restart, so the first window of an epoch may end with an abort. A later window may end with
+  // an abort only where its body end can tie. The specification allows more to be lost with free
+  // edges (a count that one peak has confirmed wrongly needs three votes to correct), so seed
+  // sweeps and their cases run with count_missing and fail only when no window arrived.
   function automatic int check_must_windows(int deadline);
     int missing;
     int total;
@@ -1224,7 +1224,7 @@ module bfsync_tb;
               quiet_hit = 1;
             end
           end
-          if (s.ps != first_long && !(free_edges && s.ps == first) && !quiet_hit) begin
+          if (s.ps != first_long && !(free_edges && s.ps == first) && !quiet_hit && !model.edge_may_tie(s)) begin
             total++;
             if (!accepted_has(c, s.ps)) begin
               missing++;

@@ -1280,7 +1280,7 @@ module bfsync_lane_tb;
         first = first_must_window(model, epoch_start[c][e], until_n, first_long);
         s = model.symbol_at(first);
         while (s.ps + s.lact + s.n + JUDGE_POSITION + SLACK <= until_n && s.segment == model.segment_of(epoch_start[c][e])) begin
-          if (s.ps != first_long && !(free_edges && s.ps == first)) begin
+          if (s.ps != first_long && !(free_edges && s.ps == first) && !model.edge_may_tie(s)) begin
             total++;
             if (verbose) begin
               $display("bench: carrier %0d must have a good mark at sample %0d", c, s.ps);
@@ -1597,7 +1597,9 @@ module bfsync_lane_tb;
     power_up();
     wait_link(5000);
     set_carrier(1, NUM_60K, 12, 1);
-    wait_good(4'b1111, 60000, "before the core reset");
+    // The latest first window end after the write (58,110 cycles), and with free edges a symbol
+    // more (about 18,900 cycles at 60 kHz) for a lock on a tied peak and one for a tied body end.
+    wait_good(4'b1111, 100000, "before the core reset");
     wait_cycles(300);
     fork
       core_reset(100);
