@@ -7,7 +7,7 @@ requirements and the plan, each working concrete cases through it for one
 kind of failure. A second reading covered the tracker, the link restart and
 the FFT port in more depth. Every finding below held for the plan, and the
 specification was changed as the fix column says. Tests are runs of the top
-testbench, named by their plusargs. Layout checks are recorded in the run
+testbench, named by their plusargs, unless the partition bench is named. Layout checks are recorded in the run
 table once run.
 
 First review
@@ -179,13 +179,16 @@ Second review
        the long prefix, so the first long one is streamed 32 samples early
        as good.
      - serious
-     - until the symbol index is known and the count trusted, the scheduler
-       holds each window's last pair for the tracker's verdict, a bad
-       verdict aborts the window and the real peak sets the index. The
-       verdict is ok only for a window placed exactly, which also catches a
-       lock one sample off on a tied peak.
+     - the scheduler holds every window's last pair for the tracker's
+       verdict, and a bad verdict aborts the window. The verdict waits for a
+       probe 32 +- 2 samples after the predicted body end, which a long
+       prefix passes also with noise on its copies, and the probe or the real
+       peak sets the index. The verdict is ok only for a sole maximum at the
+       prediction, which also catches a lock one sample off on a tied peak
+       and a timing step of one sample.
      - ``+test=realign`` and ``+test=octets`` (carriers that lock one or
-       two symbols before the long prefix)
+       two symbols before the long prefix), and the partition bench's
+       ``+test=long_prefix_noise`` and ``+test=timing_step``
    * - 2.4
      - Lock comes after the next prefix start has passed, so a run of 50,000
        cycles completes no window even from the best start phase.
@@ -193,12 +196,14 @@ Second review
      - on lock the tracker sends a mark for the prefix that has just begun,
        pointing back at its first sample. A first whole symbol that starts
        fewer than 8 samples after the restart still locks one symbol late,
-       because the search rejects a maximum at its start, and its carrier
-       completes no window in 50,000 cycles. So does a carrier whose lock
+       because the body end as taken must lie at least 8 samples after the
+       search start, and its carrier completes no window in 50,000 cycles. So does a carrier whose lock
        peak is tied (about 7%), whose first window is aborted.
      - ``+test=workload`` (first whole symbol 8 samples after the data phase
        on one carrier per lane, its first window within the acquisition
-       bound)
+       bound), and the partition bench's ``+test=early_peak`` and
+       ``+test=realign_flush`` (body ends 7 to 15 samples after the first full
+       sum, locked one symbol later)
    * - 2.5
      - An overrun abort is due while the scheduler holds no credit. Whether
        the abort uses a credit was open, and either reading at the engine

@@ -388,8 +388,11 @@ FFT transfer.
   fft_sow. The engine discards that window. An abort follows a bad verdict,
   an overrun or a realignment.
 * Credit gap. The block keeps its windows whole through a credit gap of up to
-  1,016 samples of a carrier (16.5 us, 17,570 core cycles). A longer gap ends
-  the open windows with aborts and sets their overrun bits.
+  1,016 samples of a carrier (16.5 us, 17,570 core cycles), counted with all
+  open windows up to date. A window that waits for its verdict has held its
+  last pair for the offset plus 34 samples, and the hold counts against the
+  gap, so at offset 63 it is kept whole through 919 samples (14.96 us). A
+  longer gap ends the open windows with aborts and sets their overrun bits.
 * Reset. The engine's port for this block is reset by core_rst_n, as above.
 
 Scan

@@ -745,8 +745,8 @@ Concurrent requests
    * - an abort and a pair of another carrier in one cycle
      - one transfer per cycle, by the same round-robin
    * - a CARRIER_CFG write that changes a carrier while its window is open
-     - a window whose mark had sym_known at 1 finishes under the N, L and
-       offset of its descriptor. A window still waiting for a verdict gets a
+     - a window whose verdict was ok finishes under the N, L and offset of
+       its descriptor. A window still waiting for a verdict gets a
        bad verdict from the clear and ends with an abort. The carrier's sums,
        peak search, lock and counter clear, and its next window waits until it
        locks again.

@@ -175,8 +175,10 @@ throughout.
   sample at the maximum (age), the plateau, which is the last minus the first
   sample at the maximum (0 for a sole maximum, 32 for a clean long prefix) and
   saturates at 63, and the place of the last sample at the maximum counted
-  from the search start. The peak is confirmed on the sample at which age
-  reaches D.
+  from the search start. A sample equal to the maximum after lower ones
+  extends the plateau. The threshold is that of the last sample at the
+  maximum. The peak is confirmed on the sample at which age reaches D, and a
+  tracking search ends at its confirmation.
 * Acquisition. While unlocked, a search runs on samples whose sums are full
   and restarts after each confirmation that fails. The body end is taken as
   the first sample at the maximum, or the last when the plateau is 16 or
@@ -313,8 +315,8 @@ carrier. Its first read only loads the register, needs no credit and sends
 nothing. Each odd window loads the register before using it, and no
 sample passes from one window to the next.
 
-For a mark with sym_known at 0 the scheduler holds the last pair of its
-window until the verdict on that mark. An ok verdict lets the last
+The scheduler holds the last pair of every window until the verdict on its
+mark, since every mark carries sym_known at 0. An ok verdict lets the last
 pair go with fft_eow, also when it came before that pair was ready. A bad
 verdict replaces the rest of a started window by an abort, and drops a window
 that has not started, or a next descriptor, with nothing sent. A verdict that
@@ -467,7 +469,7 @@ A write that changes a carrier's numerology, offset or enable clears that
 carrier's sums, quantizer threshold, delay-line position and tracker state in
 the same way, without any realignment and without touching the scheduler.
 The carrier's open window then completes under its descriptor's values if its
-mark carried sym_known at 1. A window that still waits for its verdict
+verdict was ok. A window that still waits for its verdict
 gets a bad verdict from the clear and ends with an abort, because the
 cleared tracker can no longer judge it.
 
@@ -639,7 +641,11 @@ Credit gap
 The longest credit gap that the block tolerates is the time that the buffer
 less the overrun margin takes to fill, which is 1,016 samples at 61.44 Msps
 (16.5 us or 17,570 core cycles). It counts from the cycle in which the credit
-count reaches 0 with all open windows up to date. A longer gap ends the open
+count reaches 0 with all open windows up to date. A window that waits for its
+verdict has held its last pair since that pair's samples came, and the hold
+counts against the gap. The hold is the offset plus 34 samples, so such a
+window is kept whole through 1,016 samples less its hold, 919 samples (14.96
+us, about 15,900 core cycles) at offset 63. A longer gap ends the open
 windows with aborts and sets their overrun bits, and the following windows of
 each carrier open normally once credits return.
 
