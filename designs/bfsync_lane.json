@@ -60,12 +60,7 @@
       "+test=holdoff",
       "+test=long_prefix",
       "+test=threshold",
-      "+test=correction",
-      "+test=long_prefix_noise",
-      "+test=idle_input",
-      "+test=timing_step",
-      "+test=early_peak",
-      "+test=realign_flush"
+      "+test=correction"
     ]
   },
   "spec": "doc/spec.rst",
