@@ -276,6 +276,8 @@ module bfsync_lane_tb;
   bit stretch_epoch [4];                   // a plain shift, which the carrier must follow within three symbols
   int exempt_from [4][$];                  // samples whose marks may go either way
   int exempt_to [4][$];
+  int quiet_first [4][$];                  // samples whose metric is quiet, so no body end there may pass
+  int quiet_last [4][$];
   real k_sample_time = -1.0;               // rx_clk edge that samples a single word of four /K/
   real realign_seen_time = 0.0;
   int hold_cycles = HOLD_CYCLES;
@@ -730,6 +732,7 @@ module bfsync_lane_tb;
     int found;
     mark_t m;
     int judged;
+    int body_end;
     found = -1;
     for (int k = 0; k < owed[c].size(); k++) begin
       if (owed[c][k].index == i) begin
@@ -751,6 +754,12 @@ module bfsync_lane_tb;
       return;
     end
     verdicts_ok++;
+    body_end = word_sample(i) + prefix_length(m.numerology, m.long_prefix) + fft_size(m.numerology) - 1;
+    for (int k = 0; k < quiet_first[c].size(); k++) begin
+      if (body_end >= quiet_first[c][k] && body_end <= quiet_last[c][k]) begin
+        fail($sformatf("carrier %0d: ok verdict for the mark at sample %0d, whose body end %0d is quiet", c, word_sample(i), body_end));
+      end
+    end
     if (!m.placed && exempt(c, word_sample(i))) begin
       return;
     end
@@ -1490,6 +1499,56 @@ module bfsync_lane_tb;
     end
   endtask
 
+  // QUIET SYMBOLS
+  // The first symbol that carrier c must catch after its last restart gets QUIET_RUN zero samples
+  // after the first sample of its prefix, and the same after their copies in the body, so the copy
+  // stays exact. The metric is then quiet from the last body zero until QUIET_RUN samples after the
+  // body end, over the whole tracking search, so the mark of that symbol must get a bad verdict and
+  // the next symbol becomes the first that must be good. The first prefix sample and its copy are
+  // left alone, because they keep the body end of the symbol before from tying.
+  localparam int QUIET_RUN = 16;           // equal samples in a row that mark a constant input
+
+  int quiet_prefix [4][$];
+
+  function automatic void quiet_symbol(int c);
+    carrier_model model;
+    symbol_t s;
+    int first_long;
+    int normal;
+    int body_end;
+    model = signal.lane.carrier[c];
+    s = model.symbol_at(first_must_window(model, epoch_start[c][$], NEVER - 1, first_long));
+    normal = prefix_length(model.code_at(s.ps), 0);
+    if (s.lact != normal || s.ps < sample_now()) begin
+      fail($sformatf("bench: carrier %0d has no quiet symbol at sample %0d", c, s.ps));
+      return;
+    end
+    body_end = s.ps + s.lact + s.n - 1;
+    signal.add_alter(c, s.ps + 1, s.ps + QUIET_RUN, ALTER_ZERO);
+    signal.add_alter(c, body_end - normal + 2, body_end - normal + 1 + QUIET_RUN, ALTER_ZERO);
+    quiet_first[c].push_back(body_end - normal + 1 + QUIET_RUN);
+    quiet_last[c].push_back(body_end + QUIET_RUN);
+    quiet_prefix[c].push_back(s.ps);
+    epoch_start[c][epoch_start[c].size() - 1] = body_end - (s.n + normal - 1 + DETECT_MARGIN);
+  endfunction
+
+  // Every quiet symbol must have had its mark judged, which check_verdict requires to be bad.
+  function automatic void check_quiet_symbols();
+    int k;
+    string verdict;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      foreach (quiet_prefix[c][q]) begin
+        k = log_verdict_for(c, quiet_prefix[c][q]);
+        if (k < 0) begin
+          fail($sformatf("carrier %0d: no verdict for the mark of the quiet symbol at sample %0d", c, quiet_prefix[c][q]));
+        end else begin
+          verdict = log_verdict_ok[c][k] ? "ok" : "bad";
+          $display("bench: carrier %0d: quiet symbol at sample %0d, %s verdict", c, quiet_prefix[c][q], verdict);
+        end
+      end
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     real rate;
@@ -1516,7 +1575,8 @@ module bfsync_lane_tb;
   endtask
 
   // 15 and 30 kHz carriers set before the link starts, then a numerology change with the
-  // transmitter and a carrier turned off and on again.
+  // transmitter and a carrier turned off and on again. After each restart the first symbol that a
+  // carrier must catch is a quiet symbol.
   task automatic test_numerology();
     setup(1);
     phase_min = 8;
@@ -1535,12 +1595,16 @@ module bfsync_lane_tb;
     set_carrier(1, NUM_30K, 0, 1);
     drive_rx_rst_n = 1;
     wait_link(5000);
-    wait_good(4'b1100, 60000, "60 kHz carriers");
+    for (int c = 0; c < CONTEXTS; c++) begin
+      quiet_symbol(c);
+    end
+    wait_good(4'b1100, 80000, "60 kHz carriers");
 
     // carrier 3 to 30 kHz, carrier 2 off and on again at 15 kHz
     retime(3, NUM_30K);
     wait_cycles(200);
     set_carrier(3, NUM_30K, 0, 1);
+    quiet_symbol(3);
     set_carrier(2, NUM_OFF, 0, 1);
     expect_carrier_unlocked(2, "numerology code 3");
     wait_cycles(3000);
@@ -1548,8 +1612,10 @@ module bfsync_lane_tb;
     retime(2, NUM_15K);
     wait_cycles(200);
     set_carrier(2, NUM_15K, 0, 1);
-    wait_epochs(250000);
+    quiet_symbol(2);
+    wait_epochs(450000);
     read_all_status();
+    check_quiet_symbols();
     finish_test();
   endtask
 
@@ -2011,7 +2077,8 @@ module bfsync_lane_tb;
 
   // Carrier 2 is cleared while reads pause after one of its own words, and its samples from just
   // before the clear on are 1,024 times weaker. The threshold restarts from 0 at the clear, so the
-  // first whole symbol after it, about 60 samples in, must give the lock.
+  // first whole symbol after it, about 60 samples in, must give the lock. Carriers 0, 1 and 3 start
+  // with a quiet symbol.
   task automatic test_threshold();
     int target;
     int limit;
@@ -2020,6 +2087,9 @@ module bfsync_lane_tb;
     phase_max = 100;
     power_up();
     wait_link(5000);
+    quiet_symbol(0);
+    quiet_symbol(1);
+    quiet_symbol(3);
     wait_good(4'b0100, 60000, "carrier 2 before the clear");
     begin
       target = sample_now() + 3;
@@ -2041,7 +2111,11 @@ module bfsync_lane_tb;
       pause_word = -1;
       wait_epochs(60000);
     end
+
+    // one symbol more, for the one that each quiet symbol took from carriers 0, 1 and 3
+    wait_sample(word_sample(words_read) + fft_size(NUM_60K) + prefix_length(NUM_60K, 0), 30000);
     read_all_status();
+    check_quiet_symbols();
     finish_test();
   endtask
 
@@ -2539,7 +2613,7 @@ module bfsync_lane_tb;
         test_workload();
       end
       "numerology": begin
-        watchdog_us = 300.0;
+        watchdog_us = 500.0;
         test_numerology();
       end
       "config": begin
