@@ -1744,7 +1744,8 @@ module bfsync_lane_tb;
   endtask
 
   // Resets at their minimum length from a random start state, together and alone, with the core
-  // reset begun in each core cycle of an rx word's crossing.
+  // reset begun in each core cycle of an rx word's crossing. After the last reset every carrier's
+  // first whole symbol starts FLUSH_PHASE samples after the restart.
   task automatic test_reset_min();
     logic [31:0] value;
     int links;
@@ -1781,12 +1782,15 @@ module bfsync_lane_tb;
       wait_relink(links, 5000, $sformatf("rx reset in phase %0d", k));
     end
     links = tx_links;
+    phase_min = FLUSH_PHASE;
+    phase_max = FLUSH_PHASE;
     fork
       core_reset(CORE_RESET_MIN);
       rx_reset(RX_RESET_MIN);
     join
     reg_read(LANE_ID, value);
     wait_link(5000);
+    expect_late_locks("both resets");
     wait_epochs(80000);
     finish_test();
   endtask
@@ -2568,9 +2572,7 @@ module bfsync_lane_tb;
   task automatic test_realign_flush();
     int delay [4] = '{1, 2, 3, 1};
     bit burst [4] = '{0, 0, 0, 1};
-    int lock_prefix;
     int links;
-    int n0;
     string what;
     setup(1);
     phase_min = 8;
@@ -2580,7 +2582,6 @@ module bfsync_lane_tb;
     wait_cycles(3000);
     phase_min = FLUSH_PHASE;
     phase_max = FLUSH_PHASE;
-    lock_prefix = FLUSH_PHASE + 2 * (fft_size(NUM_60K) + prefix_length(NUM_60K, 0));
     for (int v = 0; v < 4; v++) begin
       what = $sformatf("realignment %0d cycle%s after a read", delay[v], delay[v] == 1 ? "" : "s");
       if (burst[v]) begin
@@ -2589,21 +2590,31 @@ module bfsync_lane_tb;
       links = tx_links;
       realign_during_reads(delay[v], burst[v]);
       wait_relink(links, 8000, what);
-      n0 = link_start_sample;
-      wait_sample(n0 + lock_prefix + PEAK_CONFIRM + 40, 60000);
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (verbose || log_lock[c] != n0 + lock_prefix) begin
-          $display("bench: %s: carrier %0d first locked on the prefix %0d samples after the restart (left %0d after it)",
-                   what, c, log_lock[c] - n0, log_lock_read[c] - n0);
-        end
-        if (log_lock[c] != n0 + lock_prefix) begin
-          fail($sformatf("%s: carrier %0d first locked on the prefix %0d samples after the restart, expected %0d",
-                         what, c, log_lock[c] - n0, lock_prefix));
-        end
-      end
+      expect_late_locks(what);
     end
     wait_epochs(40000);
     finish_test();
+  endtask
+
+  // When every carrier's first whole symbol starts FLUSH_PHASE samples after the restart, its body
+  // ends less than D samples after the sums are full and cannot give the lock. The first locked
+  // mark of every carrier must then be that of the prefix two symbols later.
+  task automatic expect_late_locks(string what);
+    int lock_prefix;
+    int n0;
+    lock_prefix = FLUSH_PHASE + 2 * (fft_size(NUM_60K) + prefix_length(NUM_60K, 0));
+    n0 = link_start_sample;
+    wait_sample(n0 + lock_prefix + PEAK_CONFIRM + 40, 60000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (verbose || log_lock[c] != n0 + lock_prefix) begin
+        $display("bench: %s: carrier %0d first locked on the prefix %0d samples after the restart (left %0d after it)",
+                 what, c, log_lock[c] - n0, log_lock_read[c] - n0);
+      end
+      if (log_lock[c] != n0 + lock_prefix) begin
+        fail($sformatf("%s: carrier %0d first locked on the prefix %0d samples after the restart, expected %0d",
+                       what, c, log_lock[c] - n0, lock_prefix));
+      end
+    end
   endtask
 
   task automatic run_test();
