@@ -88,10 +88,11 @@ set gate_cluster_span 30.0 ;# um, widest group of clock gates on one driver
 set gate_cluster_size 6 ;# clock gates at most on one driver
 set gate_copy_reach 60.0 ;# um from a clock gate to a register that gets a copy of the gate
 set gate_copy_span 40.0 ;# um, tallest group of registers on one copy
-# The top's registers are centred this far ahead of a partition's latest register,
-# about the partition's own spread of 40 ps, so that the top's latest registers and the
-# partitions' earliest bound the late-to-early spread about equally.
-set top_register_lead 25.0 ;# ps at SS
+# The top's registers are centred this far ahead of a partition's latest register, so
+# that the top's earliest registers come no sooner than the partitions' earliest. With
+# the partition's early banks delayed by its ECO, a lead of 25 ps made the top's own
+# registers the earliest, at 112.4 ps of late-to-early spread, and 17 ps gave 102.2 ps.
+set top_register_lead 17.0 ;# ps at SS
 # Region clocks: lines (a delay line per region at its trunk end and a private wire to
 # every branch), spine (one repeated wire per region with delay chains at its taps) or
 # region_trees (one tree per region, its gates in local groups on a delay chain above

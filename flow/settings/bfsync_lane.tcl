@@ -60,3 +60,11 @@ set clock_min_layer M4
 set setup_recovery_slack 200 ;# ps at SS on global routes
 set route_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO
+# The top's own clock check allows 109.2 ps from the latest late to the earliest early
+# register arrival in the block, of which the trunk and the partition pins take about
+# 18 ps. The clock tree check allows 45 ps at a clock pin.
+set clock_range 86 ;# ps at SS within the partition
+set clock_range_buffer BUFx4_ASAP7_75t_R
+set clock_split_slew 44.5 ;# ps at SS at a clock load on extracted wires
