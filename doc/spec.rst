@@ -19,28 +19,28 @@ four placed copies of one hardened lane partition.
      - module
      - copies
      - own cells, estimate
-     - own cells, synthesized (release 1.3)
+     - own cells, synthesized (release 1.4)
      - locked cell plan
      - macros
    * - top
      - ``bfsync``
      - 1
      - 12,000
-     - 16,676
+     - 16,751
      - 12,000
      - 8 fakeram7_256x256 (window buffer)
    * - lane partition
      - ``bfsync_lane``
      - 4 (``u_lane0`` to ``u_lane3``)
      - 24,000 each
-     - 16,258 each
+     - 17,000 each
      - 24,000 each
      - 5 fakeram_256x64 (delay line)
 
-The synthesized counts are those of release 1.3's RTL with ``CARRIERS`` = 4. The
+The synthesized counts are those of release 1.4's RTL with ``CARRIERS`` = 4. The
 outlines were derived from those of the frozen RTL (15,788 and 16,674 cells) and
-stay fixed. The partition comes out 32% under its estimate and the top's own logic
-39% over it, mostly in
+stay fixed. The partition comes out 29% under its estimate and the top's own logic
+40% over it, mostly in
 the window buffer's gather and pending-write registers and the scheduler's
 per-carrier state. The locked cell plan is each level's estimate, and the
 sign-off's size check allows 1.5 times the plan (36,000 and 18,000 synthesized
@@ -754,6 +754,16 @@ A leaf right behind a gate keeps its size, since the gate, ICGx1, cannot be size
 Up to four capture gates of the delay line's gate pairs join the net of their
 feeding gate.
 
+After detailed routing the partition's ECO stage reads the tree on its extracted
+wires at SS. A clock net whose loads see more than 44.5 ps hands them to a copy of
+its driver on the same input net, placed at their centre, which adds no level. A
+clock gate whose registers' earliest early arrival lies more than 86 ps before the
+latest late arrival in the partition drives them through a BUFx4 beside it, and
+hold into those registers is then repaired. The builder balances a gated bank
+against the free leaves only coarsely, and the block's late-to-early spread is the
+partition's own range plus about 18 ps of trunk and pin differences, so 86 ps
+keeps the spread within the 109.2 ps of the own clock check.
+
 Clock nets use double spacing. ASAP7 has no double width (the next legal width
 is five times the least on M2 to M6), and the sign-off's extraction takes every
 wire at the one width of its rules, so no clock net is widened.
@@ -848,7 +858,7 @@ spine at its nearest point through a chain of BUFx2 delay cells beside the tap, 
 8 of them. A BUFx2 takes about 24 ps at SS, so a chain brings its registers within
 one cell of their target, and the chain's length is chosen to bring them no later
 than 5 ps after it. The target is the partition pin's arrival and the partition's
-insertion from its slow view, at the pin's edge, less 25 ps. A region whose branches
+insertion from its slow view, at the pin's edge, less 17 ps. A region whose branches
 still come late on taps without a chain takes its spine from the trunk net into its
 end, one trunk cell earlier. Chains are chosen on placement estimates at the clock
 tree stage and again on the extracted wires after detailed routing, before hold
@@ -858,15 +868,17 @@ the chains are private, which is what keeps this structure's power down; two oth
 designs, delay lines with a private wire to every branch and gates inside the region
 trees, remain selectable in the top's settings.
 
-The 25 ps lead of the top's registers trades the late-to-early spread against hold
+The 17 ps lead of the top's registers trades the late-to-early spread against hold
 at FF. The partition's tree, mostly cells, is 2.4 times faster at FF than at SS,
 while the trunk and the top's long branches, partly wire, are 1.6 to 1.7 times
 faster, so the top's registers fall later against the partition's at FF. With a
 45 ps lead on the release 1.1 partition the spread was 97.7 ps and flat hold at FF
 +5.3 ps; with release 1.2's first partition, whose registers came 70 ps sooner, the
 same lead gave 137.8 ps of spread on the delay lines and 25 ps gave 103.4 ps. On the
-spines and release 1.2's partition 25 ps gave 108.9 ps. Release 1.3 gives 105.0 ps;
-its first build, with the gather banks behind delay cells, gave 134.9 ps.
+spines and release 1.2's partition 25 ps gave 108.9 ps, and release 1.3 105.0 ps.
+On release 1.4's partition, whose early banks the ECO delays, 25 ps made the top's
+own registers the earliest, at 112.4 ps of spread, and 17 ps gives 102.2 ps with
+flat hold at FF of +5.4 ps.
 
 Hold at the partition boundary is closed as follows. The registers that capture
 partition outputs are repaired with 25 ps more hold uncertainty than the
