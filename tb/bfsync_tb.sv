@@ -1578,6 +1578,26 @@ module bfsync_tb;
     finish_test();
   endtask
 
+  // Symbol index known after a restart at start, as CARRIER_STATUS shows it at sample now: 1 for a
+  // lock on the long prefix, 0 while no long prefix has begun since the lock body, else -1 (not
+  // judged). A normal prefix after the lock body must fail the probe, because its metric has
+  // decayed for 30 to 34 samples there and the 15 kHz margin of E/16 allows about 16.
+  function automatic int expected_index_known(carrier_model model, int start, int now);
+    symbol_t s;
+    s = lock_symbol(model, start);
+    if (s.k == 0) begin
+      return 1;
+    end
+    s = model.next_symbol(s);
+    while (s.ps <= now) begin
+      if (s.k == 0) begin
+        return -1;
+      end
+      s = model.next_symbol(s);
+    end
+    return 0;
+  endfunction
+
   // 15 kHz lanes lock and mark, 30 and 60 kHz lanes deliver windows.
   task automatic test_numerology();
     int codes [16] = '{NUM_15K, NUM_15K, NUM_15K, NUM_15K, NUM_30K, NUM_30K, NUM_30K, NUM_30K,
@@ -1612,9 +1632,15 @@ module bfsync_tb;
     wait_must_windows(active_mask() & 16'hFEF0, 1, 120000);
     for (int c = 0; c < 16; c++) begin
       if (codes[c] == NUM_15K && c % 4 < CONTEXTS) begin
+        int index_known;
         reg_read(lane_reg(c / 4, CARRIER_STATUS + 8'(4 * (c % 4))), value);
         if (!value[0] || value[31:16] == 0) begin
           fail($sformatf("15 kHz carrier %0d: CARRIER_STATUS %h shows no lock or no marks", c, value));
+        end
+        index_known = expected_index_known(lanes[c / 4].carrier[c % 4], data_starts[$], sample_now());
+        if (index_known >= 0 && value[1] != index_known[0]) begin
+          fail($sformatf("15 kHz carrier %0d: CARRIER_STATUS %h, symbol index known is %0d, expected %0d",
+                         c, value, value[1], index_known));
         end
       end
     end
