@@ -10,11 +10,10 @@ lanes. Its four lane partitions (``bfsync_lane``, instances ``u_lane0`` to
 delivered for timing the block flat and for reading the partition's own
 constraints.
 
-The figures below come from the layouts of release 1.3 (commit 668acda), built
-from the RTL of commit 7fef42f, and each measured figure names the run that gave it.
-The partition's layout is that of the first build of release 1.3 (commit 0b99ee6),
-byte for byte. Ports, register maps and transfer formats are
-in Beardfish-SYNC interface, and the derivations behind the budgets are in the
+The figures below come from the layouts of release 1.4 (commit c27e0f6), built
+from the RTL of commit a4122aa, and each measured figure names the run that gave it.
+Both levels were laid out in that release build. Ports, register maps and transfer
+formats are in Beardfish-SYNC interface, and the derivations behind the budgets are in the
 Beardfish-SYNC specification.
 
 Pins
@@ -35,11 +34,11 @@ on the release build.
    * - lane0_data, lane0_ctrl, rx_clk0, rx_rst_n0
      - West
      - M4
-     - 332.1 to 339.5
+     - 336.2 to 349.8
    * - lane1_data, lane1_ctrl, rx_clk1, rx_rst_n1
      - West
      - M4
-     - 224.7 to 232.0
+     - 228.8 to 242.4
    * - lane_sync_n
      - West
      - M4
@@ -47,28 +46,28 @@ on the release build.
    * - lane2_data, lane2_ctrl, rx_clk2, rx_rst_n2
      - West
      - M4
-     - 117.1 to 124.5
+     - 121.3 to 134.9
    * - lane3_data, lane3_ctrl, rx_clk3, rx_rst_n3
      - West
      - M4
-     - 9.7 to 17.1
+     - 13.8 to 27.5
    * - fft_data, fft_carrier, fft_sow, fft_eow, fft_abort, fft_valid
      - East
      - M4
-     - 194.7 to 227.6
+     - 198.3 to 223.5
    * - core_clk, fft_credit
      - East
      - M4
-     - 211.2, 238.6
+     - 211.2, 234.2
    * - core_rst_n
      - East
      - M4
-     - 182.1
+     - 178.4
    * - ring_clk, ring_rst_n, ring_in_data, ring_in_frame, ring_out_data,
        ring_out_frame
      - North
      - M5
-     - 198.2 to 204.9
+     - 197.1 to 204.8
    * - scan_in, scan_out
      - South
      - M5
@@ -92,15 +91,15 @@ on the release build.
    * - rx_clk, rx_rst_n, rx_data, rx_ctrl
      - West
      - M4
-     - 8.7 to 16.0
+     - 12.8 to 26.4
    * - core_clk
      - East
      - M4
-     - 26.0
+     - 24.5
    * - eb_ready, eb_level_ok, eb_cgs, eb_event, eb_fill, eb_realign
      - East
      - M4
-     - 7.7 to 25.3
+     - 30.6 to 35.4
    * - eb_rd_en
      - East
      - M4
@@ -108,16 +107,16 @@ on the release build.
    * - smp_valid, smp_data, smp_index
      - East
      - M4
-     - 8.6 to 26.8
+     - 2.4 to 22.6
    * - sym_valid, sym_kind, sym_index, sym_long, sym_lock, sym_known,
        sym_numerology, sym_offset
      - East
      - M4
-     - 3.1 to 30.8
+     - 4.5 to 42.1
    * - core_rst_n, cfg_req, cfg_write, cfg_addr, cfg_ack, cfg_rdata
      - East
      - M4
-     - 4.2 to 33.9
+     - 23.2 to 42.2
    * - cfg_wdata
      - East
      - M4
@@ -125,7 +124,7 @@ on the release build.
    * - scan_in, scan_en, scan_out
      - South
      - M5
-     - 2.0 to 2.7, 49.4, 84.6 to 85.9
+     - 2.0 to 2.7, 42.4, 83.4 to 85.1
    * - VDD, VSS
      - M6 straps over the whole partition
      - M6
@@ -169,15 +168,15 @@ Insertion
 ---------
 
 The table gives the clock tree delay from each clock pin to the registers, as
-the delivered timing views of release 1.3 state it (min and max clock tree path,
-rising edge, the first entry of each table, at 0 ps transition at the pin). Timed flat at SS by the own checks on the
-sign-off's parasitics, the routed top measures 480.7 ps from the core_clk pin to its
-latest flop against the 595 ps limit, with 51.2 ps of skew and 105.0 ps from the
-latest late to the earliest early arrival (run record "Release 1.3: hold delay cells
-and the late-to-early spread"). At the top, core_clk
-runs on a repeated H trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the
-top's own registers, on one spine per region, are centred 25 ps ahead of each
-partition's latest register as the partition's view gives it. Every SRAM of the block
+the delivered timing views of release 1.4 state it (min and max clock tree path,
+rising edge, the first entry of each table, at 0 ps transition at the pin). Timed
+flat at SS by the own checks on the release build of commit c27e0f6, on the
+sign-off's parasitics, the routed top measures 490.2 ps from the core_clk pin to its
+latest flop against the 595 ps limit, with 47.1 ps of skew and 102.2 ps from the
+latest late to the earliest early arrival. At the top, core_clk runs on a repeated
+H trunk to a BUFx16f_ASAP7_75t_L at each partition's pin, and the top's own
+registers, on one spine per region, are centred 17 ps ahead of each partition's
+latest register as the partition's view gives it. Every SRAM of the block
 is clocked through a clock gate of its own, only in the cycles with an access.
 
 .. list-table:: Insertion in ps, least / greatest
@@ -188,38 +187,40 @@ is clocked through a clock gate of its own, only in the cycles with an access.
      - TT
      - FF
    * - top core_clk
-     - 304.2 / 450.7
-     - 226.2 / 339.6
-     - 181.7 / 276.3
+     - 304.1 / 459.9
+     - 226.3 / 347.7
+     - 182.3 / 284.1
    * - top rx_clk0 to rx_clk3
-     - 205.1 / 237.6
-     - 147.7 / 171.2
-     - 114.5 / 133.3
+     - 195.9 / 238.0
+     - 140.1 / 171.7
+     - 107.7 / 133.9
    * - top ring_clk
-     - 148.8 / 162.6
-     - 104.9 / 113.0
-     - 79.5 / 84.7
+     - 148.1 / 159.4
+     - 103.6 / 111.7
+     - 77.5 / 84.3
    * - partition core_clk
-     - 175.0 / 240.0
-     - 127.8 / 175.9
-     - 100.5 / 139.1
+     - 188.3 / 249.6
+     - 139.8 / 184.5
+     - 111.0 / 147.4
    * - partition rx_clk
-     - 174.7 / 206.4
-     - 126.3 / 149.2
-     - 98.3 / 116.7
+     - 165.7 / 207.0
+     - 118.8 / 149.9
+     - 91.6 / 117.4
 
 ring_clk's two clock gates take its clock from the root of its tree, and a delay
-chain in front of the ungated registers balances them: 4.5 ps of skew at SS (127.2
-ps in release 1.2). ring_clk runs at 100 MHz, and its hold is repaired in the flow.
+chain in front of the ungated registers balances them: 2.5 ps of skew at SS in
+release 1.4 (127.2 ps in release 1.2). ring_clk runs at 100 MHz, and its hold is
+repaired in the flow.
 
 The four rx clocks of the top differ by less than 0.1 ps.
 
 The port budgets count from the mean clock arrival at the registers of each
 clock, which the hand-off SDC names through a reference pin. At the top these
 are its own registers, since the partitions are macros there. The table gives
-that mean, with derates, as the sign-off's clocks check of release 1.3 measures it
-over the registers at ports. The top has no registers on the rx clocks,
-so the lane inputs count from the clock at the block's pin.
+that mean, with derates, as the sign-off's clocks check measures it over the
+registers at ports in the sign-off runs of the release build of commit c27e0f6.
+The top has no registers on the rx clocks, so the lane inputs count from the clock
+at the block's pin.
 
 .. list-table:: Mean clock arrival at the registers in ps
    :header-rows: 1
@@ -229,27 +230,27 @@ so the lane inputs count from the clock at the block's pin.
      - TT
      - FF
    * - top core_clk
-     - 423.2
-     - 310.8
-     - 247.2
+     - 441.0
+     - 323.0
+     - 256.2
    * - top ring_clk
-     - 164.7
-     - 114.9
-     - 86.2
+     - 163.6
+     - 114.0
+     - 85.4
    * - partition core_clk
-     - 216.7
-     - 157.9
-     - 124.3
+     - 230.7
+     - 169.5
+     - 134.3
    * - partition rx_clk
-     - 203.9
-     - 146.2
-     - 113.4
+     - 205.5
+     - 147.2
+     - 114.0
 
 What the chip supplies
 ----------------------
 
 * core_clk at 1.0625 GHz from the chip PLL. The FFT port budget of 612 ps each
-  way counts from the mean core_clk arrival at the top's registers (423.2 ps
+  way counts from the mean core_clk arrival at the top's registers (441.0 ps
   after the pin at SS), so the chip must balance the FFT
   engine's clock against that arrival.
 * rx_clkL from the PHY, with lane L's data. The data at the block's pins must
@@ -418,11 +419,11 @@ those of the stitched layouts (``scan_chains.txt`` of each level's build).
    * - [8L+2] to [8L+7]
      - lane L, its chains 2 to 7
      - core_clk
-     - 615 each
+     - 628, then 629 each
    * - [37:32]
      - top
      - core_clk
-     - 910 each
+     - 912, 913, 913, 912, 913, 913
    * - [38]
      - top
      - ring_clk
@@ -465,19 +466,19 @@ because their drops add.
      - run
    * - lane partition
      - 0.5%
-     - 0.26% (1.8 mV)
-     - "Release 1.3: where the power goes, and SRAM clocks"
+     - 0.24% (1.7 mV)
+     - "Release 1.4: repairs of the tracker, the scheduler and the link"
    * - top
      - 2.0%
-     - 0.99% (6.9 mV)
-     - "Release 1.3: hold delay cells and the late-to-early spread"
+     - 1.00% (7.0 mV)
+     - "Release 1.4: repairs of the tracker, the scheduler and the link"
    * - block
      - 2.5%
      - 1.24%
      -
 
 The drop assumes 6 mW per window-buffer macro and 2 mW per delay-line macro,
-and the logic and SRAM-model power of each level's workload run, 113.2 mW for the
+and the logic and SRAM-model power of each level's workload run, 113.9 mW for the
 block. The SRAMs' model is typical only, so the drop is an estimate. Each SRAM is
 clocked only in the cycles with an access, so a workload that accesses them more
 often draws more: at every cycle the model's clock energy would add about 80 mW.
@@ -557,11 +558,11 @@ of it on wires under sparse crossings of the layer above (run record "Release
 
 Read back from the delivered views, worst hold at FF agrees with the sign-off runs
 to 0.1 ps at both levels in both modes, and so does worst setup at SS but for the
-top in func: 62.0 ps from the views against the sign-off's 60.4 ps, on the path from
+top in func: 38.1 ps from the views against the sign-off's 40.5 ps, on the path from
 fft_credit. That input's budget counts from a reference register near the mean
 arrival, and the two sessions name different ones: the delivered SDC at SS
-u_winbuf.g_pending[0].data_q[11], and the sign-off's
-u_sched.g_carrier[6].queued_last_q[8]. Each session chooses its register at the
+u_sched.g_carrier[12].queued_tag_q[5], and the sign-off's
+u_regs.access_addr[10]. Each session chooses its register at the
 corner that it times, so the two also differ at TT and FF.
 
 How the SDC is made
@@ -594,7 +595,7 @@ Apart from the units line, the reference pins and the scan enable in mode
 ``shift`` (below), each file holds the same commands and values as the constraints
 that the sign-off run read in that mode and corner. The sign-off run chooses its
 registers in a session of its own and may choose others, which is why the top's
-func setup at SS differs by 1.6 ps (above).
+func setup at SS differs by 2.4 ps (above).
 
 Scan enable in shift
 --------------------
@@ -606,9 +607,9 @@ that passes a rising edge. The registers behind the gates would be untimed. The
 delivered shift SDC therefore holds the case value elsewhere:
 
 * ``set_case_analysis 1`` on the SE pins of the scan flops, found through the
-  scan_en tree's buffers and inverters (4,980 in the partition, and at the top its
-  5,599 and the four partitions' scan_en pins), and none on the port
-* the clock gates' SE pins left free (82 in the partition, 116 at the top)
+  scan_en tree's buffers and inverters (5,063 in the partition, and at the top its
+  5,615 and the four partitions' scan_en pins), and none on the port
+* the clock gates' SE pins left free (82 in the partition, 114 at the top)
 * ``set_disable_timing -from CLK -to SE`` on those gates
 
 This is how the hardware shifts. Every scan flop selects SI, and each gate, with SE
@@ -656,7 +657,7 @@ session fails on any of the following:
 
 All twelve sessions pass on the final layouts (``build/handoff/read_views.txt``
 of the hand-off run at the release commit), for example the top in mode func at
-FF with 185.0 ps of setup and 10.5 ps of hold slack.
+FF with 176.3 ps of setup and 12.0 ps of hold slack.
 
 Gray buses
 ----------
@@ -674,16 +675,16 @@ the partition alone to 0.1 ps.
      - read pointer bit spread
      - worst rx-to-core crossing
    * - SS
+     - 43.9 ps
      - 21.7 ps
-     - 7.0 ps
-     - 530.3 ps
+     - 470.3 ps
    * - FF
-     - 9.8 ps
-     - 3.1 ps
-     - 258.6 ps
+     - 18.2 ps
+     - 8.8 ps
+     - 242.9 ps
 
 The limits are 150 ps of spread and 941 ps of crossing. The worst crossing ends at
-``u_eb.data_index[3]`` in every lane and corner (Gray-bus reports of the hand-off
+``u_eb.data_index[14]`` in every lane and corner (Gray-bus reports of the hand-off
 run of the release build).
 
 Estimates

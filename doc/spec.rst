@@ -687,10 +687,10 @@ in core_clk under the synchronized write pointer, and all other
 rx-to-core paths are held to at most 941 ps. The ring node's access to
 ``regs`` is a four-phase request and acknowledge with address and data held
 stable. Only the two handshake levels are synchronized. The routed lane of
-release 1.3 shows a bit spread of 21.7 ps on the write pointer and 7.0 ps on the
-read pointer at SS, and 530.3 ps on its longest rx-to-core path. The top's constraints must repeat
-the partition's crossing bounds for each lane, because timing the block flat
-sees the partitions' crossings, which their timing views hide.
+release 1.4 shows a bit spread of 43.9 ps on the write pointer and 21.7 ps on the
+read pointer at SS, and 470.3 ps on its longest rx-to-core path. The top's
+constraints must repeat the partition's crossing bounds for each lane, because
+timing the block flat sees the partitions' crossings, which their timing views hide.
 
 Clock trees
 -----------
@@ -700,7 +700,7 @@ partition clock pins and to the top's own regions. The top's flops and macros
 are balanced against each partition's insertion from its timing view. The
 limits are 595 ps from the port to any flop, 100 ps of skew across the block
 and 80 ps within a partition, against a planned insertion of 400 to 450 ps;
-release 1.3 measures 480.7 ps at SS.
+release 1.4 measures 490.2 ps at SS.
 Each rx_clkL goes from its port through one top buffer to its partition, with
 at most 350 ps of insertion from the partition pin and 80 ps of skew.
 
@@ -786,11 +786,13 @@ branches that they do not share ask for hold delay on the 1,024 pending bits: ab
 2,400 cells when hold repair took buffers alone. The top's hold repair may therefore
 take the kit's delay cells, HB1xp67 to HB4xp67, which are barred elsewhere with the
 other fractional-drive cells; HB4xp67 gives 35 to 42 ps at FF for the area of a
-BUFx4, where a BUFx2 gives 14 to 21 ps. The pending bits then take about 1,300
-hold cells, and the rx inputs 529 instead of 1,142 (``flow/hold_destinations.py``). The partition's hold repair takes buffers
-alone: with the delay cells its setup and clock edges came out worse, and so did the
-top built on its views. The first build of release 1.3 delayed the gather banks
-behind BUFx2 delay cells instead, which made them the block's latest registers.
+BUFx4, where a BUFx2 gives 14 to 21 ps. In release 1.4 the pending bits then take
+1,437 hold cells and the rx inputs 625, against 1,142 at the rx inputs with buffers
+alone in the first build of release 1.3 (``flow/hold_destinations.py``). The
+partition's hold repair takes buffers alone: with the delay cells its setup and
+clock edges came out worse, and so did the top built on its views. The first build
+of release 1.3 delayed the gather banks behind BUFx2 delay cells instead, which made
+them the block's latest registers.
 
 ring_clk's two gates take the clock from the root buffer's net, and a chain of delay
 cells in front of the ungated leaves brings the ungated registers to the gated ones,
@@ -805,9 +807,9 @@ The top's core_clk distribution
 The trunk is an H of repeated wire. From a buffer at the port (228.4, 211.2) it
 runs West at the port's height into the logic channel between the two macro
 columns (x = 154.1, half-way between their facing edges), down the channel to a
-centre at the mean height of the four partition pins (188.3), and from there North
-and South to two branch points (295.7 and 80.5) and on to four ends at the heights
-of the pins (349.5, 242.0, 134.6 and 27.1). Each end drives a BUFx16f at its
+centre at the mean height of the four partition pins (186.8), and from there North
+and South to two branch points (294.2 and 79.3) and on to four ends at the heights
+of the pins (348.0, 240.5, 133.0 and 25.6). Each end drives a BUFx16f at its
 partition's pin, which the legalizer puts in the row gap below the facing macro,
 about 20 um from the pin. Every path from the port to a pin is about 303 um long,
 which is also the Manhattan distance from the port to the farthest pin, so the H
@@ -825,17 +827,18 @@ and the two edges add as a root sum of squares. At 60 um this gives 17.6 ps at t
 driver and 21 ps at the far end; at 100 um 37 ps; at 120 um 49 ps, over the limit.
 60 um leaves room for the two pieces that each branch point drives, for detours and
 vias, for the branches that hang on the trunk nets into the H's ends, and for the
-extraction. The routed trunk reads 18 to 39 ps at its cell inputs on the sign-off's
-parasitics, the most at an end, whose input net also carries such branches.
+extraction. In release 1.4 the routed trunk reads 18.0 to 30.8 ps at its cell inputs
+on the sign-off's parasitics, the most at a repeater between the centre and a
+branch point.
 
 Trunk delay and insertion. A stage takes about 27 ps of cell and 4 to 6 ps of wire
 at SS, and the path from the port to a pin has seven cells (the port buffer, one
 repeater on the root run, the centre, one repeater on each half of the H, the end
-and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 222.6 to 224.7 ps measured at the
-four pins with the 5% late derate, where the edge is 15 to 17 ps. The insertion is
-that, plus the partition's own insertion from its pin, 256 ps at the latest
-register (its port buffer takes about 25 ps of it): the own check reads 480.7 ps,
-within the 565 ps aim and the 595 ps limit.
+and the pin buffer): 7 x 27 + 6 x 5 = 219 ps, against 223.1 to 224.1 ps measured at the
+four pins with the 5% late derate in release 1.4, where the edge is 10.6 to 10.8 ps.
+The insertion is that, plus the partition's own insertion from its pin, 266 ps at the
+latest register (its port buffer takes about 25 ps of it): the own check reads
+490.2 ps, within the 565 ps aim and the 595 ps limit.
 
 The top's own registers. The top's sinks on core_clk fall into eight regions: the
 band of each partition, split half-way between partitions, in the macro columns and
@@ -892,14 +895,14 @@ registers see that clock 100 to 190 ps later, so the hold of the lane inputs ask
 for about that delay on the lane data, which the top's hold cells add. They are
 needed in every reading, flat or through the views.
 
-Measured on the sign-off's parasitics (run records "Release 1.3: where the power
-goes, and SRAM clocks" and "Release 1.3: hold delay cells and the late-to-early
-spread"), the routed partition shows core_clk arrivals of 176 to 265 ps from its pin
-and rx_clk arrivals of 176 to 229 ps at SS, with 49.3 ps of core_clk skew. The routed
-top, timed flat, measures 363 to 481 ps from the port at SS, with 51.2 ps of skew
-across the block and 105.0 ps from the latest late to the earliest early arrival with
-the shared path removed, between a partition's elastic-buffer register and another's
-delay-line register. Skew is judged on the midpoint of early
+Measured on the sign-off's parasitics (the own checks on the release build of commit
+c27e0f6), the routed partition of release 1.4 shows core_clk arrivals of 188.5 to
+274.7 ps from its pin and rx_clk arrivals of 166.7 to 229.5 ps at SS, with 45.9 ps
+of core_clk skew. The routed top, timed flat, measures
+375.7 to 490.2 ps from the port at SS, with 47.1 ps of skew across the block and
+102.2 ps from the latest late to the earliest early arrival with the shared path
+removed, between delay-line registers of two partitions (u_lane3 late, u_lane0
+early). Skew is judged on the midpoint of early
 and late arrival at each flop, where the derates cancel. Each rx_clkL buffer adds
 about 35 ps before its partition pin.
 
@@ -1036,9 +1039,9 @@ cells at 0.1 um\ :sup:`2`. The first synthesis gave 15,539 cells (4,900 of
 them flops) and about 2,490 um\ :sup:`2` before the scan swap, which sets the
 outline at 105.8 x 96.1 um (348 rows) and 54.3% utilization. The outline was
 fixed at RTL freeze at 105.786 x 97.200 um (352 rows); the floorplan derives
-105.786 x 97.740 um from the RTL of release 1.3 and keeps the fixed outline. After
-routing, release 1.3's partition holds 18,763 placed cells (3,160 um\ :sup:`2`),
-485 of them hold buffers, at 58.6% of its row area.
+105.786 x 99.360 um from the RTL of release 1.4 and keeps the fixed outline. After
+routing, release 1.4's partition holds 19,272 placed cells (3,244 um\ :sup:`2`),
+481 of them hold buffers, at 60.2% of its row area.
 
 Top
 ---
@@ -1075,8 +1078,8 @@ of the column.
    * - top logic
      - 12,000 cells estimated
      - 20,962 placed cells (3,476 um\ :sup:`2`) without taps in the first
-       placement; after routing, release 1.3 holds 22,248 cells without taps
-       (3,622 um\ :sup:`2`), 3,002 of them hold cells
+       placement; after routing, release 1.4 holds 22,468 cells without taps
+       (3,621 um\ :sup:`2`), 3,145 of them hold cells
 
 W and H are the partition outline. With the first partitions (105.8 x 96.1 um)
 the routed die was 228.5 x 417.4 um; the fixed partitions (105.786 x 97.200 um)
@@ -1084,7 +1087,7 @@ give 228.474 x 422.280 um. The plan's 240 x 485 um assumed partitions
 of about 110 x 110 um and wider gaps.
 
 The top's outline is set by the partitions and macros, not by its logic. Its
-standard cells fill 12% of the free core at the floorplan and, in release 1.3,
+standard cells fill 12% of the free core at the floorplan and, in release 1.4,
 14% after routing, which leaves room for the 256-bit
 macro buses and the 64-bit FFT port. The top routes to M7, with M8 and M9 for
 power. The partitions route on M1 to M6, and the top's signals to the East
@@ -1109,7 +1112,7 @@ own (see Clock trees).
    * - part
      - plan
      - release 1.2, measured
-     - release 1.3, measured
+     - release 1.4, measured
    * - window-buffer macros, fixed
      - 8 x 6 mW = 48 mW
      - 48.0 mW
@@ -1125,27 +1128,28 @@ own (see Clock trees).
    * - clock networks
      - \-
      - 7.7 mW
-     - 7.2 mW
+     - 7.3 mW
    * - registers and combinational logic
      - \-
      - 12.8 mW
-     - 12.7 mW
+     - 13.1 mW
    * - logic, all but the fixed macro power
      - about 60 mW
      - 104.2 mW (estimate)
-     - 25.2 mW (estimate)
+     - 25.9 mW (estimate)
    * - block
      - about 148 mW
      - 192.2 mW (estimate)
-     - 113.2 mW (estimate)
+     - 113.9 mW (estimate)
    * - one partition
      - 10 mW of macros and about 13 mW of logic
      - 10 mW fixed, 15.0 mW SRAM model, 3.9 mW logic and clock
-     - 10 mW fixed, 0.8 mW SRAM model, 3.8 mW logic and clock
+     - 10 mW fixed, 0.8 mW SRAM model, 3.9 mW logic and clock
 
 The run record "Release 1.3: where the power goes, and SRAM clocks" breaks each
-level down by unit (``flow/power_breakdown.py``), and the run record "Release 1.3:
-hold delay cells and the late-to-early spread" gives the release build's top.
+level down by unit (``flow/power_breakdown.py``). The release 1.4 column is that
+script's reading of the sign-off runs of the release build of commit c27e0f6 (run
+record "Release 1.4: repairs of the tracker, the scheduler and the link").
 
 The static IR drop limit of 2.5% per rail is shared out between the levels,
 because their drops add. A partition gets 0.5% and the top 2.0%. The
@@ -1173,11 +1177,11 @@ block's supply pins.
      - 1.6 W/mm\ :sup:`2`
      - 2.3 W/mm\ :sup:`2`
      - 1.9%
-   * - release 1.3 (228.474 x 422.280 um, partitions 105.786 x 97.200 um),
+   * - release 1.4 (228.474 x 422.280 um, partitions 105.786 x 97.200 um),
        measured
-     - 1.2 W/mm\ :sup:`2` (113.2 mW)
-     - 1.4 W/mm\ :sup:`2` (14.6 mW)
-     - 0.26% in the partition and 0.99% at the top, by the sign-off
+     - 1.2 W/mm\ :sup:`2` (113.9 mW)
+     - 1.4 W/mm\ :sup:`2` (14.8 mW)
+     - 0.24% in the partition and 1.00% at the top, by the sign-off
 
 The drop is scaled from the kit's measured case (1.3% at 1.6 W/mm\ :sup:`2`
 with pad-footprint feeds). Both outlines stay within the top's 2.0%, but the
@@ -1217,7 +1221,7 @@ chain shifts in 10 us.
    * - domain
      - capacity
      - first synthesis
-     - release 1.3
+     - release 1.4
    * - lane rx_clk
      - 2,000
      - 1,290 (2 x 645), most of them the 32 x 34 buffer
@@ -1225,11 +1229,11 @@ chain shifts in 10 us.
    * - lane core_clk
      - 6,000
      - 3,610 (6 x about 602)
-     - 3,690 (6 x 615)
+     - 3,773 (628 and 5 x 629)
    * - top core_clk
      - 6,000
      - 5,460 (6 x 910)
-     - 5,460 (6 x 910)
+     - 5,476 (2 x 912 and 4 x 913)
    * - top ring_clk
      - 1,000
      - 139, the ring node and its reset synchronizer
@@ -1290,7 +1294,8 @@ In the first placement, with ideal clocks, the worst FFT output has 158 ps of
 slack and fft_credit 194 ps. The lane inputs are referenced to the rx clock
 at the block's pin with a minimum delay of 0, while the partition's port flops
 see about 250 ps of rx insertion, so the top pads the lane data with hold
-cells (529 in the routed top of release 1.3, 1,142 in its first build).
+cells (625 in the routed top of release 1.4, 1,142 in the first build of release
+1.3).
 
 The partition's scan inputs come from the top's scan ports through two port
 buffers and no register. Flat timing finds the top register that those ports
