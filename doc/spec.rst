@@ -819,7 +819,7 @@ macro columns and the channel by query (``flow/top_clock_trunk.tcl``).
 
 Repeater spacing. The trunk's cells are LVT BUFx16f, its wire runs on M6 and M7
 (about 12 ohm/um and 0.15 to 0.18 fF/um), and no repeated piece is longer than
-60 um; from an end to its pin buffer the cells stand 62 to 64 um apart. A
+60 um; from an end to its pin buffer the cells stand 61 to 62 um apart in release 1.4. A
 BUFx16f that drives a piece of length L into the next one's 2.3 fF sees C = 0.176 L
 + 2.3 fF, and its output edge at SS is about 7.3 + 0.8 C ps by its tables. The wire
 adds an Elmore delay of 0.0119 L (0.088 L + 2.3) ps, whose edge is 2.2 times that,
