@@ -49,6 +49,12 @@ Release 1.3: hold delay cells and the late-to-early spread            7fef42f   
 Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync_lane    sign-off      +45.9    0        +11.8    0           0         3,137 um2
 Release 1.3: hold delay cells and the late-to-early spread            7fef42f    bfsync         sign-off      +60.4    0        +10.6    0           0         3,622 um2
 Release 1.3: hold delay cells and the late-to-early spread            7fef42f    both           own checks    +62.2    0        +11.8
+Release 1.4: repairs of the tracker, the scheduler and the link       28683c4    bfsync_lane    sign-off      +47.7    0        +12.2    0           0         3,210 um2
+Release 1.4: repairs of the tracker, the scheduler and the link       28683c4    bfsync         sign-off      +36.6    0        +12.1    0           0         3,612 um2
+Release 1.4: repairs of the tracker, the scheduler and the link       28683c4    both           own checks    +36.6    0        +12.2
+Release 1.4: repairs of the tracker, the scheduler and the link       28683c4    bfsync_lane    sign-off      +41.7    0        +12.0    0           0         3,221 um2
+Release 1.4: repairs of the tracker, the scheduler and the link       28683c4    bfsync         sign-off      +40.5    0        +12.0    0           0         3,621 um2
+Release 1.4: repairs of the tracker, the scheduler and the link       28683c4    both           own checks    +45.5    0        +5.4
 ====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
 
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
@@ -64,5 +70,8 @@ each partition's eb_rd_en pin at SS and FF in both modes. The larger pictures of
 each level, placed and routed, and of the top's clock trees alone, are beside the
 records (``bfsync_lane_placement.png``, ``bfsync_lane_routed.png``,
 ``bfsync_placement.png``, ``bfsync_routed.png``, ``bfsync_clock.png``), from the
-layouts of release 1.3 (commit 668acda). The four final rows of the record on hold
-delay cells are its designs A, B, C (partition) and C (top), in that order.
+layouts of release 1.4 (commit 9f2fa7e). The four final rows of the record on hold
+delay cells are its designs A, B, C (partition) and C (top), in that order. The first
+three rows of the release 1.4 record are its first build (commit 6ee6bd1), whose own
+checks failed on the late-to-early spread and the clock slew, and the last three its
+release build (commit 9f2fa7e).
