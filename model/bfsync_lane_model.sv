@@ -195,8 +195,8 @@ package bfsync_lane_model;
     endfunction
 
     // Gaussian samples keep the sign bits of the hashed ones and take their magnitudes from the
-    // other bits. The boundary samples, whose signs the carrier model sets against their partners,
-    // are left as they are.
+    // other bits. The boundary samples and the last body sample, which the carrier model sends far
+    // above the threshold, are left as they are.
     function logic [31:0] gaussian_value(int c, int n, logic [31:0] value);
       symbol_t s;
       int position;
@@ -209,7 +209,7 @@ package bfsync_lane_model;
       s = lane.carrier[c].symbol_at(n);
       position = n - s.ps;
       j = position < s.lact ? s.n - s.lact + position : position - s.lact;
-      if (!lane.carrier[c].free_edges && (j == s.n - s.lact - 1 || j == s.n - s.lact)) begin
+      if (!lane.carrier[c].free_edges && (j == s.n - s.lact - 1 || j == s.n - s.lact || j == s.n - 1)) begin
         return value;
       end
       normal_pair((real'(value[30:16]) + 0.5) / 32768.0, (real'(value[14:0]) + 0.5) / 32768.0, x, y);

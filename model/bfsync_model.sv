@@ -11,6 +11,8 @@ package bfsync_model;
   localparam int PLATEAU_LONG = 16;      // shortest plateau taken as a long prefix
   localparam int JUDGE_POSITION = 33;    // position in the next symbol of the sample that sends a verdict
   localparam int OVERRUN_PAIRS = 508;
+  localparam int THRESHOLD_SPAN = 256;   // samples that set the quantizer threshold's estimate
+  localparam real THRESHOLD_MARGIN = 256.0;
 
   function automatic int fft_size(int code);
     case (code)
@@ -176,10 +178,33 @@ package bfsync_model;
       return symbol_in(s.segment, s.ps + s.lact + s.n);
     endfunction
 
+    // Running mean of (abs(I) + abs(Q)) / 2 before sample n, as the quantizer forms its threshold.
+    function real threshold_at(int n);
+      logic [31:0] value;
+      real level;
+      real mean;
+      mean = -1.0;
+      for (int i = n - THRESHOLD_SPAN; i < n; i++) begin
+        value = raw_value(i);
+        level = ($signed(value[31:16]) < 0 ? -real'($signed(value[31:16])) : real'($signed(value[31:16])))
+              + ($signed(value[15:0]) < 0 ? -real'($signed(value[15:0])) : real'($signed(value[15:0])));
+        mean = mean < 0.0 ? level : mean + (level - mean) / 32.0;
+      end
+      return mean / 2.0;
+    endfunction
+
+    function bit between(logic [15:0] x, real low, real high);
+      real magnitude;
+      magnitude = $signed(x) < 0 ? -real'($signed(x)) : real'($signed(x));
+      return magnitude >= low - THRESHOLD_MARGIN && magnitude <= high + THRESHOLD_MARGIN;
+    endfunction
+
     // With free_edges the body end of s can tie with a neighbour, and a tie never gets an ok
     // verdict. A tie needs a term next to the body end whose two samples quantize alike, so both
     // their I and Q signs must agree: the sample L before the body end against its N-delayed
-    // partner, or the sample after it against its own.
+    // partner, or the sample after it against its own. The verdict also needs the body end's own
+    // sample to quantize like its copy at the end of the prefix, which fails where a magnitude lies
+    // between the thresholds at the two times.
     function bit edge_may_tie(symbol_t s);
       int body_end;
       int normal;
@@ -187,6 +212,11 @@ package bfsync_model;
       logic [31:0] first_partner;
       logic [31:0] last;
       logic [31:0] last_partner;
+      logic [31:0] end_value;
+      real threshold_end;
+      real threshold_copy;
+      real low;
+      real high;
       if (!free_edges) begin
         return 0;
       end
@@ -196,8 +226,14 @@ package bfsync_model;
       first_partner = raw_value(body_end - normal - s.n);
       last = raw_value(body_end + 1);
       last_partner = raw_value(body_end + 1 - s.n);
+      end_value = raw_value(body_end);
+      threshold_end = threshold_at(body_end);
+      threshold_copy = threshold_at(body_end - s.n);
+      low = threshold_end < threshold_copy ? threshold_end : threshold_copy;
+      high = threshold_end < threshold_copy ? threshold_copy : threshold_end;
       return (first[31] == first_partner[31] && first[15] == first_partner[15])
-          || (last[31] == last_partner[31] && last[15] == last_partner[15]);
+          || (last[31] == last_partner[31] && last[15] == last_partner[15])
+          || between(end_value[31:16], low, high) || between(end_value[15:0], low, high);
     endfunction
 
     function logic [31:0] body_hash(int segment, symbol_t s, int j);
@@ -209,12 +245,19 @@ package bfsync_model;
     // lock one sample off. Unless free_edges is set, the two samples that meet a boundary (body
     // samples N - L - 1 and N - L against the previous symbol's last and first body samples) are
     // therefore sent with both signs opposite to their partner and a magnitude far above the
-    // quantizer threshold.
+    // quantizer threshold. The last body sample, whose copy ends the prefix, keeps its signs and
+    // is also sent far above the threshold, because the verdict needs both to quantize alike and
+    // the threshold moves between the two.
     function logic [31:0] body_value(int segment, symbol_t s, int j);
       logic [31:0] value;
       logic [31:0] partner;
       symbol_t previous;
       value = body_hash(segment, s, j);
+      if (!free_edges && j == s.n - 1) begin
+        value[31:16] = value[31] ? 16'(-24576 - int'(value[28:16])) : 16'(24576 + int'(value[28:16]));
+        value[15:0] = value[15] ? 16'(-24576 - int'(value[12:0])) : 16'(24576 + int'(value[12:0]));
+        return value;
+      end
       if (free_edges || (j != s.n - s.lact - 1 && j != s.n - s.lact)) begin
         return value;
       end

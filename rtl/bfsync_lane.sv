@@ -238,6 +238,7 @@ module bfsync_lane
   logic [15:0]        corr_e;
   logic               corr_full;
   logic               corr_quiet;
+  logic [6:0]         corr_deficit;
 
   lane_corr u_corr (
     .core_clk      (core_clk),
@@ -258,7 +259,8 @@ module bfsync_lane
     .out_p_im      (corr_p_im),
     .out_e         (corr_e),
     .out_full      (corr_full),
-    .out_quiet     (corr_quiet)
+    .out_quiet     (corr_quiet),
+    .out_deficit   (corr_deficit)
   );
 
   // TRACKER
@@ -281,6 +283,7 @@ module bfsync_lane
     .in_e           (corr_e),
     .in_full        (corr_full),
     .in_quiet       (corr_quiet),
+    .in_deficit     (corr_deficit),
     .numerology     (numerology),
     .offset         (offset),
     .enable         (enable),

@@ -20,7 +20,8 @@ module lane_corr
   output logic signed [15:0]  out_p_im,
   output logic [15:0]         out_e,
   output logic                out_full,
-  output logic                out_quiet
+  output logic                out_quiet,
+  output logic [6:0]          out_deficit
 );
 
   localparam int DELAY_LATENCY = 1;     // lane_delay input to output, in cycles
@@ -301,6 +302,14 @@ module lane_corr
     assign sum_e[c] = value_e;
   end
 
+  // NEWEST TERM
+  // |r(n) - r(n-N)|^2 = |r(n)|^2 + |r(n-N)|^2 - 2 Re(r(n) r*(n-N)), from 0 for a copy to 72
+  logic signed [TERM_W+1:0] deficit_sum;
+  logic [6:0]               deficit;
+
+  assign deficit_sum = signed'({2'b00, add_e}) - signed'({add_re[TERM_W-1], add_re, 1'b0});
+  assign deficit = deficit_sum[6:0];
+
   // OUTPUT
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -319,6 +328,7 @@ module lane_corr
       out_p_im <= 16'(signed'(next_im));
       out_e <= 16'(next_e);
       out_quiet <= term_quiet;
+      out_deficit <= deficit;
     end
   end
 

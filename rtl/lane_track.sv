@@ -12,6 +12,7 @@ module lane_track
   input  logic [15:0]         in_e,
   input  logic                in_full,
   input  logic                in_quiet,
+  input  logic [6:0]          in_deficit,
   input  logic [CARRIERS-1:0][1:0] numerology,
   input logic [CARRIERS-1:0][OFFSET_W-1:0] offset,
   input  logic [CARRIERS-1:0] enable,
@@ -99,6 +100,7 @@ module lane_track
     logic                       passed;
     logic                       aligned;       // predicted body end is at the maximum
     logic                       alone;         // and no other sample reaches it, or no later one for a long prefix
+    logic                       copy;          // and its own term is at most 1/8 of the deficit
     logic                       fresh;         // no sole maximum at the prediction since the lock
     logic                       found;
     logic                       judging;
@@ -157,6 +159,7 @@ module lane_track
   logic [13:0]       s1_half_min;
   logic              s1_blend;
   logic [15:0]       s1_energy;
+  logic [6:0]        s1_deficit;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -171,6 +174,7 @@ module lane_track
     s1_half_min <= re_larger ? abs_im[14:1] : abs_re[14:1];
     s1_blend <= re_larger ? shape_re : shape_im;
     s1_energy <= in_e;
+    s1_deficit <= in_deficit;
   end
 
   // METRIC STAGE 2
@@ -182,6 +186,7 @@ module lane_track
   logic                       s2_quiet;
   logic                       s2_blend;
   logic [15:0]                s2_energy;
+  logic [6:0]                 s2_deficit;
   logic signed [METRIC_W-1:0] s2_body;
   logic signed [METRIC_W-1:0] s2_side;
   logic signed [METRIC_W-1:0] s2_plain;
@@ -199,6 +204,7 @@ module lane_track
     s2_quiet <= s1_quiet;
     s2_blend <= s1_blend;
     s2_energy <= s1_energy;
+    s2_deficit <= s1_deficit;
     s2_body <= METRIC_W'({s1_max, 1'b0}) - METRIC_W'({s1_max[14:3], 1'b0});
     s2_side <= METRIC_W'({s1_half_min, 1'b0}) - METRIC_W'(s1_energy);
     s2_plain <= METRIC_W'({s1_max, 1'b0}) - METRIC_W'(s1_energy);
@@ -213,6 +219,7 @@ module lane_track
   logic                       s3_full;
   logic                       s3_quiet;
   logic [15:0]                s3_energy;
+  logic [6:0]                 s3_deficit;
   logic signed [METRIC_W-1:0] s3_metric;
 
   assign s2_slot = s2_index[1:0];
@@ -227,6 +234,7 @@ module lane_track
     s3_full <= s2_full;
     s3_quiet <= s2_quiet;
     s3_energy <= s2_energy;
+    s3_deficit <= s2_deficit;
     if (s2_quiet) begin
       s3_metric <= METRIC_QUIET;
     end else begin
@@ -250,6 +258,7 @@ module lane_track
   logic [METRIC_W+2:0]        strength;
   logic [15:0]                energy_part;
   logic signed [METRIC_W:0]   near_sum;
+  logic signed [METRIC_W:0]   copy_sum;
 
   assign s3_slot = s3_index[1:0];
   assign read_run = state[s3_slot].run;
@@ -272,6 +281,10 @@ module lane_track
   end
 
   assign near_sum = (METRIC_W+1)'(s3_metric) + signed'((METRIC_W+1)'(energy_part));
+
+  // The newest term is a copy when 8 times its deficit stays within the window's deficit -V,
+  // which for a clean signal means an exact copy.
+  assign copy_sum = (METRIC_W+1)'(s3_metric) + signed'((METRIC_W+1)'({s3_deficit, 3'b000}));
 
   // A short plateau at the maximum takes its first sample as the lock peak, a long one (long
   // prefix) its last.
@@ -296,6 +309,7 @@ module lane_track
   logic                       r_probe_step;
   logic                       r_at_verdict;
   logic                       r_near;
+  logic                       r_copy;
   logic                       r_remark_ready;
   logic                       r_lock_place;
   logic                       r_lock_plateau;
@@ -326,6 +340,7 @@ module lane_track
     r_probe_step <= (read_position >= POS_PROBE) && (read_position <= POS_PROBE_LAST);
     r_at_verdict <= read_position == POS_VERDICT;
     r_near <= near_sum >= (METRIC_W+1)'(read_peak);
+    r_copy <= copy_sum <= 0;
     r_remark_ready <= read_position >= POS_REMARK;
     r_lock_place <= read_place >= COUNT_W'(CONFIRM) + {2'b00, read_back};
     r_lock_plateau <= (read_plateau <= COUNT_W'(1))
@@ -420,6 +435,7 @@ module lane_track
         update.passed = r_strong;
         update.aligned = 1'b0;
         update.alone = 1'b0;
+        update.copy = 1'b0;
         if (current.lock) begin
           update.judging = 1'b1;
           update.found = 1'b0;
@@ -431,6 +447,7 @@ module lane_track
         if (current.count == PLACE_BEFORE) begin
           update.aligned = r_greater || r_equal;
           update.alone = r_greater || (r_equal && r_long_end);
+          update.copy = r_copy;
           update.probe = r_strong;
         end else if (r_greater || r_equal) begin
           update.aligned = update.aligned && !r_greater;
@@ -508,11 +525,13 @@ module lane_track
           update.found = 1'b0;
 
           // Only a sole maximum at the predicted body end passes, or for a predicted long prefix
-          // the last sample of its plateau. The mark of a lock on a tied peak never passes,
-          // because one later peak that agrees does not show which sample of the tie was the
-          // body end.
+          // the last sample of its plateau, and only if that sample's own term is a copy. After a
+          // step to an earlier sample the old prediction can still be the sole maximum, since it
+          // differs from the real body end only in terms of other data, one of which is its own.
+          // The mark of a lock on a tied peak never passes, because one later peak that agrees
+          // does not show which sample of the tie was the body end.
           if (found_now && update.passed && (update.aligned || peak_good)) begin
-            pass = update.alone && !current.tied;
+            pass = update.alone && update.copy && !current.tied;
             update.misses = '0;
             if (update.alone) begin
               update.votes = '0;
@@ -623,6 +642,7 @@ module lane_track
       update.misses = '0;
       update.votes = '0;
       update.fresh = 1'b1;
+      update.tied = 1'b0;
       update.kill = current.owed_judge;
       update.remark = 1'b1;
     end
