@@ -207,7 +207,60 @@ module bfsync_lane_tb;
   );
 
   // STIMULUS MODEL
-  lane_signal signal;
+  localparam real PREFIX_NOISE = 0.3;      // noise of a directed run, against GAUSS_SIGMA
+
+  // Directed tests set single samples to chosen values and add noise to one run of samples per
+  // carrier, after every rule of the lane model.
+  class directed_signal extends lane_signal;
+    logic [31:0] fixed_value [longint];    // by 4 n + carrier
+    int noise_from [4];
+    int noise_to [4];
+    int noise_seed [4];
+
+    function new(int index);
+      super.new(index);
+      for (int c = 0; c < 4; c++) begin
+        noise_from[c] = 32'h7FFF_FFFF;
+        noise_to[c] = -1;
+        noise_seed[c] = 0;
+      end
+    endfunction
+
+    function void set_sample(int c, int n, logic [31:0] value);
+      fixed_value[4 * longint'(n) + longint'(c)] = value;
+    endfunction
+
+    function logic [31:0] directed_value(int c, int n, logic [31:0] value);
+      logic [31:0] bits;
+      real noise_i;
+      real noise_q;
+      if (fixed_value.exists(4 * longint'(n) + longint'(c))) begin
+        return fixed_value[4 * longint'(n) + longint'(c)];
+      end
+      if (n >= noise_from[c] && n <= noise_to[c]) begin
+        bits = mix({16'h0300 + 16'(noise_seed[c]), 8'(c), 32'(n)});
+        normal_pair((real'(bits[31:16]) + 0.5) / 65536.0, (real'(bits[15:0]) + 0.5) / 65536.0, noise_i, noise_q);
+        value = {clip(real'($signed(value[31:16])) + PREFIX_NOISE * GAUSS_SIGMA * noise_i),
+                 clip(real'($signed(value[15:0])) + PREFIX_NOISE * GAUSS_SIGMA * noise_q)};
+      end
+      return value;
+    endfunction
+
+    // Octet 3 of slot 3 at sample 8m + 7 must still repeat that of slot 2, or no /A/ ends the
+    // multiframe.
+    function logic [31:0] tx_value(int c, int n);
+      logic [31:0] value;
+      logic [31:0] slot_2;
+      value = directed_value(c, n, super.tx_value(c, n));
+      if (c == 3 && (n & 7) == 7) begin
+        slot_2 = directed_value(2, n, super.tx_value(2, n));
+        value[7:0] = slot_2[7:0];
+      end
+      return value;
+    endfunction
+  endclass
+
+  directed_signal signal;
   int tx_code [4];
   int phase_min = 8;
   int phase_max = 400;
@@ -274,6 +327,8 @@ module bfsync_lane_tb;
   // TEST CONTROLS
   int stretch_shift [4];                   // samples added to the next prefix of a carrier
   bit stretch_epoch [4];                   // a plain shift, which the carrier must follow within three symbols
+  bit stretch_sole [4];                    // an earlier shift whose predicted body end stays the sole maximum
+  int stretch_at [4];                      // prefix at which the last shift began
   int exempt_from [4][$];                  // samples whose marks may go either way
   int exempt_to [4][$];
   int quiet_first [4][$];                  // samples whose metric is quiet, so no body end there may pass
@@ -1363,6 +1418,8 @@ module bfsync_lane_tb;
     for (int c = 0; c < 4; c++) begin
       stretch_shift[c] = 0;
       stretch_epoch[c] = 0;
+      stretch_sole[c] = 0;
+      stretch_at[c] = -NEVER;
       marks_emitted[c] = 0;
       carrier_read_cycle[c] = -NEVER;
       carrier_read_word[c] = -1;
@@ -2025,6 +2082,12 @@ module bfsync_lane_tb;
     if (stretch_shift[c] > 0 && !stretch_epoch[c]) begin
       signal.add_copy(c, n, n + stretch_shift[c] - 1, -s.n);
     end
+    if (stretch_sole[c]) begin
+      arrange_early_step(c, n, stretch_shift[c]);
+      check_early_step(c, tx_data_start / 4, n, stretch_shift[c]);
+      stretch_sole[c] = 0;
+    end
+    stretch_at[c] = n;
     epoch_close(c, n);
     if (stretch_epoch[c]) begin
       epoch_open(c, n + 3 * (s.n + s.lact));
@@ -2041,16 +2104,23 @@ module bfsync_lane_tb;
   endfunction
 
   // Carriers 0 and 1 meet symbol 0 before their index is known and must identify its long prefix.
-  // Carriers 2 and 3 lock with the index unknown, then their symbol edges jump by more than the
-  // long prefix's 32 samples, which must not pass as a long prefix.
+  // Carrier 0 restarts just before it and locks on a tie, as in test_tied_lock_probe. Carriers 2
+  // and 3 lock with the index unknown, then their symbol edges jump by more than the long
+  // prefix's 32 samples, which must not pass as a long prefix.
   task automatic test_long_prefix();
     logic [31:0] value;
+    int n0;
     setup(1);
     phase_min = 8;
     phase_max = 40;
     first_symbol[0] = 27;
     first_symbol[1] = 26;
     power_up();
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+    place_symbol(0, 0, TIED_PHASE);
+    arrange_tied_lock(0, n0 + TIED_PHASE, 0);
+    void'(tied_lock_data(0, n0, n0 + TIED_PHASE, 1));
     wait_link(5000);
     wait_good(4'b1100, 60000, "carriers 2 and 3");
     wait_owed(2, 30000);
@@ -2076,6 +2146,7 @@ module bfsync_lane_tb;
       wait_cycles(20000);
       read_all_status();
     end
+    check_tied_lock(0, n0, n0 + TIED_PHASE);
     finish_test();
   endtask
 
@@ -2126,7 +2197,9 @@ module bfsync_lane_tb;
   // Symbol edges that move by one or two samples while the carriers are locked: the tracker
   // corrects its count, sends a bad verdict for the mark under the old count and sends that mark
   // again. Carriers 0 and 1 move before their first judgement, while the count is not yet
-  // trusted, and carriers 2 and 3 after it.
+  // trusted, and carriers 2 and 3 after it. The earlier steps (carriers 1 and 3) leave their
+  // predicted body end the sole maximum with a term that is no copy, and the mark at the step
+  // must still get a bad verdict.
   task automatic test_correction();
     int shift [4] = '{2, -2, 1, -1};
     setup(1);
@@ -2138,11 +2211,13 @@ module bfsync_lane_tb;
     wait_owed(1, 4000);
     for (int c = 0; c < 2; c++) begin
       stretch_epoch[c] = 1;
+      stretch_sole[c] = shift[c] < 0;
       stretch_shift[c] = shift[c];
     end
     wait_good(4'b1100, 40000, "carriers 2 and 3");
     for (int c = 2; c < 4; c++) begin
       stretch_epoch[c] = 1;
+      stretch_sole[c] = shift[c] < 0;
       stretch_shift[c] = shift[c];
     end
     while (stretch_shift[2] != 0 || stretch_shift[3] != 0) begin
@@ -2150,6 +2225,11 @@ module bfsync_lane_tb;
     end
     wait_epochs(150000);
     read_all_status();
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (shift[c] < 0) begin
+        check_step_verdict(c, stretch_at[c], shift[c]);
+      end
+    end
     finish_test();
   endtask
 
@@ -2170,6 +2250,7 @@ module bfsync_lane_tb;
   int log_known_end [4][$];                   // last word of each placed window sent as known
   int log_verdict_sample [4][$];
   bit log_verdict_ok [4][$];
+  int log_verdict_read [4][$];                // the carrier's last sample read when the verdict left
   bit log_unlocked [4];                       // no locked mark since the carrier was last seen unlocked
   int lock_barred_from [4][$];                // no lock may begin while the carrier reads these samples
   int lock_barred_to [4][$];
@@ -2187,6 +2268,7 @@ module bfsync_lane_tb;
       log_known_end[c].delete();
       log_verdict_sample[c].delete();
       log_verdict_ok[c].delete();
+      log_verdict_read[c].delete();
     end
   endfunction
 
@@ -2227,6 +2309,7 @@ module bfsync_lane_tb;
     end else if (sym_kind == 2'd1 || sym_kind == 2'd2) begin
       log_verdict_sample[c].push_back(n);
       log_verdict_ok[c].push_back(sym_kind == 2'd1);
+      log_verdict_read[c].push_back(read);
       if (sym_kind == 2'd1 && log_good_cycle[c] == NEVER) begin
         log_good_cycle[c] = core_cycle - word_read_cycle[0];
       end
@@ -2359,6 +2442,388 @@ module bfsync_lane_tb;
       fail($sformatf("no realignment %0d cycles after a read", delay));
     end
   endtask
+
+  // METRIC MODEL
+  // The quantizer and the tracker's metric as the specification gives them, run over the samples
+  // that the bench sends, so that a directed test can show that its data set up the case it names.
+  // The restart is the first sample of the carrier that the quantizer and the sums take after a
+  // reset, realignment or clear.
+  localparam int HIGH_LEVEL = 30000;       // I or Q of a directed sample that quantizes to 3
+  localparam int LOW_LEVEL = 2000;         // and to 1, both far from the threshold of uniform samples
+
+  logic [3:0] model_sample [4][int];
+
+  function automatic int magnitude16(logic [15:0] x);
+    return x[15] ? -int'($signed(x)) : int'(x);
+  endfunction
+
+  function automatic void model_quantize(int c, int restart, int last);
+    longint mean;
+    int seen;
+    int shift;
+    int magnitude_i;
+    int magnitude_q;
+    longint threshold;
+    logic [31:0] value;
+    model_sample[c].delete();
+    mean = 0;
+    seen = 0;
+    for (int n = restart; n <= last; n++) begin
+      value = signal.tx_value(c, n);
+      magnitude_i = magnitude16(value[31:16]);
+      magnitude_q = magnitude16(value[15:0]);
+      threshold = mean >> 6;
+      model_sample[c][n] = {value[31], longint'(magnitude_i) > threshold, value[15], longint'(magnitude_q) > threshold};
+      shift = seen >= 16 ? 5 : seen >= 8 ? 4 : seen >= 4 ? 3 : seen >= 2 ? 2 : seen;
+      mean = mean + (longint'(magnitude_i + magnitude_q) << (5 - shift)) - ((mean + (longint'(1) << shift) - 1) >> shift);
+      seen++;
+    end
+  endfunction
+
+  function automatic int level_of(logic [1:0] x);
+    return (x[0] ? 3 : 1) * (x[1] ? -1 : 1);
+  endfunction
+
+  function automatic logic [3:0] model_at(int c, int n);
+    if (!model_sample[c].exists(n)) begin
+      fail($sformatf("bench: the metric model of carrier %0d has no sample %0d", c, n));
+      return '0;
+    end
+    return model_sample[c][n];
+  endfunction
+
+  // Term of sample n alone, |r(n) - r(n - N)|^2 of the quantized values.
+  function automatic int model_term(int c, int n);
+    logic [3:0] x;
+    logic [3:0] y;
+    int error_i;
+    int error_q;
+    x = model_at(c, n);
+    y = model_at(c, n - fft_size(NUM_60K));
+    error_i = level_of(x[3:2]) - level_of(y[3:2]);
+    error_q = level_of(x[1:0]) - level_of(y[1:0]);
+    return error_i * error_i + error_q * error_q;
+  endfunction
+
+  // Metric 2A - E at sample n of a 60 kHz carrier whose sums are full, with A from one's
+  // complement magnitudes as the tracker forms it.
+  function automatic int model_metric(int c, int n, output int energy);
+    int sum_re;
+    int sum_im;
+    int abs_re;
+    int abs_im;
+    int larger;
+    int smaller;
+    logic [3:0] x;
+    logic [3:0] y;
+    sum_re = 0;
+    sum_im = 0;
+    energy = 0;
+    for (int m = n - prefix_length(NUM_60K, 0) + 1; m <= n; m++) begin
+      x = model_at(c, m);
+      y = model_at(c, m - fft_size(NUM_60K));
+      sum_re += level_of(x[3:2]) * level_of(y[3:2]) + level_of(x[1:0]) * level_of(y[1:0]);
+      sum_im += level_of(x[1:0]) * level_of(y[3:2]) - level_of(x[3:2]) * level_of(y[1:0]);
+      energy += level_of(x[3:2]) ** 2 + level_of(x[1:0]) ** 2 + level_of(y[3:2]) ** 2 + level_of(y[1:0]) ** 2;
+    end
+    abs_re = sum_re < 0 ? -sum_re - 1 : sum_re;
+    abs_im = sum_im < 0 ? -sum_im - 1 : sum_im;
+    larger = abs_re >= abs_im ? abs_re : abs_im;
+    smaller = abs_re >= abs_im ? abs_im : abs_re;
+    if ((smaller >> 1) >= (larger >> 3)) begin
+      return 2 * larger - 2 * (larger >> 3) + 2 * (smaller >> 1) - energy;
+    end
+    return 2 * larger - energy;
+  endfunction
+
+  // Best metric over the tracking search of predicted body end p other than at p itself.
+  function automatic int model_search_rival(int c, int p);
+    int best;
+    int value;
+    int energy;
+    best = -NEVER;
+    for (int n = p - 4; n <= p + PEAK_CONFIRM; n++) begin
+      value = model_metric(c, n, energy);
+      if (n != p && value > best) begin
+        best = value;
+      end
+    end
+    return best;
+  endfunction
+
+  // Whether every probe sample after body end p lies within E/4 of peak. The probe covers
+  // positions 29 to 33 of the next symbol and the tracker also takes position 28, so a probe that
+  // must pass is checked from position 28 and one that must fail from position 29.
+  function automatic bit model_probe(int c, int p, int peak, int first_position);
+    int value;
+    int energy;
+    for (int position = first_position; position <= 33; position++) begin
+      value = model_metric(c, p + 1 + position, energy);
+      if (value + (energy >> 2) < peak) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // First lock of the acquisition search after the restart: the sample that confirms it, the body
+  // end taken, the plateau and the maximum. Returns 0 when no search locks up to sample last.
+  function automatic bit model_lock(int c, int restart, int last, output int confirm, output int body_end,
+                                    output int plateau, output int peak);
+    bit searching;
+    bit passed;
+    int age;
+    int count;
+    int place;
+    int back;
+    int value;
+    int energy;
+    searching = 0;
+    passed = 0;
+    age = 0;
+    count = 0;
+    place = 0;
+    plateau = 0;
+    peak = 0;
+    for (int n = restart + fft_size(NUM_60K) + prefix_length(NUM_60K, 0) - 1; n <= last; n++) begin
+      value = model_metric(c, n, energy);
+      if (!searching) begin
+        searching = 1;
+        peak = value;
+        age = 0;
+        plateau = 0;
+        count = 0;
+        place = 0;
+        passed = 4 * value + energy >= 0;
+        continue;
+      end
+      if (count != 63) begin
+        count++;
+      end
+      if (value > peak) begin
+        peak = value;
+        age = 0;
+        plateau = 0;
+        place = count;
+        passed = 4 * value + energy >= 0;
+      end else if (value == peak) begin
+        plateau = plateau + age + 1 > 63 ? 63 : plateau + age + 1;
+        age = 0;
+        place = count;
+        passed = 4 * value + energy >= 0;
+      end else begin
+        age++;
+      end
+      if (age == PEAK_CONFIRM) begin
+        back = plateau < PLATEAU_LONG ? plateau : 0;
+        if (passed && place >= PEAK_CONFIRM + back && (plateau <= 1 || (plateau >= PLATEAU_LONG && plateau <= 34))) begin
+          confirm = n;
+          body_end = n - PEAK_CONFIRM - back;
+          return 1;
+        end
+        searching = 0;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] level_sample(bit i_negative, bit i_high, bit q_negative, bit q_high);
+    int i_part;
+    int q_part;
+    i_part = i_high ? HIGH_LEVEL : LOW_LEVEL;
+    q_part = q_high ? HIGH_LEVEL : LOW_LEVEL;
+    return {16'(i_negative ? -i_part : i_part), 16'(q_negative ? -q_part : q_part)};
+  endfunction
+
+  // EARLY STEP
+  // From the prefix at sample ps on, carrier c moves by shift (-1 or -2) samples, so that prefix
+  // is 71 or 70 samples long. At the body end p that the old count predicts, the next symbol has
+  // begun. Its prefix samples up to p are set to copy the first body samples of the stepped symbol
+  // exactly, except at p, where Q is 1 against 3. The terms on either side miss by much: the one of
+  // the sample before the stepped prefix and the one after p. With the other copies exact the
+  // metric at p is -4 and the sole maximum of its search, although its own term is no copy.
+  function automatic void arrange_early_step(int c, int ps, int shift);
+    int p;
+    int next_prefix;
+    logic [31:0] value;
+    p = ps + prefix_length(NUM_60K, 0) + fft_size(NUM_60K) - 1;
+    next_prefix = p + 1 + shift;
+
+    // next prefix and its originals in the next body
+    for (int n = next_prefix; n <= p; n++) begin
+      value = level_sample(0, 1, 0, n != p);
+      signal.set_sample(c, n - fft_size(NUM_60K), level_sample(0, 1, 0, 1));
+      signal.set_sample(c, n, value);
+      signal.set_sample(c, n + fft_size(NUM_60K), value);
+    end
+
+    // terms after p and before the copies
+    value = signal.tx_value(c, p + 1);
+    signal.set_sample(c, p + 1 - fft_size(NUM_60K), level_sample(!value[31], 1, !value[15], 1));
+    value = signal.tx_value(c, ps - 1);
+    signal.set_sample(c, ps + fft_size(NUM_60K) - 1, level_sample(!value[31], 1, !value[15], 1));
+  endfunction
+
+  function automatic void check_early_step(int c, int restart, int ps, int shift);
+    int p;
+    int peak;
+    int energy;
+    int rival;
+    int term;
+    bit probe;
+    symbol_t s;
+    p = ps + prefix_length(NUM_60K, 0) + fft_size(NUM_60K) - 1;
+    s = signal.lane.carrier[c].symbol_at(ps + 8);
+    model_quantize(c, restart, p + 40);
+    peak = model_metric(c, p, energy);
+    rival = model_search_rival(c, p);
+    term = model_term(c, p);
+    probe = model_probe(c, p, peak, 29);
+    $display("bench: carrier %0d: step of %0d at sample %0d, predicted body end %0d has metric %0d, its own term %0d, best other %0d",
+             c, shift, ps, p, peak, term, rival);
+    if (s.lact != prefix_length(NUM_60K, 0) || s.ps != ps + shift) begin
+      fail($sformatf("bench: carrier %0d: the step at sample %0d does not shorten a normal prefix by %0d", c, ps, -shift));
+    end
+    if (4 * peak + energy < 0 || rival >= peak || probe) begin
+      fail($sformatf("bench: carrier %0d: the predicted body end %0d is not the sole maximum of its search, or its probe passes", c, p));
+    end
+    if (8 * term <= -peak) begin
+      fail($sformatf("bench: carrier %0d: the own term of the predicted body end %0d is within an eighth of its deficit", c, p));
+    end
+  endfunction
+
+  // The mark sent under the old count at the stepped prefix must get a bad verdict.
+  function automatic void check_step_verdict(int c, int ps, int shift);
+    int k;
+    k = log_verdict_for(c, ps);
+    if (k < 0) begin
+      fail($sformatf("carrier %0d: no verdict for the mark at sample %0d, sent before the prefix moved by %0d", c, ps, shift));
+    end else if (log_verdict_ok[c][k]) begin
+      fail($sformatf("carrier %0d: ok verdict for the mark at sample %0d, whose prefix moved by %0d", c, ps, shift));
+    end else begin
+      $display("bench: carrier %0d: bad verdict for the mark at sample %0d, whose prefix moved by %0d", c, ps, shift);
+    end
+  endfunction
+
+  // TIED LOCK
+  // Symbol 0 is the first whole symbol after the restart, and one sample of its long prefix, 73
+  // in, differs from its body original. The metric is then an exact copy at the body end of a
+  // normal prefix and the sample after it, and lower from there on, so the carrier locks on that
+  // tie with the index unknown. The probe 32 samples later passes on the long prefix and marks
+  // symbol 0, and the mark of symbol 1 follows.
+  localparam int TIED_PHASE = 60;          // samples from the restart to the prefix of symbol 0
+  localparam int TIED_SAMPLE = 73;         // prefix sample that differs
+
+  function automatic void arrange_tied_lock(int c, int ps0, bit in_body);
+    int n;
+    n = ps0 + TIED_SAMPLE + (in_body ? fft_size(NUM_60K) : 0);
+    signal.add_alter(c, n, n, ALTER_NEGATE);
+  endfunction
+
+  // Whether the data of carrier c give that sequence, by the metric model.
+  function automatic bit tied_lock_data(int c, int restart, int ps0, bit report);
+    int normal_end;
+    int long_end;
+    int p;
+    int confirm;
+    int body_end;
+    int plateau;
+    int peak;
+    int energy;
+    int rival;
+    int term;
+    bit locked;
+    bit probe_long;
+    bit probe_next;
+    string result;
+    normal_end = ps0 + prefix_length(NUM_60K, 0) + fft_size(NUM_60K) - 1;
+    long_end = ps0 + prefix_length(NUM_60K, 1) + fft_size(NUM_60K) - 1;
+    p = long_end + prefix_length(NUM_60K, 0) + fft_size(NUM_60K);
+    model_quantize(c, restart, p + 40);
+    locked = model_lock(c, restart, long_end + PEAK_CONFIRM, confirm, body_end, plateau, peak);
+    probe_long = locked && model_probe(c, body_end, peak, 28);
+    peak = model_metric(c, p, energy);
+    rival = model_search_rival(c, p);
+    term = model_term(c, p);
+    probe_next = model_probe(c, p, peak, 29);
+    if (!locked) begin
+      result = $sformatf("no lock up to the body end of symbol 0 at sample %0d", long_end - restart);
+    end else if (body_end != normal_end || plateau != 1) begin
+      result = $sformatf("the first lock takes the body end at sample %0d with a plateau of %0d, not the tie at sample %0d",
+                         body_end - restart, plateau, normal_end - restart);
+    end else if (!probe_long) begin
+      result = "the probe after the lock fails";
+    end else if (4 * peak + energy < 0 || rival >= peak || 8 * term > -peak || probe_next) begin
+      result = $sformatf("the body end of symbol 1 is not a sole maximum that may pass (metric %0d, best other %0d, own term %0d, probe %0d)",
+                         peak, rival, term, probe_next);
+    end else begin
+      result = "";
+    end
+    if (report && result != "") begin
+      fail($sformatf("bench: carrier %0d: %s", c, result));
+    end else if (report) begin
+      $display("bench: carrier %0d: by the model, lock on the tie at samples %0d and %0d confirmed at %0d, probe passes, symbol 1 body end %0d sole maximum",
+               c, normal_end - restart, normal_end + 1 - restart, confirm - restart, p - restart);
+    end
+    return result == "";
+  endfunction
+
+  // Carriers with Gaussian samples get 30% noise on the long prefix of symbol 0, from the first
+  // noise seed that gives the sequence.
+  function automatic void choose_prefix_noise(int c, int restart, int ps0);
+    signal.noise_from[c] = ps0;
+    signal.noise_to[c] = ps0 + prefix_length(NUM_60K, 1) - 1;
+    for (int key = 1; key <= 500; key++) begin
+      signal.noise_seed[c] = key;
+      if (tied_lock_data(c, restart, ps0, 0)) begin
+        $display("bench: carrier %0d: prefix noise seed %0d", c, key);
+        return;
+      end
+    end
+    fail($sformatf("bench: carrier %0d: no prefix noise seed up to 500 gives a lock on a tie", c));
+  endfunction
+
+  // What the sym_ port showed: the first lock on the prefix after the tie, a bad verdict for it
+  // from the probe, the mark of symbol 1 and an ok verdict for that mark.
+  function automatic void check_tied_lock(int c, int restart, int ps0);
+    int lock_prefix;
+    int symbol_1;
+    int k;
+    bit marked;
+    lock_prefix = ps0 + prefix_length(NUM_60K, 0) + fft_size(NUM_60K);
+    symbol_1 = ps0 + prefix_length(NUM_60K, 1) + fft_size(NUM_60K);
+    if (log_lock[c] != lock_prefix) begin
+      fail($sformatf("carrier %0d: first lock on the prefix %0d samples after the restart, expected %0d",
+                     c, log_lock[c] - restart, lock_prefix - restart));
+      return;
+    end
+    k = log_verdict_for(c, lock_prefix);
+    if (k < 0 || log_verdict_ok[c][k] || log_verdict_read[c][k] > lock_prefix + JUDGE_POSITION + PEAK_CONFIRM) begin
+      fail($sformatf("carrier %0d: the mark of the lock at sample %0d got no bad verdict from the probe", c, lock_prefix - restart));
+      return;
+    end
+    marked = 0;
+    foreach (log_mark_sample[c][m]) begin
+      if (log_mark_sample[c][m] == symbol_1 && !log_mark_long[c][m]) begin
+        marked = 1;
+      end
+    end
+    if (!marked) begin
+      fail($sformatf("carrier %0d: no mark for symbol 1 at sample %0d after the probe", c, symbol_1 - restart));
+      return;
+    end
+    $display("bench: carrier %0d: lock on the prefix at sample %0d, bad verdict at sample %0d, mark of symbol 1 at sample %0d",
+             c, lock_prefix - restart, log_verdict_read[c][k] - restart, symbol_1 - restart);
+    k = log_verdict_for(c, symbol_1);
+    if (k < 0) begin
+      fail($sformatf("carrier %0d: no verdict for the mark of symbol 1 at sample %0d", c, symbol_1 - restart));
+    end else if (!log_verdict_ok[c][k]) begin
+      fail($sformatf("carrier %0d: bad verdict for the mark of symbol 1 at sample %0d after a lock on a tie and the probe",
+                     c, symbol_1 - restart));
+    end else begin
+      $display("bench: carrier %0d: ok verdict for the mark of symbol 1 at sample %0d", c, symbol_1 - restart);
+    end
+  endfunction
 
   // DIRECTED TRACKER TESTS
   // Symbol 0 comes while the index is unknown, and its long prefix is not a clean copy. Carriers 0
@@ -2617,6 +3082,106 @@ module bfsync_lane_tb;
     end
   endtask
 
+  // Early timing steps of locked carriers at offset 61 whose count is trusted. One prefix is 71
+  // samples long (carriers 0 and 2) or 70 (carriers 1 and 3), and every later edge moves with it.
+  // The data make the predicted body end the sole maximum of its search with a term that is no
+  // copy, so the mark sent under the old count must get a bad verdict.
+  task automatic test_timing_step_early();
+    int shift [4] = '{-1, -2, -1, -2};
+    int step [4];
+    int k;
+    setup(1);
+    phase_min = 8;
+    phase_max = 60;
+    first_symbol = '{3, 4, 5, 6};
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, 61, 1);
+    end
+    wait_link(5000);
+    wait_good(4'b1111, 60000, "before the timing steps");
+
+    // one more judgement under the trusted count, then the step at the next prefix
+    wait_cycles(20000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      step[c] = step_timing(c, sample_now() + 100, shift[c], 0);
+      arrange_early_step(c, step[c], shift[c]);
+      check_early_step(c, link_start_sample, step[c], shift[c]);
+    end
+    wait_epochs(250000);
+
+    // The count is trusted at the step when the symbol before it passed.
+    for (int c = 0; c < CONTEXTS; c++) begin
+      k = log_verdict_for(c, step[c] - prefix_length(NUM_60K, 0) - fft_size(NUM_60K));
+      if (k < 0 || !log_verdict_ok[c][k]) begin
+        fail($sformatf("bench: carrier %0d: the symbol before the step at sample %0d did not pass, so the count may not be trusted",
+                       c, step[c]));
+      end
+      check_step_verdict(c, step[c], shift[c]);
+    end
+    finish_test();
+  endtask
+
+  // Every carrier restarts TIED_PHASE samples before the long prefix of symbol 0, locks on a tie
+  // at the body end of a normal prefix and has symbol 0 marked by the probe. Carrier 0 has prefix
+  // sample 73 negated, carrier 1 its body original, and carriers 2 and 3 send Gaussian samples
+  // with noise on that prefix. Symbol 1 must pass.
+  task automatic test_tied_lock_probe();
+    int offset [4] = '{41, 20, 41, 41};
+    int n0;
+    int lock_confirm;
+    logic [31:0] value;
+    setup(1);
+    signal.gaussian[2] = 1;
+    signal.gaussian[3] = 1;
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, offset[c], 1);
+    end
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+    for (int c = 0; c < 4; c++) begin
+      place_symbol(c, 0, TIED_PHASE);
+    end
+    arrange_tied_lock(0, n0 + TIED_PHASE, 0);
+    arrange_tied_lock(1, n0 + TIED_PHASE, 1);
+    choose_prefix_noise(2, n0, n0 + TIED_PHASE);
+    choose_prefix_noise(3, n0, n0 + TIED_PHASE);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      void'(tied_lock_data(c, n0, n0 + TIED_PHASE, 1));
+    end
+    wait_link(5000);
+
+    // Between the lock and the probe every carrier is locked with the index unknown, and after
+    // the probe the index is known.
+    lock_confirm = n0 + TIED_PHASE + prefix_length(NUM_60K, 0) + fft_size(NUM_60K) - 1 + PEAK_CONFIRM + 1;
+    wait_sample(lock_confirm + 6, 40000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      reg_read(CARRIER_STATUS + 8'(4 * c), value);
+      if (value[1:0] != 2'b01) begin
+        fail($sformatf("carrier %0d: CARRIER_STATUS %h after the lock, expected locked with the index unknown", c, value));
+      end
+    end
+    if (word_sample(carrier_read_word[CONTEXTS - 1]) >= lock_confirm + 24) begin
+      fail("bench: the status after the lock was read too late");
+    end
+    wait_sample(lock_confirm + 80, 4000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      reg_read(CARRIER_STATUS + 8'(4 * c), value);
+      if (value[1:0] != 2'b11) begin
+        fail($sformatf("carrier %0d: CARRIER_STATUS %h after the probe, expected the index known", c, value));
+      end
+    end
+    wait_epochs(100000);
+
+    // one symbol more, tracked from the count that the probe set
+    wait_sample(word_sample(words_read) + fft_size(NUM_60K) + prefix_length(NUM_60K, 0), 30000);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      check_tied_lock(c, n0, n0 + TIED_PHASE);
+    end
+    finish_test();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -2686,6 +3251,14 @@ module bfsync_lane_tb;
       "realign_flush": begin
         watchdog_us = 250.0;
         test_realign_flush();
+      end
+      "timing_step_early": begin
+        watchdog_us = 250.0;
+        test_timing_step_early();
+      end
+      "tied_lock_probe": begin
+        watchdog_us = 100.0;
+        test_tied_lock_probe();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
