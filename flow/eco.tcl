@@ -277,8 +277,22 @@ if {[info exists clock_split_slew]} {
 # coarsely, and a bank clocked far ahead of the latest register widens the late-to-early
 # spread at the top, where the four partitions' registers meet. A gate whose
 # registers' earliest early arrival lies more than clock_range before the latest late
-# arrival drives them through a buffer beside it, and hold into them is repaired.
-proc delay_clock_gates {gates} {
+# arrival drives them through a buffer beside it. A free leaf buffer that is that early
+# gets a buffer ahead of its input instead, since its own drive serves its registers.
+# Hold into the delayed registers is repaired, and the rounds repeat until no bank is
+# early or clock_range_rounds have run.
+proc register_leaf {pin_name} {
+  foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
+    if {[get_property $other direction] eq "output"} {
+      if {[string match BUF* [get_property [$other instance] ref_name]]} {
+        return [get_full_name [$other instance]]
+      }
+    }
+  }
+  return ""
+}
+
+proc delay_clock_banks {gates leaves} {
   global block clock_range_buffer
   set dbu [$block getDefUnits]
   foreach gate $gates {
@@ -289,28 +303,57 @@ proc delay_clock_gates {gates} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkbuf_range_ -net_name clknet_range_
   }
+  foreach leaf $leaves {
+    set inst [$block findInst $leaf]
+    set net [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $clock_range_buffer -net [$net getName] -load_pins [get_pins $leaf/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_range_ -net_name clknet_range_
+  }
   return {}
 }
 
 if {[info exists clock_range]} {
-  set arrivals [register_arrivals core_clk SS]
-  set latest [tcl::mathfunc::max {*}[lmap times [dict values $arrivals] {lindex $times 1}]]
-  set gate_early {}
-  dict for {pin times} $arrivals {
-    set gate [register_gate $pin]
-    if {$gate ne "" && (![dict exists $gate_early $gate] || [lindex $times 0] < [dict get $gate_early $gate])} {
-      dict set gate_early $gate [lindex $times 0]
+  for {set round 1} {$round <= $clock_range_rounds} {incr round} {
+    set arrivals [register_arrivals core_clk SS]
+    set latest [tcl::mathfunc::max {*}[lmap times [dict values $arrivals] {lindex $times 1}]]
+    set gate_early {}
+    set leaf_early {}
+    dict for {pin times} $arrivals {
+      set early [lindex $times 0]
+      set gate [register_gate $pin]
+      if {$gate ne ""} {
+        if {![dict exists $gate_early $gate] || $early < [dict get $gate_early $gate]} {
+          dict set gate_early $gate $early
+        }
+        continue
+      }
+      set leaf [register_leaf $pin]
+      if {$leaf ne "" && (![dict exists $leaf_early $leaf] || $early < [dict get $leaf_early $leaf])} {
+        dict set leaf_early $leaf $early
+      }
     }
-  }
-  set early_gates {}
-  dict for {gate early} $gate_early {
-    if {$early < $latest - $clock_range} {
-      lappend early_gates $gate
-      puts [format "eco: clock gate %s, earliest register %.1f ps, latest in the block %.1f ps" $gate $early $latest]
+    set early_gates {}
+    dict for {gate early} $gate_early {
+      if {$early < $latest - $clock_range} {
+        lappend early_gates $gate
+        puts [format "eco: round %d, clock gate %s, earliest register %.1f ps, latest in the block %.1f ps" \
+          $round $gate $early $latest]
+      }
     }
-  }
-  if {[llength $early_gates] > 0} {
-    eco_round 12_eco.range [list delay_clock_gates $early_gates] {hold}
+    set early_leaves {}
+    dict for {leaf early} $leaf_early {
+      if {$early < $latest - $clock_range} {
+        lappend early_leaves $leaf
+        puts [format "eco: round %d, leaf buffer %s, earliest register %.1f ps, latest in the block %.1f ps" \
+          $round $leaf $early $latest]
+      }
+    }
+    if {[llength $early_gates] + [llength $early_leaves] == 0} {
+      break
+    }
+    eco_round 12_eco.range$round [list delay_clock_banks $early_gates $early_leaves] {hold}
   }
 }
 

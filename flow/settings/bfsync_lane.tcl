@@ -67,4 +67,5 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # 18 ps. The clock tree check allows 45 ps at a clock pin.
 set clock_range 86 ;# ps at SS within the partition
 set clock_range_buffer BUFx4_ASAP7_75t_R
+set clock_range_rounds 3
 set clock_split_slew 44.5 ;# ps at SS at a clock load on extracted wires
