@@ -356,9 +356,11 @@ proc gate_input_net {register} {
 
 # The gate hangs on a net straight, or, on the output of one of the distribution's
 # delay cells, whose weak drive gave the gate's clock pin up to 150 ps of slew,
-# through a feed buffer half way to the gate.
-proc hang_sram_gate {sram net} {
-  global sram_gate sram_feed sram_tap_skip sram_feed_buffer dbu row_height
+# through a feed buffer half way to the gate, and the cell is sized up to drive it. A
+# feed is also forced where the net's driver, sized, still leaves the gate's clock pin
+# too slow.
+proc hang_sram_gate {sram net {feed 0}} {
+  global sram_gate sram_feed sram_tap_skip sram_feed_buffer sram_feed_place sram_tap_driver_cell dbu row_height
   set clock [$sram_gate($sram) findITerm CLK]
   if {[info exists sram_feed($sram)]} {
     set feed_net [[$sram_feed($sram) findITerm Y] getNet]
@@ -373,11 +375,14 @@ proc hang_sram_gate {sram net} {
   }
   $clock connect $net
   set driver [[$net getFirstOutput] getInst]
-  if {[regexp $sram_tap_skip [$driver getName]]} {
+  if {$feed || [regexp $sram_tap_skip [$driver getName]]} {
+    if {[regexp $sram_tap_skip [$driver getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $sram_tap_driver_cell]
+    }
     lassign [$driver getLocation] x y
     lassign [$sram_gate($sram) getLocation] gate_x gate_y
-    set x [expr {($x + $gate_x) / 2}]
-    set y [expr {($y + $gate_y) / 2}]
+    set x [expr {round($x + ($gate_x - $x) * $sram_feed_place)}]
+    set y [expr {round($y + ($gate_y - $y) * $sram_feed_place)}]
     insert_buffer -buffer_cell $sram_feed_buffer -load_pins [get_pins [$sram_gate($sram) getName]/CLK] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name sram_clock_feed -net_name sram_clock_feed
@@ -425,6 +430,46 @@ foreach {pin root} $sram_clocks {
   hang_sram_gate $sram $tap
 }
 
+proc remove_sram_delay {sram} {
+  global sram_buffer
+  set load [$sram_buffer($sram) findITerm A]
+  set delay_inst [[[$load getNet] getFirstOutput] getInst]
+  if {![string match sram_clock_delay_* [$delay_inst getName]]} {
+    return 0
+  }
+  set upstream [[$delay_inst findITerm A] getNet]
+  set downstream [[$delay_inst findITerm Y] getNet]
+  $load disconnect
+  $load connect $upstream
+  odb::dbInst_destroy $delay_inst
+  odb::dbNet_destroy $downstream
+  return 1
+}
+
+# A lead well over the wanted one costs hold buffers on the 256 read data pins, so
+# delay cells go in front of the SRAM's buffer, behind its gate, while the lead stays
+# above it.
+proc add_sram_delays {sram lead} {
+  global sram_buffer sram_delay_cell sram_clock_lead sram_lead_spare registers dbu row_height
+  set delays 0
+  while {$lead > $sram_clock_lead + $sram_lead_spare} {
+    lassign [$sram_buffer($sram) getLocation] x y
+    insert_buffer -buffer_cell $sram_delay_cell -load_pins [get_pins [$sram_buffer($sram) getName]/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - $row_height}]] \
+      -buffer_name sram_clock_delay_ -net_name sram_clock_delay_
+    estimate_parasitics -placement
+    set shorter [sram_lead $sram $registers($sram)]
+    if {$shorter < $sram_clock_lead} {
+      remove_sram_delay $sram
+      estimate_parasitics -placement
+      break
+    }
+    set lead $shorter
+    incr delays
+  }
+  return [list $delays $lead]
+}
+
 estimate_parasitics -placement
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
@@ -445,30 +490,7 @@ foreach {pin root} $sram_clocks {
   # A lead well over the wanted one costs hold buffers on the 256 read data pins, so
   # delay cells go in front of the SRAM's buffer, behind its gate, while the lead stays
   # above it.
-  set delays 0
-  while {$lead > $sram_clock_lead + $sram_lead_spare} {
-    lassign [$sram_buffer($sram) getLocation] x y
-    insert_buffer -buffer_cell $sram_delay_cell -load_pins [get_pins [$sram_buffer($sram) getName]/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - $row_height}]] \
-      -buffer_name sram_clock_delay_ -net_name sram_clock_delay_
-    set delay [[[$sram_buffer($sram) findITerm A] getNet] getFirstOutput]
-    estimate_parasitics -placement
-    set shorter [sram_lead $sram $registers($sram)]
-    if {$shorter < $sram_clock_lead} {
-      set delay_inst [$delay getInst]
-      set upstream [[$delay_inst findITerm A] getNet]
-      set downstream [[$delay_inst findITerm Y] getNet]
-      set load [$sram_buffer($sram) findITerm A]
-      $load disconnect
-      $load connect $upstream
-      odb::dbInst_destroy $delay_inst
-      odb::dbNet_destroy $downstream
-      estimate_parasitics -placement
-      break
-    }
-    set lead $shorter
-    incr delays
-  }
+  lassign [add_sram_delays $sram $lead] delays lead
   puts [format "%s clock gate on %s%s behind %d delay cells, %.1f ps ahead of its write registers at FF" \
     [$sram getName] [[sram_tap $sram] getName] [expr {[info exists sram_feed($sram)] ? " through a feed" : ""}] \
     $delays $lead]
@@ -496,12 +518,50 @@ if {$clock_distribution eq "spine"} {
   size_spine_cells spine_driver_* $spine_driver_cells
 }
 
-# Once the drivers are sized, every SRAM gate's clock pin keeps its edge.
+# Once the drivers are sized, every SRAM gate's clock pin keeps its edge. A gate that
+# is still too slow takes a feed, and delay cells in front of its SRAM's buffer give
+# back the feed's delay while the lead is short. Where none is left, the gate moves up
+# the tree, as for a short lead above, and takes delay cells again.
 estimate_parasitics -placement
+foreach {pin root} $sram_clocks {
+  set sram [$pin getInst]
+  set gate $sram_gate($sram)
+  if {[info exists sram_feed($sram)]
+      || [get_property [get_pins [$gate getName]/CLK] slew_max] <= $sram_tap_slew} {
+    continue
+  }
+  hang_sram_gate $sram [sram_tap $sram] 1
+  estimate_parasitics -placement
+  set removed 0
+  while {[sram_lead $sram $registers($sram)] < $sram_clock_lead && [remove_sram_delay $sram]} {
+    estimate_parasitics -placement
+    incr removed
+  }
+  set lead [sram_lead $sram $registers($sram)]
+  for {set step 0} {$lead < $sram_clock_lead && $step < 3} {incr step} {
+    set parent [[[[sram_tap $sram] getFirstOutput] getInst] findITerm A]
+    if {[[$parent getNet] isDoNotTouch]} {
+      break
+    }
+    hang_sram_gate $sram [$parent getNet] 1
+    estimate_parasitics -placement
+    set lead [sram_lead $sram $registers($sram)]
+  }
+  lassign [add_sram_delays $sram $lead] delays lead
+  puts [format "%s clock gate on %s through a forced feed, %d delay cells removed and %d added, %.1f ps ahead of its write registers at FF" \
+    [$sram getName] [[sram_tap $sram] getName] $removed $delays $lead]
+  if {$lead < $sram_clock_lead} {
+    error "[$sram getName] is clocked only [format %.1f $lead] ps ahead of its write registers after its feed"
+  }
+}
+
 foreach gate $sram_gates {
   set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
   if {$slew > $sram_tap_slew} {
-    error "[$gate getName] sees [format %.1f $slew] ps at its clock pin"
+    set net [[$gate findITerm CLK] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    error "[$gate getName] sees [format %.1f $slew] ps at its clock pin, on [$net getName] from\
+      [$driver getName] ([[$driver getMaster] getName], [llength [$net getITerms]] pins)"
   }
 }
 

@@ -67,6 +67,11 @@ set sram_lead_spare 8.0 ;# ps over sram_clock_lead that calls for a delay cell
 set sram_delay_cell BUFx4_ASAP7_75t_R
 set sram_tap_skip {^(spine_delay_|root_delay_|line_)} ;# delay cells that drive an SRAM gate only through a feed
 set sram_feed_buffer BUFx12_ASAP7_75t_R
+set sram_feed_place 0.5 ;# of the way from the tap's driver to the gate
+# A BUFx2 of the spine's chains that drove two feeds half way and its next chain cell
+# gave them 63 ps at SS once routed (49.5 ps with the feeds a quarter of the way),
+# and a feed beside it left 40.5 ps at a far gate even as a BUFx16f.
+set sram_tap_driver_cell BUFx4_ASAP7_75t_R ;# a delay cell that drives a feed
 set sram_tap_slew 40 ;# ps at SS on placement estimates, at an SRAM gate's clock pin
 set ring_balance_script flow/top_ring_balance.tcl
 set ring_delay_cell BUFx2_ASAP7_75t_R
