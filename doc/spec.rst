@@ -147,7 +147,8 @@ keeping one context per carrier.
   95% of the time.
 * ``lane_corr`` forms the correlation P as the sum of r(n) r*(n - N) and the
   energy E as the sum of abs(r(n))^2 + abs(r(n - N))^2, both over the last L
-  samples, as moving sums. It also marks a sample quiet from the 16th of a
+  samples, as moving sums, and passes on with them the deficit of the newest
+  term, abs(r(n) - r(n - N))^2, which is 0 for a copy. It also marks a sample quiet from the 16th of a
   run of equal quantized samples of its carrier until L - 1 samples after the
   run ends, when the run has left the sums. A constant input (an idling
   converter quantizes to +1+j throughout) is an exact copy at every distance,
@@ -230,9 +231,14 @@ throughout.
 * Verdicts. Every mark sent with sym_lock at 1 gets exactly one verdict, and
   every mark carries sym_known at 0. The verdict is ok when the predicted
   body end is the sole maximum of its search, or for a prefix predicted long
-  the last sample at the maximum, and the probe fails. It is then sent on
-  position 33 of the following symbol, 34 samples after the predicted body
-  end, and a bad verdict is sent there or at the judgement. A tie is never
+  the last sample at the maximum, its own term is a copy, and the probe
+  fails. An ok verdict is sent on position 33 of the following symbol, 34
+  samples after the predicted body end, and a bad verdict there or at the
+  judgement. The own term is a copy when 8 times its deficit is at most the
+  window's deficit -V, which for a clean signal means an exact copy. After a
+  step to an earlier sample the old prediction holds no more copy terms than
+  the real body end and can still be the sole maximum, but its own term pairs
+  a sample of the next symbol with one of the body. A tie is never
   ok, because a timing step of one sample (a prefix of 73 samples) gives the
   same tie as a data sample that equals its partner. The mark sent on a lock
   from a tied maximum (a plateau of 1) always gets a bad verdict, because one
@@ -254,7 +260,8 @@ throughout.
   passes while the index is unknown and no wait runs also marks symbol 0,
   with its body end 32 samples after the prediction. The tracker then sends
   bad verdicts for the two marks and sends the mark of symbol 1 on its
-  position 7, as far back as a mark on lock.
+  position 7, as far back as a mark on lock. That mark is judged like any
+  other, also after a lock from a tied maximum.
 
 A single correlation peak of 2-bit samples cannot always place the body end.
 Next to the symbol edge a quantized sample equals its N-delayed partner with a
@@ -266,6 +273,17 @@ abort, and with such data a tie while tracking costs about one window in 8.
 A timing step costs the windows of the symbols judged until the count is
 corrected, up to four with a trusted count. A window that ends without an
 abort must be aligned.
+
+After a step to an earlier sample the own-term test cannot reject the
+transition symbol's window where the sample at the old prediction equals its
+partner by chance. In a model of the partition on uniform random samples
+(``tests/step_model.py --trials 20000 --seed 1``) 5.8% of the windows after a
+step of one sample and 7.3% after a step of two samples still pass one or two
+samples late, against 40.7% and 30.7% with the sole maximum alone, and the test
+costs 0.34% of the aligned windows, where the settling threshold quantizes the
+last body sample unlike its copy. Noise on the copies raises the window's
+deficit, so the test passes a single noisy term: with 30% noise on every
+prefix the model passes 30.0% of the one-sample steps.
 
 A clear of one carrier (a change of its configuration, disable or numerology
 code 3) ends its lock, known index, counter and searches, drops its samples
@@ -378,7 +396,8 @@ Units
        an arbiter for the single-port macros
    * - ``lane_corr``
      - core_clk
-     - moving sums P and E per carrier with the restart rule
+     - moving sums P and E per carrier with the restart rule, the newest
+       term's deficit
    * - ``lane_track``
      - core_clk
      - metric, peak search, lock, symbol counter, marks and verdicts
@@ -758,9 +777,11 @@ After detailed routing the partition's ECO stage reads the tree on its extracted
 wires at SS. A clock net whose loads see more than 44.5 ps hands them to a copy of
 its driver on the same input net, placed at their centre, which adds no level. A
 clock gate whose registers' earliest early arrival lies more than 86 ps before the
-latest late arrival in the partition drives them through a BUFx4 beside it, and
-hold into those registers is then repaired. The builder balances a gated bank
-against the free leaves only coarsely, and the block's late-to-early spread is the
+latest late arrival in the partition drives them through a BUFx4 beside it, a
+free leaf buffer that early gets a BUFx4 ahead of its input. Hold into those
+registers is then repaired, and the stage measures again and repeats this up to
+three times. The builder balances a gated bank against the free leaves only coarsely,
+in either direction, and the block's late-to-early spread is the
 partition's own range plus about 18 ps of trunk and pin differences, so 86 ps
 keeps the spread within the 109.2 ps of the own clock check.
 
@@ -777,8 +798,11 @@ that leads by less. A lead of more than 28 ps gets BUFx4 delay cells in front of
 the SRAM's buffer, behind its gate, since every picosecond of lead is taken from
 hold on the 256 read data paths. Where that net is the output of a spine delay cell
 (see below), whose BUFx2 gave the gate's clock pin up to 150 ps of edge, the gate
-takes its clock through a BUFx12 half way to it, and no SRAM gate may see more than
-40 ps at its clock pin on placement estimates once the spine drivers are sized.
+takes its clock through a BUFx12 half way to it, and that delay cell becomes a BUFx4,
+because a BUFx2 gave its feeds 63 ps once routed. No SRAM gate may see more than
+40 ps at its clock pin on placement estimates once the spine drivers are sized. A
+gate that still does takes a feed as well, and its lead is then restored by taking
+out delay cells in front of its SRAM's buffer or by moving the gate up the tree.
 
 The window buffer's gather words load the pending word of their lane whole in one
 cycle, and the two are clocked from different branches, so the derates on the
