@@ -8,7 +8,6 @@ LANE_NETLIST ?= $(BUILD)/bfsync_lane/$(CHECK_STAGE).v
 TOP_NETLIST ?= $(BUILD)/bfsync/$(CHECK_STAGE).v
 LANE_CHAINS ?= $(BUILD)/bfsync_lane/scan_chains.txt
 TOP_CHAINS ?= $(BUILD)/bfsync/scan_chains.txt
-TIMING_RUN = sta -no_splash -exit
 
 SRAM_MODELS := $(KIT)/verilog/fakeram_256x64.v $(KIT)/verilog/fakeram7_256x256.v
 RESET_RTL_bfsync_lane := $(RTL_bfsync_lane) tb/cells/ICGx1_ASAP7_75t_R.sv
