@@ -639,6 +639,13 @@ the mode and corner, and ``bfsync_flat.sdc`` after it.
 The own flat check reads the mode's constraints and the same crossing bounds
 from ``constraints/``, with the netlists and SPEF of the final layouts.
 
+Check that the timer joins the top's wire of each net into a partition to the
+partition's own network at the pin. The OpenSTA installed with the flow did not:
+it gave that wire no delay and the first cell inside the driver's edge, which on
+the lane inputs reads hold too pessimistic and setup too optimistic (lane 0's
+scan input read -15.6 ps of hold at FF for +43 ps joined). The own checks run in
+the layout tool's timer, which joins them.
+
 Reading the views
 -----------------
 

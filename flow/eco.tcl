@@ -23,8 +23,10 @@ proc extract_corners {name} {
   }
 }
 
+# Hold under eco_hold_floor counts as a violation where the level sets one.
 proc violations {} {
   global timing_corners
+  set floor [expr {[info exists ::eco_hold_floor] ? $::eco_hold_floor : 0.0}]
   set found {}
   foreach corner $timing_corners {
     set scene [sta::find_scene $corner]
@@ -33,7 +35,7 @@ proc violations {} {
     if {$setup < 0} {
       lappend found "$corner setup [format %.1f $setup] ps"
     }
-    if {$hold < 0} {
+    if {$hold < $floor} {
       lappend found "$corner hold [format %.1f $hold] ps"
     }
   }
@@ -150,7 +152,7 @@ proc eco_round {name edits repairs} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {"hold" in $repairs} {
-    repair_hold $hold_margin
+    repair_hold [expr {[info exists ::eco_hold_floor] ? max($hold_margin, $::eco_hold_floor) : $hold_margin}]
   }
 
   set changed {}

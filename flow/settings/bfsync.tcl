@@ -135,6 +135,10 @@ set clock_max_slew 45
 set clock_max_skew 60
 set setup_margin 10
 set hold_margin 5
+# The own flat check asks for 5 ps of hold at FF, and the sign-off's parasitics read
+# the top's closest hold paths about 4 ps below the flow's extraction (2.3 against
+# 6.4 ps in the first layout of release 1.5), so the ECO repairs hold under 10 ps.
+set eco_hold_floor 10.0 ;# ps on the flow's extraction
 # Hold repair may take the kit's delay cells: with buffers alone the pending-write words
 # of the window buffer needed about 2,400 of them, or delay cells on their gather
 # gates' trees that made those banks the block's latest registers.
