@@ -220,13 +220,13 @@ throughout.
   only if its plateau is exactly 32. Trust sets only how soon the count is
   corrected, and never lets a window pass.
 * Probe. The probe takes the predicted body end and the samples at
-  positions 29 to 33 of the next symbol, which lie 32 +- 2 samples after it.
+  positions 28 to 33 of the next symbol, 29 to 34 samples after it.
   It passes when the predicted body end passes the threshold and each of the
-  other five samples lies within E/4, E/8 or E/16 (at 60, 30 and 15 kHz) of
+  other six samples lies within E/4, E/8 or E/16 (at 60, 30 and 15 kHz) of
   the search's maximum. That margin is about 16 samples of decay of the sums.
   A long prefix holds the metric at its maximum for 32 samples after the
   normal body end and passes, also with noise on its copies. A normal prefix
-  has decayed by 30 to 34 samples there and fails, and so does a body end
+  has decayed by 29 to 34 samples there and fails, and so does a body end
   moved by more than about 18 samples.
 * Verdicts. Every mark sent with sym_lock at 1 gets exactly one verdict, and
   every mark carries sym_known at 0. The verdict is ok when the predicted
