@@ -178,7 +178,10 @@ throughout.
   saturates at 63, and the place of the last sample at the maximum counted
   from the search start. A sample equal to the maximum after lower ones
   extends the plateau. The threshold is that of the last sample at the
-  maximum. The peak is confirmed on the sample at which age reaches D, and a
+  maximum. The search also notes whether another of its samples is close
+  to the maximum, that is 8 (V - V2) <= -V for its metric V2, so that it
+  differs from the maximum by no more than one term that the own-term test
+  takes as a copy. An exact copy (V = 0) has no close sample. The peak is confirmed on the sample at which age reaches D, and a
   tracking search ends at its confirmation.
 * Acquisition. While unlocked, a search runs on samples whose sums are full
   and restarts after each confirmation that fails. The body end is taken as
@@ -208,7 +211,7 @@ throughout.
 * Trust. The count is trusted once it has had a sole maximum at its
   prediction since the lock, and while no vote against it is pending. Until
   then a disagreeing peak corrects the counter at once, and the count stays
-  untrusted after a correction by a tied maximum. A trusted count is
+  untrusted after a correction by a tied or close maximum. A trusted count is
   corrected only after 3 judgements in a row that disagree in the same
   direction, because data that repeats across a symbol edge moves a single
   peak by a sample. A tie holds the prediction when the predicted sample is
@@ -241,9 +244,9 @@ throughout.
   a sample of the next symbol with one of the body. A tie is never
   ok, because a timing step of one sample (a prefix of 73 samples) gives the
   same tie as a data sample that equals its partner. The mark sent on a lock
-  from a tied maximum (a plateau of 1) always gets a bad verdict, because one
-  later peak that agrees with it does not show which sample of the tie was
-  the body end. When a judgement corrects the counter,
+  from a tied maximum (a plateau of 1) or from a close one always gets a bad
+  verdict, because one later peak that agrees with it does not show which
+  of the samples at or close to the maximum was the body end. When a judgement corrects the counter,
   the tracker sends a bad verdict for the mark already sent under the old
   count and sends that mark again from the corrected count, one sample later,
   so the symbol's window is not lost.

@@ -54,9 +54,9 @@ module lane_track
   localparam logic [COUNT_W-1:0] LONG_HIGH = COUNT_W'(LEAD + LONG_EXTRA + TOLERANCE);
   localparam logic [POS_W-1:0] POS_DECIDE = POS_W'(CONFIRM);
 
-  // The probe takes the predicted body end and positions 29 to 33 of the next symbol, which lie
-  // LONG_EXTRA +- TOLERANCE samples after it. The first must pass the threshold, the others must
-  // stay within E/4, E/8 or E/16 (about 16 samples of decay at 60, 30 and 15 kHz) of the peak.
+  // The probe takes the predicted body end and positions 28 to 33 of the next symbol, 29 to 34
+  // samples after it. The first must pass the threshold, the others must stay within E/4, E/8 or
+  // E/16 (about 16 samples of decay at 60, 30 and 15 kHz) of the peak.
   // A long prefix passes, a normal prefix or a moved body end does not. Verdicts wait for it.
   localparam logic [POS_W-1:0] POS_PROBE = POS_W'(LONG_EXTRA - TOLERANCE - 3);
   localparam logic [POS_W-1:0] POS_PROBE_LAST = POS_W'(LONG_EXTRA + TOLERANCE - 3);
@@ -101,6 +101,7 @@ module lane_track
     logic                       aligned;       // predicted body end is at the maximum
     logic                       alone;         // and no other sample reaches it, or no later one for a long prefix
     logic                       copy;          // and its own term is at most 1/8 of the deficit
+    logic                       close;         // another sample lies within 1/8 of the deficit of the maximum
     logic                       fresh;         // no sole maximum at the prediction since the lock
     logic                       found;
     logic                       judging;
@@ -108,7 +109,7 @@ module lane_track
     logic                       probe;         // probe samples so far pass the threshold
     logic                       kill;
     logic                       remark;        // resend the current mark after a correction
-    logic                       tied;          // judged mark comes from a lock on a tied peak
+    logic                       tied;          // judged mark comes from a lock on a tied or close peak
     logic                       owed_judge;
     logic                       owed_current;
     logic [2:0]                 misses;
@@ -259,6 +260,10 @@ module lane_track
   logic [15:0]                energy_part;
   logic signed [METRIC_W:0]   near_sum;
   logic signed [METRIC_W:0]   copy_sum;
+  logic signed [METRIC_W+3:0] metric_x8;
+  logic signed [METRIC_W+3:0] metric_x9;
+  logic signed [METRIC_W+3:0] peak_x8;
+  logic signed [METRIC_W+3:0] peak_x9;
 
   assign s3_slot = s3_index[1:0];
   assign read_run = state[s3_slot].run;
@@ -286,6 +291,13 @@ module lane_track
   // which for a clean signal means an exact copy.
   assign copy_sum = (METRIC_W+1)'(s3_metric) + signed'((METRIC_W+1)'({s3_deficit, 3'b000}));
 
+  // Another sample is close to the maximum V when 8 (V - V2) <= -V, that is 8 V2 >= 9 V: it
+  // differs from the maximum by no more than one term that passes the own-term test.
+  assign metric_x8 = {{1{s3_metric[METRIC_W-1]}}, s3_metric, 3'b000};
+  assign metric_x9 = metric_x8 + (METRIC_W+4)'(s3_metric);
+  assign peak_x8 = {{1{read_peak[METRIC_W-1]}}, read_peak, 3'b000};
+  assign peak_x9 = peak_x8 + (METRIC_W+4)'(read_peak);
+
   // A short plateau at the maximum takes its first sample as the lock peak, a long one (long
   // prefix) its last.
   assign read_back = (!state[s3_slot].lock && read_plateau < COUNT_W'(PLATEAU_LONG)) ? read_plateau[3:0] : 4'd0;
@@ -310,6 +322,8 @@ module lane_track
   logic                       r_at_verdict;
   logic                       r_near;
   logic                       r_copy;
+  logic                       r_peak_close;
+  logic                       r_close;
   logic                       r_remark_ready;
   logic                       r_lock_place;
   logic                       r_lock_plateau;
@@ -341,6 +355,8 @@ module lane_track
     r_at_verdict <= read_position == POS_VERDICT;
     r_near <= near_sum >= (METRIC_W+1)'(read_peak);
     r_copy <= copy_sum <= 0;
+    r_peak_close <= peak_x8 >= metric_x9;
+    r_close <= (metric_x8 >= peak_x9) && !s3_quiet;
     r_remark_ready <= read_position >= POS_REMARK;
     r_lock_place <= read_place >= COUNT_W'(CONFIRM) + {2'b00, read_back};
     r_lock_plateau <= (read_plateau <= COUNT_W'(1))
@@ -436,6 +452,7 @@ module lane_track
         update.aligned = 1'b0;
         update.alone = 1'b0;
         update.copy = 1'b0;
+        update.close = 1'b0;
         if (current.lock) begin
           update.judging = 1'b1;
           update.found = 1'b0;
@@ -459,6 +476,7 @@ module lane_track
           update.plateau = '0;
           update.place = update.count;
           update.passed = r_strong;
+          update.close = r_peak_close;
         end else if (r_equal) begin
           update.age = '0;
           plateau_sum = {1'b0, current.plateau} + {3'b000, current.age} + 7'd1;
@@ -467,6 +485,7 @@ module lane_track
           update.passed = r_strong;
         end else begin
           update.age = current.age + 1'b1;
+          update.close = current.close || r_close;
         end
       end
     end else if (!current.lock) begin
@@ -528,8 +547,8 @@ module lane_track
           // the last sample of its plateau, and only if that sample's own term is a copy. After a
           // step to an earlier sample the old prediction can still be the sole maximum, since it
           // differs from the real body end only in terms of other data, one of which is its own.
-          // The mark of a lock on a tied peak never passes, because one later peak that agrees
-          // does not show which sample of the tie was the body end.
+          // The mark of a lock on a tied or close peak never passes, because one later peak that
+          // agrees does not show which of the samples at or close to the maximum was the body end.
           if (found_now && update.passed && (update.aligned || peak_good)) begin
             pass = update.alone && update.copy && !current.tied;
             update.misses = '0;
@@ -551,9 +570,11 @@ module lane_track
               // after a restart.
               // The mark of this symbol left under the old count, so it gets a bad verdict and
               // is sent again from the corrected count.
+              // A peak with another sample close to it places the count no better than a tie, so
+              // the count stays untrusted after it.
               if (current.fresh || (update.votes == 2'(VOTES))) begin
                 update.votes = '0;
-                update.fresh = update.plateau != '0;
+                update.fresh = (update.plateau != '0) || update.close;
                 update.position = r_position - POS_W'(signed'(error));
                 update.kill = current.owed_current;
                 update.remark = current.owed_current;
@@ -623,7 +644,7 @@ module lane_track
       update.judge_index = r_resume_index;
       update.owed_judge = 1'b1;
       update.owed_current = 1'b0;
-      update.tied = !update.known && (update.plateau != '0);
+      update.tied = !update.known && ((update.plateau != '0) || update.close);
       update.marks = current.marks + 16'd1;
     end
 
