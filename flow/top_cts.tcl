@@ -555,6 +555,34 @@ foreach {pin root} $sram_clocks {
   }
 }
 
+# A feed whose gate still sees a slow edge moves towards the gate, which shortens the
+# wire that it drives.
+foreach {pin root} $sram_clocks {
+  set sram [$pin getInst]
+  if {![info exists sram_feed($sram)]} {
+    continue
+  }
+  set clock [get_pins [$sram_gate($sram) getName]/CLK]
+  set driver [[[sram_tap $sram] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  lassign [$sram_gate($sram) getLocation] gate_x gate_y
+  if {[get_property $clock slew_max] <= $sram_tap_slew} {
+    continue
+  }
+  foreach place {0.6 0.7 0.8 0.9} {
+    if {[get_property $clock slew_max] <= $sram_tap_slew} {
+      break
+    }
+    $sram_feed($sram) setLocation [expr {round($x + ($gate_x - $x) * $place)}] [expr {round($y + ($gate_y - $y) * $place)}]
+    estimate_parasitics -placement
+    puts [format "%s feed moved to %.1f of the way to its gate, %.1f ps at the gate, %.1f ps ahead of its write registers at FF" \
+      [$sram getName] $place [get_property $clock slew_max] [sram_lead $sram $registers($sram)]]
+  }
+  if {[sram_lead $sram $registers($sram)] < $sram_clock_lead} {
+    error "[$sram getName] is clocked only [format %.1f [sram_lead $sram $registers($sram)]] ps ahead of its write registers after its feed moved"
+  }
+}
+
 foreach gate $sram_gates {
   set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
   if {$slew > $sram_tap_slew} {
