@@ -210,12 +210,13 @@ module bfsync_lane_tb;
   localparam real PREFIX_NOISE = 0.3;      // noise of a directed run, against GAUSS_SIGMA
 
   // Directed tests set single samples to chosen values and add noise to one run of samples per
-  // carrier, after every rule of the lane model.
+  // carrier, or to every prefix sample of a carrier, after every rule of the lane model.
   class directed_signal extends lane_signal;
     logic [31:0] fixed_value [longint];    // by 4 n + carrier
     int noise_from [4];
     int noise_to [4];
     int noise_seed [4];
+    real prefix_noise [4];                 // noise on every prefix sample, against GAUSS_SIGMA
 
     function new(int index);
       super.new(index);
@@ -223,6 +224,7 @@ module bfsync_lane_tb;
         noise_from[c] = 32'h7FFF_FFFF;
         noise_to[c] = -1;
         noise_seed[c] = 0;
+        prefix_noise[c] = 0.0;
       end
     endfunction
 
@@ -230,18 +232,32 @@ module bfsync_lane_tb;
       fixed_value[4 * longint'(n) + longint'(c)] = value;
     endfunction
 
+    function real noise_ratio(int c, int n);
+      symbol_t s;
+      if (n >= noise_from[c] && n <= noise_to[c]) begin
+        return PREFIX_NOISE;
+      end
+      if (prefix_noise[c] == 0.0 || fft_size(lane.carrier[c].code_at(n)) == 0) begin
+        return 0.0;
+      end
+      s = lane.carrier[c].symbol_at(n);
+      return n - s.ps < s.lact ? prefix_noise[c] : 0.0;
+    endfunction
+
     function logic [31:0] directed_value(int c, int n, logic [31:0] value);
       logic [31:0] bits;
+      real ratio;
       real noise_i;
       real noise_q;
       if (fixed_value.exists(4 * longint'(n) + longint'(c))) begin
         return fixed_value[4 * longint'(n) + longint'(c)];
       end
-      if (n >= noise_from[c] && n <= noise_to[c]) begin
+      ratio = noise_ratio(c, n);
+      if (ratio > 0.0) begin
         bits = mix({16'h0300 + 16'(noise_seed[c]), 8'(c), 32'(n)});
         normal_pair((real'(bits[31:16]) + 0.5) / 65536.0, (real'(bits[15:0]) + 0.5) / 65536.0, noise_i, noise_q);
-        value = {clip(real'($signed(value[31:16])) + PREFIX_NOISE * GAUSS_SIGMA * noise_i),
-                 clip(real'($signed(value[15:0])) + PREFIX_NOISE * GAUSS_SIGMA * noise_q)};
+        value = {clip(real'($signed(value[31:16])) + ratio * GAUSS_SIGMA * noise_i),
+                 clip(real'($signed(value[15:0])) + ratio * GAUSS_SIGMA * noise_q)};
       end
       return value;
     endfunction
@@ -649,6 +665,10 @@ module bfsync_lane_tb;
   int clear_deadline [4];
   int verdicts_ok = 0;
   int verdicts_bad = 0;
+  int carrier_ok [4];
+  int carrier_bad [4];
+  int misplaced_ok_sample [4][$];         // marks whose ok verdict failed the check
+  bit misplaced_ok_long [4][$];
   int marks_total = 0;
   int latency_min = NEVER;
   int latency_max = -1;
@@ -806,9 +826,11 @@ module bfsync_lane_tb;
     end
     if (!ok) begin
       verdicts_bad++;
+      carrier_bad[c]++;
       return;
     end
     verdicts_ok++;
+    carrier_ok[c]++;
     body_end = word_sample(i) + prefix_length(m.numerology, m.long_prefix) + fft_size(m.numerology) - 1;
     for (int k = 0; k < quiet_first[c].size(); k++) begin
       if (body_end >= quiet_first[c][k] && body_end <= quiet_last[c][k]) begin
@@ -819,6 +841,8 @@ module bfsync_lane_tb;
       return;
     end
     if (!m.placed) begin
+      misplaced_ok_sample[c].push_back(word_sample(i));
+      misplaced_ok_long[c].push_back(m.long_prefix);
       fail($sformatf("carrier %0d: ok verdict for the mark at sample %0d (long %0d), which is misplaced", c, word_sample(i), m.long_prefix));
       return;
     end
@@ -3182,6 +3206,74 @@ module bfsync_lane_tb;
     finish_test();
   endtask
 
+  // NOISY COPIES
+  // Every carrier sends Gaussian samples with boundary samples drawn like the others, and noise on
+  // every prefix sample (10% on carriers 0 and 1, 30% on 2 and 3). The noise can leave the sample
+  // after the body end the sole maximum, and the term that enters there can be a copy by chance,
+  // so a lock or a correction may place the count one sample off. No window one sample off may
+  // pass. +noise_seed selects the noise.
+  localparam int NOISY_SYMBOLS = 10;       // symbols per carrier after the restart
+
+  task automatic test_noisy_copies();
+    int offset [4] = '{41, 33, 41, 33};
+    real noise [4] = '{0.1, 0.1, 0.3, 0.3};
+    int noise_seed;
+    int n0;
+    int p;
+    int q;
+    int peak;
+    int late;
+    int energy;
+    symbol_t s;
+    noise_seed = 1;
+    void'($value$plusargs("noise_seed=%d", noise_seed));
+    free_edges = 1;
+    setup(1);
+    phase_min = 8;
+    phase_max = 60;
+    for (int c = 0; c < 4; c++) begin
+      signal.gaussian[c] = 1;
+      signal.prefix_noise[c] = noise[c];
+      signal.noise_seed[c] = noise_seed;
+    end
+    power_up();
+    for (int c = 0; c < 4; c++) begin
+      set_carrier(c, NUM_60K, offset[c], 1);
+    end
+    wait_data_phase(0, 5000);
+    n0 = tx_data_start / 4;
+
+    // Windows of a noisy carrier may be lost, so none of its marks must be good. Every verdict is
+    // still checked, and an ok verdict for a misplaced mark fails.
+    for (int c = 0; c < 4; c++) begin
+      epoch_close(c, n0);
+    end
+    wait_link(5000);
+    wait_sample(n0 + phase_max + NOISY_SYMBOLS * (prefix_length(NUM_60K, 0) + fft_size(NUM_60K)), 250000);
+
+    // verdicts per carrier, and the metric around each misplaced window that passed
+    $display("bench: restart at sample %0d, noise seed %0d", n0, noise_seed);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      $display("bench: carrier %0d: offset %0d, noise %.0f%%, first lock on the prefix at sample %0d, %0d locked marks, %0d ok and %0d bad verdicts, %0d misplaced ok",
+               c, offset[c], 100.0 * noise[c], log_lock[c], log_mark_sample[c].size(), carrier_ok[c], carrier_bad[c],
+               misplaced_ok_sample[c].size());
+      if (misplaced_ok_sample[c].size() == 0) begin
+        continue;
+      end
+      model_quantize(c, n0, word_sample(words_read));
+      foreach (misplaced_ok_sample[c][k]) begin
+        p = misplaced_ok_sample[c][k] + prefix_length(NUM_60K, misplaced_ok_long[c][k]) + fft_size(NUM_60K) - 1;
+        s = signal.lane.carrier[c].symbol_at(p - prefix_length(NUM_60K, 0));
+        q = s.ps + s.lact + s.n - 1;
+        peak = model_metric(c, q, energy);
+        late = model_metric(c, p, energy);
+        $display("bench: carrier %0d: ok verdict for the mark at sample %0d, predicted body end %0d, real %0d, metric %0d there and %0d at the prediction (own term %0d, best other %0d)",
+                 c, misplaced_ok_sample[c][k], p, q, peak, late, model_term(c, p), model_search_rival(c, p));
+      end
+    end
+    finish_test(-1, 0);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": begin
@@ -3259,6 +3351,10 @@ module bfsync_lane_tb;
       "tied_lock_probe": begin
         watchdog_us = 100.0;
         test_tied_lock_probe();
+      end
+      "noisy_copies": begin
+        watchdog_us = 230.0;
+        test_noisy_copies();
       end
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
