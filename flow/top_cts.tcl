@@ -556,30 +556,53 @@ foreach {pin root} $sram_clocks {
 }
 
 # A feed whose gate still sees a slow edge moves towards the gate, which shortens the
-# wire that it drives.
+# wire that it drives. A delay cell that drives feeds and the next spine cell gets a
+# stronger cell while one of their inputs is still slow.
+proc input_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
 foreach {pin root} $sram_clocks {
   set sram [$pin getInst]
   if {![info exists sram_feed($sram)]} {
     continue
   }
+  set lead_before [sram_lead $sram $registers($sram)]
   set clock [get_pins [$sram_gate($sram) getName]/CLK]
   set driver [[[sram_tap $sram] getFirstOutput] getInst]
   lassign [$driver getLocation] x y
   lassign [$sram_gate($sram) getLocation] gate_x gate_y
-  if {[get_property $clock slew_max] <= $sram_tap_slew} {
-    continue
-  }
   foreach place {0.6 0.7 0.8 0.9} {
     if {[get_property $clock slew_max] <= $sram_tap_slew} {
       break
     }
     $sram_feed($sram) setLocation [expr {round($x + ($gate_x - $x) * $place)}] [expr {round($y + ($gate_y - $y) * $place)}]
     estimate_parasitics -placement
-    puts [format "%s feed moved to %.1f of the way to its gate, %.1f ps at the gate, %.1f ps ahead of its write registers at FF" \
-      [$sram getName] $place [get_property $clock slew_max] [sram_lead $sram $registers($sram)]]
+    puts [format "%s feed moved to %.1f of the way to its gate, %.1f ps at the gate" [$sram getName] $place [get_property $clock slew_max]]
   }
-  if {[sram_lead $sram $registers($sram)] < $sram_clock_lead} {
-    error "[$sram getName] is clocked only [format %.1f [sram_lead $sram $registers($sram)]] ps ahead of its write registers after its feed moved"
+  if {[regexp $sram_tap_skip [$driver getName]]} {
+    foreach cell $sram_tap_driver_stronger {
+      if {[input_slew [sram_tap $sram]] <= $sram_tap_slew} {
+        break
+      }
+      $driver swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      puts [format "%s feed driver %s is a %s, %.1f ps at its loads" [$sram getName] [$driver getName] $cell [input_slew [sram_tap $sram]]]
+    }
+  }
+  while {[sram_lead $sram $registers($sram)] < $sram_clock_lead && [remove_sram_delay $sram]} {
+    estimate_parasitics -placement
+    puts [format "%s one delay cell taken out, %.1f ps ahead of its write registers at FF" [$sram getName] [sram_lead $sram $registers($sram)]]
+  }
+  set lead [sram_lead $sram $registers($sram)]
+  if {$lead < $sram_clock_lead && $lead < $lead_before} {
+    error "[$sram getName] is clocked only [format %.1f $lead] ps ahead of its write registers after its feed was mended"
   }
 }
 

@@ -72,6 +72,7 @@ set sram_feed_place 0.5 ;# of the way from the tap's driver to the gate
 # gave them 63 ps at SS once routed (49.5 ps with the feeds a quarter of the way),
 # and a feed beside it left 40.5 ps at a far gate even as a BUFx16f.
 set sram_tap_driver_cell BUFx4_ASAP7_75t_R ;# a delay cell that drives a feed
+set sram_tap_driver_stronger {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} ;# for such a cell while its loads' edges are slow
 set sram_tap_slew 40 ;# ps at SS on placement estimates, at an SRAM gate's clock pin
 set ring_balance_script flow/top_ring_balance.tcl
 set ring_delay_cell BUFx2_ASAP7_75t_R
