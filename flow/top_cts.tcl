@@ -586,6 +586,18 @@ foreach {pin root} $sram_clocks {
     estimate_parasitics -placement
     puts [format "%s feed moved to %.1f of the way to its gate, %.1f ps at the gate" [$sram getName] $place [get_property $clock slew_max]]
   }
+  # A feed moved towards its gate can leave its own input at the end of a long branch.
+  # It is then driven by a second feed near the net's driver.
+  set input [get_pins [$sram_feed($sram) getName]/A]
+  if {[get_property $input slew_max] > $sram_tap_slew && ![regexp $sram_tap_skip [$driver getName]]} {
+    insert_buffer -buffer_cell $sram_feed_buffer -load_pins $input \
+      -location [list [expr {($x + ($gate_x - $x) * $sram_feed_first) / double($dbu)}] [expr {($y + ($gate_y - $y) * $sram_feed_first) / double($dbu)}]] \
+      -buffer_name sram_clock_feed -net_name sram_clock_feed
+    estimate_parasitics -placement
+    set first [[[[$sram_feed($sram) findITerm A] getNet] getFirstOutput] getInst]
+    puts [format "%s feed driven by a second feed at %.1f of the way, %.1f ps at its input, %.1f ps at the first feed's input" \
+      [$sram getName] $sram_feed_first [get_property $input slew_max] [get_property [get_pins [$first getName]/A] slew_max]]
+  }
   if {[regexp $sram_tap_skip [$driver getName]]} {
     foreach cell $sram_tap_driver_stronger {
       if {[input_slew [sram_tap $sram]] <= $sram_tap_slew} {

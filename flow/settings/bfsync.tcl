@@ -68,6 +68,7 @@ set sram_delay_cell BUFx4_ASAP7_75t_R
 set sram_tap_skip {^(spine_delay_|root_delay_|line_)} ;# delay cells that drive an SRAM gate only through a feed
 set sram_feed_buffer BUFx12_ASAP7_75t_R
 set sram_feed_place 0.5 ;# of the way from the tap's driver to the gate
+set sram_feed_first 0.2 ;# of the way, for a second feed in front of a feed moved towards its gate
 # A BUFx2 of the spine's chains that drove two feeds half way and its next chain cell
 # gave them 63 ps at SS once routed (49.5 ps with the feeds a quarter of the way),
 # and a feed beside it left 40.5 ps at a far gate even as a BUFx16f.
