@@ -277,16 +277,36 @@ A timing step costs the windows of the symbols judged until the count is
 corrected, up to four with a trusted count. A window that ends without an
 abort must be aligned.
 
-After a step to an earlier sample the own-term test cannot reject the
-transition symbol's window where the sample at the old prediction equals its
-partner by chance. In a model of the partition on uniform random samples
-(``tests/step_model.py --trials 20000 --seed 1``) 5.8% of the windows after a
-step of one sample and 7.3% after a step of two samples still pass one or two
-samples late, against 40.7% and 30.7% with the sole maximum alone, and the test
-costs 0.34% of the aligned windows, where the settling threshold quantizes the
-last body sample unlike its copy. Noise on the copies raises the window's
-deficit, so the test passes a single noisy term: with 30% noise on every
-prefix the model passes 30.0% of the one-sample steps.
+Two cases can still let a window one sample off end without an abort. After
+a step of one sample earlier whose next prefix's first sample quantizes like
+the transition symbol's first body sample (1 in 16 with random data), the
+quantized samples around the old prediction are those of an aligned symbol:
+copies over the 72 samples that end there and other data on either side. No
+rule on these samples can reject that window, and its verdict is due before
+the next symbol's peak shows the step. After a step of two samples the window
+at the old prediction also holds one term of other data, which the own-term
+test counts in the window's deficit. In a model of the partition on uniform
+random samples (``tests/step_model.py --trials 20000 --seed 1``) 5.8% of the
+windows after a step of one sample and 7.3% after a step of two samples still
+pass one or two samples late, against 40.7% and 30.7% with the sole maximum
+alone, and the test costs 0.34% of the aligned windows, where the settling
+threshold quantizes the last body sample unlike its copy. Noise on the copies
+raises the window's deficit, so the test passes a single noisy term: with 30%
+noise on every prefix the model passes 30.0% of the one-sample steps.
+
+With noise on the copies the samples next to the body end differ from it by
+single noisy terms, and the maximum lies one sample off now and then. A lock
+or a correction from a close maximum places the count like a tie. A maximum
+that is not close can still place the count one sample off, and a later
+maximum on that wrong prediction passes when its own term is a copy by chance
+or within the window's deficit. The testbench's ``noisy_copies`` case over
+seeds 1 to 3,000 (``tests/noisy_sweep.py``), with 10% noise on two carriers
+and 30% on two, passes a window one sample off in 12 runs, all on the 30%
+carriers (18 runs without the close rule). The close rule costs 5.1% of the
+ok verdicts there (63,606 against 66,997). Rejecting every close maximum at
+the verdict would lose most aligned windows at 30% noise. There -V / 8 is
+about 17, and each of the two terms of other data that border an aligned
+window has a deficit of at most 16 with a probability of 33/64.
 
 A clear of one carrier (a change of its configuration, disable or numerology
 code 3) ends its lock, known index, counter and searches, drops its samples
@@ -806,6 +826,11 @@ because a BUFx2 gave its feeds 63 ps once routed. No SRAM gate may see more than
 40 ps at its clock pin on placement estimates once the spine drivers are sized. A
 gate that still does takes a feed as well, and its lead is then restored by taking
 out delay cells in front of its SRAM's buffer or by moving the gate up the tree.
+A feed whose gate stays over 40 ps moves towards the gate, to 0.6 to 0.9 of the
+way, and if its own input is then over 40 ps a second feed at 0.2 of the way drives
+it. A delay cell whose feeds and next spine cell see more than 40 ps takes a BUFx6f,
+BUFx8 or BUFx12, the first that meets it. Lead lost to either is given back by
+taking out delay cells in front of the SRAM's buffer.
 
 The window buffer's gather words load the pending word of their lane whole in one
 cycle, and the two are clocked from different branches, so the derates on the
