@@ -669,6 +669,8 @@ module bfsync_lane_tb;
   int carrier_bad [4];
   int misplaced_ok_sample [4][$];         // marks whose ok verdict failed the check
   bit misplaced_ok_long [4][$];
+  bit misplaced_ok_lock [4][$];
+  int carrier_ok_lock [4];                 // ok verdicts for marks sent on a lock
   int marks_total = 0;
   int latency_min = NEVER;
   int latency_max = -1;
@@ -831,6 +833,9 @@ module bfsync_lane_tb;
     end
     verdicts_ok++;
     carrier_ok[c]++;
+    if (lock_mark[c].exists(i)) begin
+      carrier_ok_lock[c]++;
+    end
     body_end = word_sample(i) + prefix_length(m.numerology, m.long_prefix) + fft_size(m.numerology) - 1;
     for (int k = 0; k < quiet_first[c].size(); k++) begin
       if (body_end >= quiet_first[c][k] && body_end <= quiet_last[c][k]) begin
@@ -843,6 +848,7 @@ module bfsync_lane_tb;
     if (!m.placed) begin
       misplaced_ok_sample[c].push_back(word_sample(i));
       misplaced_ok_long[c].push_back(m.long_prefix);
+      misplaced_ok_lock[c].push_back(lock_mark[c].exists(i));
       fail($sformatf("carrier %0d: ok verdict for the mark at sample %0d (long %0d), which is misplaced", c, word_sample(i), m.long_prefix));
       return;
     end
@@ -2276,6 +2282,7 @@ module bfsync_lane_tb;
   bit log_verdict_ok [4][$];
   int log_verdict_read [4][$];                // the carrier's last sample read when the verdict left
   bit log_unlocked [4];                       // no locked mark since the carrier was last seen unlocked
+  bit lock_mark [4][int];                     // word index of each mark sent on a lock
   int lock_barred_from [4][$];                // no lock may begin while the carrier reads these samples
   int lock_barred_to [4][$];
   bit log_reads_on = 0;
@@ -2293,6 +2300,7 @@ module bfsync_lane_tb;
       log_verdict_sample[c].delete();
       log_verdict_ok[c].delete();
       log_verdict_read[c].delete();
+      lock_mark[c].delete();
     end
   endfunction
 
@@ -2325,6 +2333,9 @@ module bfsync_lane_tb;
                            c, read, n, lock_barred_to[c][k] + 1));
           end
         end
+      end
+      if (log_unlocked[c]) begin
+        lock_mark[c][i] = 1;
       end
       log_unlocked[c] = 0;
       if (sym_known && mark_placed(model, n, sym_long, code)) begin
@@ -3211,13 +3222,17 @@ module bfsync_lane_tb;
   // every prefix sample (10% on carriers 0 and 1, 30% on 2 and 3). The noise can leave the sample
   // after the body end the sole maximum, and the term that enters there can be a copy by chance,
   // so a lock or a correction may place the count one sample off. No window one sample off may
-  // pass. +noise_seed selects the noise.
+  // pass. +noise_seed selects the noise. The body samples are a hash of the carrier, the symbol,
+  // the sample's place in it and a data seed that counts the carriers' timing changes, so without
+  // +data_seed every +seed sends the same symbols and varies only their phases and the noise.
+  // +data_seed draws other symbols.
   localparam int NOISY_SYMBOLS = 10;       // symbols per carrier after the restart
 
   task automatic test_noisy_copies();
     int offset [4] = '{41, 33, 41, 33};
     real noise [4] = '{0.1, 0.1, 0.3, 0.3};
     int noise_seed;
+    int data_seed = -1;
     int n0;
     int p;
     int q;
@@ -3227,6 +3242,9 @@ module bfsync_lane_tb;
     symbol_t s;
     noise_seed = 1;
     void'($value$plusargs("noise_seed=%d", noise_seed));
+    if ($value$plusargs("data_seed=%d", data_seed)) begin
+      epoch_seed = 16 * data_seed;
+    end
     free_edges = 1;
     setup(1);
     phase_min = 8;
@@ -3252,11 +3270,11 @@ module bfsync_lane_tb;
     wait_sample(n0 + phase_max + NOISY_SYMBOLS * (prefix_length(NUM_60K, 0) + fft_size(NUM_60K)), 250000);
 
     // verdicts per carrier, and the metric around each misplaced window that passed
-    $display("bench: restart at sample %0d, noise seed %0d", n0, noise_seed);
+    $display("bench: restart at sample %0d, noise seed %0d, data seed %0d", n0, noise_seed, data_seed);
     for (int c = 0; c < CONTEXTS; c++) begin
-      $display("bench: carrier %0d: offset %0d, noise %.0f%%, first lock on the prefix at sample %0d, %0d locked marks, %0d ok and %0d bad verdicts, %0d misplaced ok",
+      $display("bench: carrier %0d: offset %0d, noise %.0f%%, first lock on the prefix at sample %0d, %0d locked marks, %0d ok and %0d bad verdicts, %0d misplaced ok; marks sent on a lock: %0d, %0d ok verdicts, %0d misplaced ok",
                c, offset[c], 100.0 * noise[c], log_lock[c], log_mark_sample[c].size(), carrier_ok[c], carrier_bad[c],
-               misplaced_ok_sample[c].size());
+               misplaced_ok_sample[c].size(), lock_mark[c].size(), carrier_ok_lock[c], misplaced_ok_lock[c].sum() with (int'(item)));
       if (misplaced_ok_sample[c].size() == 0) begin
         continue;
       end
@@ -3267,8 +3285,9 @@ module bfsync_lane_tb;
         q = s.ps + s.lact + s.n - 1;
         peak = model_metric(c, q, energy);
         late = model_metric(c, p, energy);
-        $display("bench: carrier %0d: ok verdict for the mark at sample %0d, predicted body end %0d, real %0d, metric %0d there and %0d at the prediction (own term %0d, best other %0d)",
-                 c, misplaced_ok_sample[c][k], p, q, peak, late, model_term(c, p), model_search_rival(c, p));
+        $display("bench: carrier %0d: ok verdict for the %0s at sample %0d, predicted body end %0d, real %0d, metric %0d there and %0d at the prediction (own term %0d, best other %0d)",
+                 c, misplaced_ok_lock[c][k] ? "lock's mark" : "mark", misplaced_ok_sample[c][k], p, q, peak, late,
+                 model_term(c, p), model_search_rival(c, p));
       end
     end
     finish_test(-1, 0);
