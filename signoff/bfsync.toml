@@ -537,6 +537,16 @@ from = ["rx_rst_n*"]
 to = ["u_lane*.rx_rst_n"]
 reason = "each lane reset goes unregistered to its partition, which takes it into its own two-stage rx_clk synchronizer; the partition's own run checks that structure"
 
+# The directed cases of tests/cases/top, run by the same bench, so that they count for the
+# mutants and coverage of a whole run; a release counts the twelve runs alone. The list
+# repeats the case files.
+[[extra_bench]]
+top = "bfsync_tb"
+files = ["model/bfsync_model.sv", "tb/bfsync_tb.sv"]
+plusargs = ["+test=core_reset +free_edges +count_missing +seed=1", "+test=reset_min +free_edges +count_missing +seed=129",
+            "+test=reset_min +free_edges +count_missing +seed=61", "+test=reset_min +free_edges +count_missing +seed=95",
+            "+test=ring_reset +free_edges +count_missing +seed=2"]
+
 # Workload power (estimate) below release 1.0's 190.9 mW, which the crosstalk cures
 # and the hold and setup buffers that answered no limit had raised.
 [[goal]]

@@ -82,3 +82,14 @@ scheme = "qualified"
 from = ["u_eb.g_entry[*].start", "u_eb.g_entry[*].frame", "u_eb.g_entry[*].data"]
 to = ["u_eb.ready", "u_eb.rd_data", "u_eb.data_index", "u_eb.rd_valid"]
 reason = "a buffer entry is written before the synchronized write pointer shows it and holds until the read pointer has passed it"
+
+# The directed cases of tests/cases/lane, run by the same bench, so that they count for the
+# mutants and coverage of a whole run; a release counts the twelve runs alone. The list
+# repeats the case files.
+[[extra_bench]]
+top = "bfsync_lane_tb"
+files = ["model/bfsync_model.sv", "model/bfsync_lane_model.sv", "tb/lane/bfsync_lane_tb.sv"]
+plusargs = ["+test=core_reset +free_edges", "+test=early_peak", "+test=idle_input", "+test=long_prefix_noise",
+            "+test=noisy_copies +seed=54 +noise_seed=54", "+test=noisy_copies +seed=1170 +noise_seed=1170 +data_seed=1170",
+            "+test=realign_flush", "+test=tied_lock_probe",
+            "+test=timing_step", "+test=timing_step_early"]
