@@ -109,7 +109,7 @@ module lane_track
     logic                       probe;         // probe samples so far pass the threshold
     logic                       kill;
     logic                       remark;        // resend the current mark after a correction
-    logic                       tied;          // judged mark comes from a lock on a tied or close peak
+    logic                       tied;          // judged mark placed by a tied or close peak alone
     logic                       owed_judge;
     logic                       owed_current;
     logic [2:0]                 misses;
@@ -548,7 +548,8 @@ module lane_track
           // step to an earlier sample the old prediction can still be the sole maximum, since it
           // differs from the real body end only in terms of other data, one of which is its own.
           // The mark of a lock on a tied or close peak never passes, because one later peak that
-          // agrees does not show which of the samples at or close to the maximum was the body end.
+          // agrees does not show which of the samples at or close to the maximum was the body end,
+          // and nor does the mark sent again after such a peak corrected an untrusted count.
           if (found_now && update.passed && (update.aligned || peak_good)) begin
             pass = update.alone && update.copy && !current.tied;
             update.misses = '0;
@@ -571,10 +572,13 @@ module lane_track
               // The mark of this symbol left under the old count, so it gets a bad verdict and
               // is sent again from the corrected count.
               // A peak with another sample close to it places the count no better than a tie, so
-              // the count stays untrusted after it.
+              // the count stays untrusted after it. Where such a peak corrects an untrusted count
+              // at once, it is all that places the count, as on a lock, so the mark sent again
+              // never passes.
               if (current.fresh || (update.votes == 2'(VOTES))) begin
                 update.votes = '0;
                 update.fresh = (update.plateau != '0) || update.close;
+                update.tied = current.fresh && ((update.plateau != '0) || update.close);
                 update.position = r_position - POS_W'(signed'(error));
                 update.kill = current.owed_current;
                 update.remark = current.owed_current;
