@@ -264,10 +264,53 @@ proc split_clock_nets {split_drivers} {
   return $rerouted
 }
 
+# A buffer behind a clock gate is sized up one step instead: the kit's only usable gate,
+# ICGx1, already drives two such buffers, and a copy on its net made the gate's own
+# edge slower than the limit.
+proc gate_driven {driver} {
+  global block
+  set input_net [[[$block findInst $driver] findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc upsize_clock_drivers {drivers} {
+  global block clock_buffers
+  set db [$block getDataBase]
+  set rerouted {}
+  foreach driver $drivers {
+    set inst [$block findInst $driver]
+    set master [[$inst getMaster] getName]
+    regexp {^(BUFx[0-9a-z]+)_(.*)$} $master -> size flavor
+    set sizes [lmap cell $clock_buffers {lindex [split $cell _] 0}]
+    set step [lsearch -exact $sizes $size]
+    if {$step < 0 || $step == [llength $sizes] - 1} {
+      error "eco: clock driver $driver ($master) cannot be sized up"
+    }
+    set bigger [lindex $sizes [expr {$step + 1}]]_$flavor
+    $inst swapMaster [$db findMaster $bigger]
+    puts "eco: clock driver $driver behind a clock gate, $master to $bigger"
+    lappend rerouted [[$inst findITerm Y] getNet]
+  }
+  return $rerouted
+}
+
 if {[info exists clock_split_slew]} {
   set split_drivers [slow_clock_loads $clock_split_slew]
+  set gate_drivers {}
   dict for {driver loads} $split_drivers {
     puts "eco: clock driver $driver, [llength $loads] loads over $clock_split_slew ps: [join $loads]"
+    if {[gate_driven $driver]} {
+      lappend gate_drivers $driver
+      dict unset split_drivers $driver
+    }
+  }
+  if {[llength $gate_drivers] > 0} {
+    eco_round 12_eco.upsize [list upsize_clock_drivers $gate_drivers] {}
   }
   if {[dict size $split_drivers] > 0} {
     eco_round 12_eco.split [list split_clock_nets $split_drivers] {}
