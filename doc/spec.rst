@@ -249,7 +249,9 @@ throughout.
   of the samples at or close to the maximum was the body end. When a judgement corrects the counter,
   the tracker sends a bad verdict for the mark already sent under the old
   count and sends that mark again from the corrected count, one sample later,
-  so the symbol's window is not lost.
+  so the symbol's window is not lost. Where a tied or close maximum corrects an
+  untrusted count at once, that peak alone places the count, as on a lock, and
+  the mark sent again always gets a bad verdict too.
 * Long prefix. While the symbol index is unknown, a long prefix is suspected
   when, at the judgement, the search is unconfirmed and its maximum passes
   the threshold and lies more than 2 samples after the prediction. The
@@ -274,8 +276,9 @@ about 10% for a symbol edge within 60 samples of a restart. The verdict
 rejects such a window, so the first window after a lock may end with an
 abort, and with such data a tie while tracking costs about one window in 8.
 A timing step costs the windows of the symbols judged until the count is
-corrected, up to four with a trusted count. A window that ends without an
-abort must be aligned.
+corrected, up to four with a trusted count, and a correction at once from a
+tied or close peak also costs the window of the mark that it sends again. A
+window that ends without an abort must be aligned.
 
 Two cases can still let a window one sample off end without an abort. After
 a step of one sample earlier whose next prefix's first sample quantizes like
@@ -295,18 +298,27 @@ raises the window's deficit, so the test passes a single noisy term: with 30%
 noise on every prefix the model passes 30.0% of the one-sample steps.
 
 With noise on the copies the samples next to the body end differ from it by
-single noisy terms, and the maximum lies one sample off now and then. A lock
-or a correction from a close maximum places the count like a tie. A maximum
-that is not close can still place the count one sample off, and a later
-maximum on that wrong prediction passes when its own term is a copy by chance
-or within the window's deficit. The testbench's ``noisy_copies`` case over
-seeds 1 to 3,000 (``tests/noisy_sweep.py``), with 10% noise on two carriers
-and 30% on two, passes a window one sample off in 12 runs, all on the 30%
-carriers (18 runs without the close rule). The close rule costs 5.1% of the
-ok verdicts there (63,606 against 66,997). Rejecting every close maximum at
-the verdict would lose most aligned windows at 30% noise. There -V / 8 is
-about 17, and each of the two terms of other data that border an aligned
-window has a deficit of at most 16 with a probability of 33/64.
+single noisy terms, and the maximum lies one or two samples off now and then.
+A lock or a correction from a tied or close maximum places the count like a
+tie, and the mark that such a lock, or such a correction at once, sends is
+never ok. A maximum that is not close can still place the count off, and so
+can a tied or close one whose own mark got its bad verdict; later sole maxima
+on that wrong prediction, most of them close, then pass their marks when their
+own terms are copies by chance or within the window's deficit. The testbench's
+``noisy_copies`` case over seeds 1 to 3,000, each seed with its own symbols
+(``tests/noisy_sweep.py``), with 10% noise on two carriers and 30% on two,
+passes a window one or two samples off in 21 runs (22 windows, 3 of them on
+the 10% carriers); none is the window of a lock's mark. Without the rule on
+the mark sent again it passes 50 runs, and without the close rule 85. The two
+rules cost 6.4% of the ok verdicts there (61,556 against 65,753): 3,923 of
+the 7,042 ok verdicts for marks sent on a lock, and 274 of the others. A rule
+that rejected every window after a tied or close placement until a sole
+maximum at the prediction that is not close left 5 runs in simulation, but
+lost 31% of the ok verdicts of the 30% carriers, and is not part of the
+design. Rejecting every close maximum at the verdict would lose most aligned
+windows at 30% noise. There -V / 8 is about 17, and each of the two terms of
+other data that border an aligned window has a deficit of at most 16 with a
+probability of 33/64.
 
 A clear of one carrier (a change of its configuration, disable or numerology
 code 3) ends its lock, known index, counter and searches, drops its samples
@@ -798,7 +810,10 @@ feeding gate.
 
 After detailed routing the partition's ECO stage reads the tree on its extracted
 wires at SS. A clock net whose loads see more than 44.5 ps hands them to a copy of
-its driver on the same input net, placed at their centre, which adds no level. A
+its driver on the same input net, placed at their centre, which adds no level. Where
+a clock gate drives that input net, the driver is sized up one step of the tree's
+buffers instead, because a third buffer on the gate's net slows the gate's own edge
+past the limit (56.3 ps in one build). A
 clock gate whose registers' earliest early arrival lies more than 86 ps before the
 latest late arrival in the partition drives them through a BUFx4 beside it, a
 free leaf buffer that early gets a BUFx4 ahead of its input. Hold into those

@@ -62,6 +62,12 @@ Release 1.6: close maxima, noisy copies and early steps               b3bdaae   
 Release 1.6: close maxima, noisy copies and early steps               b3bdaae    bfsync_lane    sign-off      +55.5    0        +12.7    0           0         3,253 um2
 Release 1.6: close maxima, noisy copies and early steps               b3bdaae    bfsync         sign-off      +46.5    0        +8.3     0           0         3,642 um2
 Release 1.6: close maxima, noisy copies and early steps               b3bdaae    both           own checks    +52.4    0        +12.7
+Release 1.7: the mark sent again after a tied or close peak           04bf3b2    bfsync_lane    sign-off      +38.3    0        +11.0    0           0         3,258 um2
+Release 1.7: the mark sent again after a tied or close peak           04bf3b2    bfsync         sign-off      +36.4    0        +13.0    0           0         3,628 um2
+Release 1.7: the mark sent again after a tied or close peak           04bf3b2    both           own checks    +36.8    0        +11.0
+Release 1.7: the mark sent again after a tied or close peak           04bf3b2    bfsync_lane    sign-off      +38.3    0        +11.0    0           0         3,258 um2
+Release 1.7: the mark sent again after a tied or close peak           04bf3b2    bfsync         sign-off      +44.3    0        +13.8    0           0         3,639 um2
+Release 1.7: the mark sent again after a tied or close peak           04bf3b2    both           own checks    +36.8    0        +11.0
 ====================================================================  =========  =============  ============  =======  =======  =======  ==========  ========  ==============
 
 Other records (checks seen to fail on bad inputs, the testbench findings, the two
@@ -77,7 +83,7 @@ each partition's eb_rd_en pin at SS and FF in both modes. The larger pictures of
 each level, placed and routed, and of the top's clock trees alone, are beside the
 records (``bfsync_lane_placement.png``, ``bfsync_lane_routed.png``,
 ``bfsync_placement.png``, ``bfsync_routed.png``, ``bfsync_clock.png``), from the
-layouts of release 1.6 (commit 5e02878). The four final rows of the record on hold
+layouts of release 1.7 (commit b823790). The four final rows of the record on hold
 delay cells are its designs A, B, C (partition) and C (top), in that order. The first
 three rows of the release 1.4 record are its first build (commit 6ee6bd1), whose own
 checks failed on the late-to-early spread and the clock slew, and the last three its
@@ -85,4 +91,7 @@ release build (commit 9f2fa7e). The three rows of the release 1.5 record are its
 release build (commit 3ec14a9); its flat setup is read with the partitions' wires
 joined at their pins. The first row of the release 1.6 record is the top of
 commit 45ad4b6, whose own clock-slew check failed (48.9 ps at a feed's input), and
-the other three its release layouts (commit 5e02878).
+the other three its release layouts (commit 5e02878). The first three rows of the
+release 1.7 record are its first build (commit 04bf3b2), whose own clock-slew check
+failed (56.4 ps at a partition's gate buffer), and the last three its release
+layouts (commit b823790); its sweeps of the partition bench have no row.
